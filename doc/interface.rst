@@ -162,9 +162,9 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - Bypasses the reset synchronizers (the synchronized resets follow
-       ``core_rst_n`` and ``hresetn``) and holds every clock gate open. 0
-       in the functional mode.
+     - Bypasses the reset synchronizers, so that the synchronized core
+       resets follow ``core_rst_n``, and holds every clock gate open. 0 in
+       the functional mode.
    * - ``scan_in``
      - in
      - 20

@@ -66,8 +66,8 @@ and scale s:
    +31.
 
 Slots CANDIDATES to 15 are stored and read back but never used. A
-positive LLR favours a 0 in bit b. For s of 11 or more, |D| <= 1023 <
-2^(s-1), so v is 0.
+positive LLR favours a 0 in bit b. For s of 11 or more, the magnitude
+of D is at most 1023 and below 2^(s-1), so v is 0.
 
 Table formats
 -------------
@@ -157,15 +157,16 @@ register samples the symbols.
      - West input register: samples, valid, slot
    * - 1
      - top
-     - Candidate-table and noise-table addresses (inside the macros);
-       sample delay register
+     - Candidate-table and noise-table addresses (inside the macros),
+       and the sample delay register
    * - 2
      - tile
      - Tile input register: samples, table word, valid. Top: noise
        register, at mid-height
    * - 3
      - tile
-     - Squared errors, 16 per symbol; weight register (the noise word)
+     - Squared errors, 16 per symbol, and the weight register (the
+       noise word)
    * - 4
      - tile
      - Weighted terms, 16 x 10 bits
@@ -186,3 +187,712 @@ register samples the symbols.
      - East output register
 
 The latency is 9 core cycles for every symbol.
+
+Datapath
+--------
+
+Feeder
+~~~~~~
+
+The feeder lies in the feeder channel, each lane's part beside its own
+candidate table. At edge 0 the lane's west input register takes the
+lane's 32 sample bits, and its valid register takes ``west_valid``
+qualified by the synchronized RUN. The slot register at mid-height takes
+``west_slot`` at the same edge. The region codes of the registered
+samples form the cell address (section Cells and the table address),
+which the table takes at edge 1 with the lane's valid as chip enable, so
+an idle table is not read. The sample delay register takes the samples
+at edge 1 as well, so that they reach the tile at edge 2 together with
+the table word. The lane's valid follows in the valid pipeline and
+becomes the tile's ``west_valid``.
+
+Candidate tables
+~~~~~~~~~~~~~~~~
+
+Each lane has its own table, ``u_cand_ram_0`` to ``u_cand_ram_7``, a
+single-port 256x256 SRAM (``fakeram7_256x256`` behind ``sdm_cand_ram``)
+on ``core_clk``. In operation it is only read. Slots 0 to CANDIDATES-1
+of its read data go straight to the tile's ``west_cand`` with no
+register at the top, and arrive within the cycle after edge 1. While the
+table port runs a command it drives the address, chip enable and write
+enable of the tables. Its write data go to all eight tables, and the
+write enables select the tables named in MASK.
+
+Noise table and noise register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The noise table ``u_noise_ram`` (``fakeregfile_32x46`` behind
+``sdm_noise_ram``) holds one noise word for each of the 32 pilot slots.
+The AHB slave writes it through its write port on ``hclk``, and the
+write mask selects the half of the word that a NOISE write names. The
+read port is on ``core_clk``. The registered slot index addresses it at
+edge 1, with the valid as read enable. The noise register at mid-height
+takes the word at edge 2 and sends it to all eight tiles, whose weight
+registers take it at edge 3, one edge after the samples. One noise word
+serves all eight symbols of a cycle.
+
+Demap tile
+~~~~~~~~~~
+
+The tile carries a symbol from its input register at edge 2 to its
+output register at edge 8. The table word and the scale follow the data
+in delay registers until they are used.
+
+Weighted distances
+   Between edges 2 and 3 each sample is compared with all four levels,
+   which gives 16 squared errors. An error is at most 200 in magnitude,
+   so each square fits in 16 bits. The weight register takes the noise
+   word at edge 3. Between edges 3 and 4 each squared error is
+   multiplied by the inverse variance of its dimension, shifted right by
+   10 and saturated to 1023. These are the 16 terms of step 1 of section
+   Arithmetic.
+
+Candidate assembly
+   Between edges 4 and 5 each of the slots 0 to CANDIDATES-1 selects,
+   for each dimension, the term of the level that its lattice index
+   gives, and adds the four terms with saturation at 1023. The
+   candidate's label and valid bit travel with its metric.
+
+Min-reduction network
+   The network is 14 masked minimum trees of CANDIDATES inputs each, one
+   for S(b) and one for C(b) of each label bit b. A candidate takes part
+   in the S(b) tree when it is valid and bit b of its label is set, and
+   in the C(b) tree when it is valid and the bit is clear. Every input
+   carries an empty flag, set where the candidate takes no part, as the
+   most significant bit of an 11-bit key above the 10-bit metric. Each
+   tree is then a plain minimum over its keys, and its result has the
+   empty flag set only when no candidate took part. The register at
+   edge 6 holds the minima of groups of four candidates, and the
+   register at edge 7 the 14 minima over the groups with their empty
+   flags.
+
+   The overall minimum is the lesser of S(0) and C(0), because every
+   valid candidate lies in one of the two. The counter-minimum of bit b
+   is the greater of S(b) and C(b). The network therefore gives both
+   without a tree of its own for the overall minimum, and the magnitude
+   of D = S(b) - C(b) is the counter-minimum of bit b less the overall
+   minimum.
+
+   Every candidate enters all 14 trees, so its metric, label and valid
+   bit (216 bits for all candidates at CANDIDATES = 12) fan out across
+   the whole network. This is the densest wiring of the tile and is
+   placed at its centre.
+
+LLR forming
+   Between edges 7 and 8 each label bit takes its two minima. An empty
+   S(b) gives +31, and otherwise an empty C(b) gives -31 (step 4). In
+   every other case D is rounded, shifted by the scale and saturated
+   (step 5). The tile output register takes the seven LLRs and the
+   valid at edge 8.
+
+East output registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The east column has one 42-bit output register for each lane, beside
+its tile, which takes the tile's LLRs at edge 9 and drives its part of
+``east_llr``. Every lane accepts the same groups, so the eight tile
+valids are equal, and the top's ``east_valid`` register follows one of
+them.
+
+Table port and AHB slave
+------------------------
+
+The AHB-Lite slave lies at the north end of the east column, on
+``hclk``. It decodes the register map of the interface document, holds
+CTRL, the staging word, the command and the read capture buffer, and
+writes the noise table directly. The table port lies at mid-height in
+the feeder channel, on ``core_clk``. It carries out every table command,
+because only the core side can tell that the tables are free.
+
+Handshake
+~~~~~~~~~
+
+A table command passes from the slave to the table port through a
+four-phase request and acknowledge:
+
+1. The slave accepts the CMD write in its data phase, loads the command
+   register and raises the request. The command and the staging word are
+   held unchanged from then until the request falls.
+2. The table port sees the request through an ``sdm_sync`` and takes the
+   command and the staging word into its own registers. It refuses the
+   command when its own synchronized RUN is 1, when its pipeline is not
+   empty, or when OP is 3.
+3. A table write drives the cell address, the chip enable and the write
+   enable of every table named in MASK for one cycle, with the staging
+   word on the shared write data. A table read addresses table LANE and
+   a noise read the noise table, and the port loads the returned word
+   into its capture register in the next cycle.
+4. The port raises the acknowledge together with a result bit that says
+   whether it refused. The result and the capture register stay
+   unchanged until the request falls.
+5. The slave sees the acknowledge through an ``sdm_sync``, ends the
+   transfer with OKAY or ERROR and lowers the request. After a read it
+   loads its 256-bit read capture buffer (CAPTURE0 to CAPTURE7) from the
+   port's capture register in the cycle in which the synchronized
+   acknowledge rises.
+6. The port sees the request low and lowers the acknowledge. The slave
+   starts the next command only after it has seen the acknowledge low.
+
+Data cross only while held, and each side takes them only once the
+synchronized request or acknowledge shows them stable. Only the request,
+the acknowledge and the two state machines are reset. The command, the
+staging word, the capture registers and the result bit have no reset,
+so a reset of one side never changes data that the other side is
+taking. The port's request synchronizer resets to 1, and after its own
+reset the port waits until it sees the request low, so a request left
+over from before a core reset is never carried out.
+
+Read-back path
+~~~~~~~~~~~~~~
+
+A table read selects one of eight 256-bit tables, up to about 300 um
+from the table port. An AND-OR chain through the lanes gathers the word.
+Each lane ANDs its table's read data with its select bit and ORs the
+result into the word coming from the lane beyond it. One chain runs
+south from lane 0 to lane 3 and one north from lane 7 to lane 4, and
+the two meet at the table port. At most 256 wires therefore cross any
+lane boundary, where a multiplexer at the port would need 2,048 wires at
+mid-height. A noise read takes the noise table's word instead,
+zero-extended to 256 bits.
+
+Clocks, crossings and resets
+----------------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``core_clk``
+     - 927.5 ps
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - Fabric
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous. Setup is signed off at SS (0.63 V,
+100 C) and hold at every corner, with 5% OCV on cells and nets and 10%
+on the memories, which have only a typical view. In ``func``,
+``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1.
+
+Crossings
+~~~~~~~~~
+
+Every signal that passes between the clocks goes through an
+``sdm_sync``, or is held data that is taken only when a synchronized
+signal shows it stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - RUN
+     - Slave (``hclk``)
+     - Table port (``core_clk``)
+     - ``sdm_sync``, whose output the lanes and the slot register share
+   * - IDLE
+     - Table port
+     - STATUS
+     - ``sdm_sync``
+   * - Request
+     - Slave
+     - Table port
+     - ``sdm_sync``
+   * - Acknowledge
+     - Table port
+     - Slave
+     - ``sdm_sync``
+   * - Command, staging word
+     - Slave
+     - Table port
+     - Held, taken after the synchronized request rises
+   * - Result bit, capture register
+     - Table port
+     - Slave
+     - Held, taken when the synchronized acknowledge rises
+   * - ``core_rst_n``
+     - Port, asynchronous
+     - ``core_clk`` and ``hclk``
+     - ``sdm_reset_sync``, then ``sdm_sync``
+   * - Noise words
+     - Slave, write port
+     - Noise register, read port
+     - Two-clock memory, never written while it can be read
+
+Each of these paths, and each path from the asynchronous
+``core_rst_n``, is bounded in the SDC by ``set_max_delay
+-ignore_clock_latency`` of one period of the receiving clock, with
+``set_false_path -hold``. Held data are taken at least two receiving
+periods after they are launched, so that bound keeps them settled.
+
+Resets
+~~~~~~
+
+In each clock domain ``core_rst_n`` passes an ``sdm_reset_sync`` and then
+an ``sdm_sync`` before any other register uses it. The reset
+synchronizer asserts its output asynchronously, releases it on the
+second clock edge, and is bypassed by ``test_mode``. Its output can
+change at any moment on assertion, so it must not reach ordinary
+synchronous logic. A state machine that took it directly could see the
+assertion in some flops and not in others, and a waiting table command
+could then end with no state active and hold the bus for good. The
+``sdm_sync`` output changes only on a clock edge and is the reset that
+the other registers use. On ``core_clk`` it resets the valid pipelines
+of the lanes and tiles, the RUN and request synchronizers, the table
+port and ``east_valid``. On ``hclk`` it is CORE_RESET. Every other
+register has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. The datapath registers have none.
+
+``hresetn`` resets the slave synchronously and directly. AHB releases it
+on an ``hclk`` edge, so it needs no synchronizer, and the slave takes a
+transfer whose address phase is sampled at the first edge after the
+release.
+
+What each reset alone does at every port and register is given in the
+interface document, section Resets. Its cycle counts follow from this
+structure. After ``core_rst_n`` falls the ``sdm_sync`` passes the
+assertion after two edges, so the valid registers, and ``east_valid``,
+are cleared at the third. After ``core_rst_n`` rises the reset
+synchronizer releases at the second edge and the ``sdm_sync`` at the
+fourth. The RUN synchronizer, held clear until then, shows RUN after the
+sixth edge, so the first group accepted is the one sampled at the
+seventh.
+
+Stale acknowledge
+~~~~~~~~~~~~~~~~~
+
+A fabric reset can cut a command short while the table port is still
+working on it. The slave then leaves reset with its request low, while
+the port's acknowledge has yet to rise or to fall. A new command sent at
+once could reach the port before it had seen the request low, and the
+old acknowledge would then end the new command with the old command's
+data. After ``hresetn`` the slave therefore holds the first table
+command until 16 ``hclk`` cycles (40 ns) have passed since the release
+and it sees the acknowledge low.
+
+The table port's longest time from a request to its acknowledge being
+seen low again is about 17 ns. It takes up to 3 core cycles to see the
+request, about 4 to carry out the command and 3 to see the request fall,
+and the slave takes 3 ``hclk`` cycles to see the acknowledge low, which
+gives 10 x 0.9275 ns + 3 x 2.5 ns. The wait covers a command whose
+acknowledge has not yet risen, and the check of the acknowledge covers
+one whose acknowledge is still high.
+
+Clock gating
+------------
+
+Datapath registers are clocked through an ``sdm_clock_gate``
+(``ICGx1_ASAP7_75t_R``) per group. A gate is enabled by the valid that
+its registers' stage loads at the same edge, which is the valid of the
+stage ahead and is known a cycle early. A register is therefore clocked
+exactly when a symbol enters it, the first symbol after a gap included,
+and holds its value otherwise. This is why ``east_llr`` holds its last
+value while ``east_valid`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Enable
+   * - Tile
+     - Each stage, edges 2 to 8
+     - The valid loaded at that edge
+   * - Feeder, each lane
+     - West input register
+     - ``west_valid`` qualified by the synchronized RUN
+   * - Feeder, each lane
+     - Sample delay register
+     - The lane's valid of edge 0
+   * - Feeder, mid-height
+     - Slot register, noise register
+     - The valid loaded at the same edge
+   * - East column, each lane
+     - East output register
+     - The tile's ``east_valid``
+   * - Table port and slave
+     - Write, capture and staging registers
+     - Their load conditions
+
+The valid pipeline is not gated, nor are the synchronizers and state
+machines. ``test_mode`` opens every gate through its test enable, so
+that every flop shifts in ``shift``.
+
+Test
+----
+
+The design has full scan. Synthesis maps every flop apart from those of
+the reset synchronizers to ``DFFHQNx1_ASAP7_75t_R``, and the scan step
+replaces each with ``SDFHx1_ASAP7_75t_R``. The
+ASAP7 scan flops have only an inverted output (QN), so every flop of a
+chain inverts, and a chain of n flops delivers ``scan_in`` inverted n
+times. The scan shift simulation expects that.
+
+The chains are stitched by location after placement, separately for
+each clock domain. Each tile has two chains, stitched in the tile's own
+flow and brought out to the top's scan ports. The top has three
+``core_clk`` chains and one ``hclk`` chain. Their bits on ``scan_in`` and
+``scan_out`` are given in the interface document, section Test ports. No
+chain ends on a synchronizer's first stage, so that ``scan_out`` never
+carries a flop that can be metastable in operation. In ``shift`` both
+clocks run at 100 MHz.
+
+The reset synchronizers' flops use an asynchronous clear
+(``DFFASRHQNx1_ASAP7_75t_R``) and are not scanned. ``test_mode``
+bypasses them, so in test the reset that the rest of the design sees
+comes from ``core_rst_n`` through the scanned ``sdm_sync`` flops.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is about 175 um wide and 700 um tall. The eight candidate
+tables, 84.0 um tall each, stack to 672 um at an 84 um pitch, and the
+rows above and below the stack bring the height to about 700 um. An
+outline about four times as tall as wide then gives 175 um. From west to
+east the top has five columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Contents
+   * - SRAM column
+     - 33.25 um
+     - The eight candidate tables, lane 0 at the north, mirrored so that
+       their pins face east
+   * - Feeder channel
+     - 12 um at most
+     - Each lane's feeder beside its table. At mid-height the noise
+       table, the slot and noise registers, the ``core_clk`` reset
+       synchronizers and the table port
+   * - Tile column
+     - About 72 um
+     - The eight tiles, each beside its own table at the same pitch
+   * - East channel
+     - 12 um at most
+     - Routes from the tiles' east pins
+   * - East column
+     - About 46 um
+     - Each lane's east output register beside its tile. At the north
+       end the AHB slave and every other ``hclk`` register
+
+The first four columns need about 129 um, and the east column takes the
+remaining 46 um. The top's own 14,000 cells, about 1,400 um\ :sup:`2` at
+0.1 um\ :sup:`2` each, fill only a small part of the channels and the
+east column, so the outline is set by the memories, the tiles and the
+pin edges rather than by the top's cell area.
+
+``fakeram7_256x256`` is 33.25 x 84.0 um and has all its pins on one
+edge, on M4. Mirrored about its vertical axis, that edge faces east, so
+the read data cross the feeder channel straight into the tile's west
+pins. The tiles stand at the tables' 84 um pitch, which leaves channels
+of 12 um between them. The noise table ``fakeregfile_32x46``
+(6.08 x 16.8 um) fits in the feeder channel.
+
+The memories block M1 to M4. Each lane's 32 sample pins lie on the west
+edge beside its table and run over it on M6. Top signals route up to M7,
+which also crosses the tiles, since the tiles stop at M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``west_sym``, each lane beside its table. ``core_clk``,
+       ``core_rst_n``, ``west_valid`` and ``west_slot`` at mid-height
+   * - East
+     - ``east_llr``, each lane beside its tile. ``east_valid`` at
+       mid-height
+   * - North
+     - ``hclk``, ``hresetn`` and the AHB ports
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+
+Tile
+~~~~
+
+The tile is near-square, about 72 um on a side. Its estimate of 27,000
+cells holds about 2,000 flops of 0.36 um\ :sup:`2` and otherwise mostly
+adders, comparators and multiplexers below 0.1 um\ :sup:`2`, about
+0.10 um\ :sup:`2` a cell on average. The 2,700 um\ :sup:`2` of cells at
+the starting utilization of 52% need 5,200 um\ :sup:`2`, a square of
+72 um, which fits the 84 um pitch with a 12 um channel. The flow derives
+the outline from the synthesized area at that utilization, and the
+measured area and outline are in the tile's run records.
+
+The tile uses M1 to M6 for signals and supplies. Its inputs are on the
+west edge, its LLRs on the east edge and its test pins on the south
+edge. At CANDIDATES = 12 the west edge carries 272 inputs besides
+``core_clk`` (32 sample, 192 candidate and 46 noise bits, ``west_valid``
+and ``core_rst_n``) on M4 and M6, whose 72 um offer about 1,500 and
+1,100 tracks, so the pins are no constraint. The data flow runs west to
+east: the distances and the weight register near the inputs, candidate
+assembly next, the min-reduction network at the centre, and LLR forming
+beside the east edge. The network's per-layer track usage is recorded
+in the tile's run record.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's grid uses M1 to M6, and its supply pins are M6 straps. The
+top's grid rises to M8 and M9 and reaches the tiles' straps and the
+memories' M4 supply pins. Sign-off feeds each rail at bump positions on
+a 50 um pitch, not over every strap.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The tile takes 1.0%, from its own pins, and
+the top 2.0%, from the bumps to the tile and memory pins. The top takes
+the larger share because its grid carries the current of all eight
+tiles and nine memories, while a tile's grid carries its own current
+over 72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Power counted
+     - Source
+   * - Candidate table, each
+     - 5 mW
+     - About 3.0 mW from its Liberty clocked at 1.078 GHz, and 2.0 mW
+       added in the sign-off configuration
+   * - Noise table
+     - About 4 mW
+     - Its Liberty, which already exceeds the stated 1 mW, so nothing is
+       added and its share of the drop is pessimistic
+   * - Tile, each
+     - Its own sign-off power
+     - The tile's sign-off under the sustained workload
+   * - Top's own cells
+     - The top's analysis
+     - The top's sign-off under the sustained workload
+
+A tile's Liberty view carries no power tables, so the top's analysis
+would otherwise see the tiles draw nothing. Each tile's power is taken
+from its own sign-off under the sustained workload into the top's
+IR-drop analysis, and the top's total is checked to include eight
+tiles. The memory figures rest on the kit's typical-only models and are
+estimates.
+
+Budgets
+-------
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS a stage from register to register has about 715 ps for logic and
+wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 927.5
+   * - Clock to output of ``SDFHx1_ASAP7_75t_R``
+     - -115
+   * - Setup
+     - -33
+   * - Setup uncertainty
+     - -28
+   * - Clock skew and OCV on the clock, about
+     - -37
+   * - Logic and wire, about
+     - 715
+
+This is the delay that the timer sees with the 5% late derate, about
+680 ps before it. A 16 x 10 multiply with saturation needs about 19 gate
+levels, which fits on LVT and not on RVT, so the weighted terms use LVT
+or take two stages.
+
+Table read
+~~~~~~~~~~
+
+A candidate table's read takes 218 ps in its Liberty, 240 ps with the
+10% derate of a typical-only view. The word then has
+927.5 - 240 - 33 - 28 - 37 = about 590 ps to cross the feeder channel
+and reach the tile input register, which the tile's ``west_cand``
+budget divides between the levels.
+
+Table input hold
+~~~~~~~~~~~~~~~~
+
+The tables' inputs need 50 ps of hold at every corner, 55 ps derated,
+and 63 ps with the hold uncertainty. A register driving them directly
+gives about 45 ps at FF, so each such net gets a hold buffer: the 256
+write-data nets from the table port to all eight tables, and about 80
+address and control nets in the lanes (eight address bits, chip enable
+and write enable in each), about 340 nets in all. They launch on the
+rising edge. A falling-edge launch would save the buffers but leave only
+463.75 - 115 - 55 - 28 = about 265 ps for the up to 330 um of write data
+to tables 0 and 7.
+
+Noise broadcast
+~~~~~~~~~~~~~~~
+
+The noise register at mid-height drives its 46 bits to all eight tiles.
+Tiles 0 and 7 are centred 3.5 pitches (294 um) from mid-height, and with
+the spread of their pins and the way into the channel the word travels
+up to about 350 um in one cycle, buffered on M7.
+
+Tile ports
+~~~~~~~~~~
+
+Every tile port is registered inside the tile, so every path across
+the tile boundary runs from one register to another, and its budget
+divides the cycle between the top and the tile. Budgets count from the
+mean clock arrival at the registers, every minimum is 0, and they are
+set in the tile's own sign-off configuration. The inputs are driven by
+``BUFx4_ASAP7_75t_R``, which stands for the top's buffer at the
+boundary, and the outputs are loaded with 5 fF, which covers up to 12 um
+of channel wire and the receiving pin. The tile's part of an input path
+is 927.5 - budget - 33 - 28 - 37 ps, and of an output path
+927.5 - budget - 115 - 28 - 37 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+     - Top's part
+     - Tile's part
+   * - ``west_sym``, ``west_valid``
+     - in
+     - 300 ps
+     - 115 ps clock to output of the lane's register beside the tile,
+       then at most 12 um of channel, with ample margin
+     - About 530 ps to the tile input register
+   * - ``core_rst_n``
+     - in
+     - 300 ps
+     - The synchronized reset from mid-height to tiles 0 and 7, about
+       300 um of buffered M7 in about 185 ps after its register. This
+       is the tightest input at the top
+     - About 530 ps, in which the reset reaches the valid pipeline and
+       through it the enable of every stage gate
+   * - ``west_cand``
+     - in
+     - 460 ps
+     - The table's 240 ps derated read, then about 220 ps for its output
+       into the 12 um channel
+     - About 370 ps to the tile input register
+   * - ``west_noise``
+     - in
+     - 600 ps
+     - 115 ps clock to output of the noise register, then about 485 ps
+       for up to 350 um and a fanout of eight tiles
+     - About 230 ps, so the weight register sits by the west edge
+   * - ``east_llr``, ``east_valid``
+     - out
+     - 300 ps
+     - At most 12 um of channel, the boundary buffer and the east
+       register's 33 ps setup
+     - About 450 ps from the tile output register to its pin
+
+Each level is signed off against its own part, and the project's flat
+timing run checks the whole path across the boundary.
+
+Top ports
+~~~~~~~~~
+
+The west and east budgets come from the neighbours: carrier recovery
+abuts the west edge and the FEC deinterleaver lies across a channel on
+the east. The AHB hub is distant. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. For ``hclk``
+the skew and OCV on the clock are taken as about 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+     - Top's part
+   * - ``west_sym``, ``west_valid``, ``west_slot``
+     - in
+     - 370 ps
+     - About 460 ps. The sample pins lie beside their lanes, and their
+       wires cross the 33.25 um table on M6. ``west_valid`` enters at
+       mid-height and reaches the valid register and the input gate of
+       every lane, up to about 300 um away
+   * - ``east_llr``, ``east_valid``
+     - out
+     - 465 ps
+     - About 280 ps from the east output register to its pin beside it
+   * - ``ahb_*`` inputs
+     - in
+     - 1.25 ns
+     - About 1.1 ns from the north pins to the slave's registers
+   * - ``ahb_*`` outputs
+     - out
+     - 1.25 ns
+     - About 1.0 ns from the slave's registers to the pins
+
+A path from an AHB input straight to an AHB output would have
+2,500 - 1,250 - 1,250 - 75 ps, less than nothing, so every AHB output
+comes from a register of the slave with no logic from an AHB input on
+its way.
+
+Sizes
+-----
+
+The planned 230,000 placed cells are 8 x 27,000 in the tiles and 14,000
+of the top's own. The cell ceilings in the sign-off limits are twice the
+estimates, 54,000 for the tile and 28,000 for the top. At most 32% of
+the cells at each level are SLVT.
+
+Choice of CANDIDATES
+~~~~~~~~~~~~~~~~~~~~
+
+CANDIDATES sets how many table slots the tile uses. Candidate assembly
+and the min-reduction network grow with it, and the distance stages do
+not. It starts at 12. After the first synthesis it is set, within 8 to
+16, to the value that brings the tile nearest 27,000 cells, and it is
+then frozen together with the reference model and the standard tables.
+No logic is added to reach a size, and the throughput stays at eight
+symbols per cycle. The value is the default of the define
+``SDM_CANDIDATES``, and the tile is never instantiated with an
+override. The cell counts at 12 and at the chosen value are in the run
+record of the first synthesis.
+
+Not yet fixed
+-------------
+
+The following are settled by the runs and recorded there.
+
+- The latency. The pipeline above is the planned one. Up to five stages
+  may be added where trial synthesis or placement shows a path that
+  can't be met, most likely in the weighted terms or LLR forming. The
+  latency then stays at most 14 cycles and the same for every symbol,
+  it is fixed at RTL freeze, and this document and the interface
+  document give the final value.
+- CANDIDATES, set after the first synthesis.
+- The tile's outline and utilization, derived here from the estimate.
+  The frozen outline joins the sign-off limits at RTL freeze.
+- The number of hold buffers on the table inputs, the scan chain
+  lengths and the shares of LVT and SLVT cells.
+- The block's power and IR drop, which come from the top's sign-off
+  power and IR report.

@@ -1,0 +1,180 @@
+GONDOLA-SDM design review
+=========================
+
+The plan of GONDOLA-SDM was reviewed against the requirements before any
+design work. The review worked concrete cases through the plan and kept
+only faults that it could show with a failing case. Findings R1 to R12
+come from that plan review, and R13 to R15 were found afterwards by
+reading the plan. Every fix is part of the specification. A later change
+to the architecture is reviewed in the same way and adds its rows here.
+
+Runs named "not yet run" have not been made, so their findings are still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Samples (24, 24, 24, 24) address cell 0xAA. Slot 0 holds a
+       bit-0-clear point with metric 0 and slot 13 the only bit-0-set
+       point, with metric 576. With weights of 256 and scale 5 the
+       arithmetic over all slots gives LLR(0) = 18, but a tile with 12
+       candidates never sees slot 13 and gives +31.
+     - Serious
+     - The minima are defined over slots 0 to CANDIDATES-1 only. Higher
+       slots are stored and read back but never used, and the standard
+       tables list each cell's candidates nearest first with a stated
+       tie-break.
+     - Bench runs ``edges`` (a valid candidate above CANDIDATES) and
+       ``random_tables`` (two seeds) at the frozen CANDIDATES
+   * - R2
+     - The tile's cell count, rather than timing, chooses CANDIDATES
+       within 8 to 16, so the value can move away from 12 for size
+       alone.
+     - Moderate
+     - None. The requirements tie the candidate count to the tile's size
+       estimate and accept 8 to 16 after trial synthesis. The value is
+       frozen with the reference model and the standard tables, and no
+       logic is added to reach a size.
+     - Run record of the first synthesis, with the cell count at 12 and
+       at the chosen value
+   * - R3
+     - The host writes the noise word of slot 5 and can't read it back,
+       because the noise table's only read port is on ``core_clk`` and
+       addressed by ``west_slot``.
+     - Minor
+     - The table port drives the noise table's read address while the
+       block is idle and returns the word through the read capture
+       register (noise read, OP 2).
+     - Bench run ``registers`` (noise words written and read back)
+   * - R4
+     - The point (+24, -72, +24, +72) has lattice index 0xE2 with XI in
+       bits [1:0], but 0x8B if XI is taken as the first field of a
+       concatenation, so a table writer and the tile can disagree.
+     - Minor
+     - The lattice index is given by bit ranges, XI in [1:0] to YQ in
+       [7:6].
+     - Bench run ``edges`` (a lone valid candidate whose four level codes
+       all differ)
+   * - R5
+     - With ``hresetn`` through a two-stage synchronizer, the slave is
+       still in reset at the first two ``hclk`` edges after the release.
+       A RUN=1 write there ends with OKAY and changes nothing.
+     - Serious
+     - ``hresetn`` resets the slave synchronously and directly, since AHB
+       releases it on an ``hclk`` edge.
+     - Bench run ``fabric_reset`` (a register write and read in the first
+       ``hclk`` cycle after ``hresetn`` rises)
+   * - R6
+     - An address register gated by its own stage's valid, or launched
+       on a falling edge behind a rising-edge gate, is not clocked for
+       the first symbol after a gap, and the table reads the previous
+       cell.
+     - Moderate
+     - The registers after edge k are gated by the valid of the stage
+       that loads them, and nothing launches on a falling edge.
+     - Bench runs ``gaps`` (single symbols separated by 1 to 20 idle
+       cycles, after RUN rises and after a core reset) and ``workload``
+       (one latency over all symbols)
+   * - R7
+     - A table command right after a RUN=1 write is judged while RUN
+       still reads 0, and its request reaches the core after RUN does.
+       The table write then collides with a symbol read.
+     - Moderate
+     - The table port carries out a command only while its own
+       synchronized RUN is 0 and its pipeline is empty, and refuses it
+       otherwise. The slave judges a table access only after a CTRL
+       write ahead of it has taken effect.
+     - Bench run ``run_change`` (RUN=1 and a command back to back, and
+       RUN=0 followed at once by a command with symbols in flight)
+   * - R8
+     - A core reset arrives while a command waits. The core's cleared
+       synchronizer still sees the request high after its reset and
+       writes the cell after the slave has answered ERROR, and a
+       one-cycle core reset can be missed, so that the command ends with
+       OKAY.
+     - Moderate
+     - CORE_RESET comes from an ``sdm_reset_sync`` on ``hclk`` that
+       ``core_rst_n`` clears directly. After its own reset the table port
+       waits for the request to be low, and a command ended by a core
+       reset has written its cells once or not at all.
+     - Bench run ``core_reset`` (core resets of 1 and 5 cycles during a
+       table write, then a read-back of the cell and its neighbours)
+   * - R9
+     - A fabric reset during a command resets the command and staging
+       registers at the next ``hclk`` edge while the core is taking them,
+       so mixed bits can be written into another cell.
+     - Moderate
+     - Only the request, the acknowledge and the state machines are
+       reset. Each side starts a new transfer only after it has seen the
+       other side's signal low.
+     - Bench run ``fabric_reset`` (``hresetn`` asserted in each ``hclk``
+       cycle of a table write, then a read-back of every cell that the
+       command could reach)
+   * - R10
+     - With the scan flop's clock-to-output of about 115 ps and setup of
+       about 33 ps at SS, a stage has about 715 ps, not 760 ps. The
+       weighted-term stage (a 16 x 10 multiply, shift and saturation,
+       about 19 gate levels) needs 760 to 800 ps on RVT.
+     - Moderate
+     - The stage budget is 715 ps. The weighted terms and LLR forming
+       may each take two stages or use LVT, and up to five stages may be
+       added within the limit of 14 cycles.
+     - Run records of the first synthesis and of the trial placement,
+       with timing at SS including scan flops, clock gates, OCV and
+       uncertainty
+   * - R11
+     - Sign-off adds the configured macro power to each memory's own
+       Liberty power, about 3.0 mW for a candidate table at 1.078 GHz and
+       about 4 mW for the noise table. Adding the full 5 mW and 1 mW on
+       top counts the memories twice.
+     - Moderate
+     - 2.0 mW is added to each candidate table, so that each counts
+       5 mW, and nothing is added to the noise table, whose share of the
+       drop is then pessimistic.
+     - The top's sign-off power and IR report, each table's power read
+       from its instance line. Not yet run
+   * - R12
+     - A falling-edge launch of the table write data leaves about 265 ps,
+       and the data must travel up to 330 um to tables 0 and 7, so setup
+       fails.
+     - Minor
+     - Address and write data launch on the rising edge, and about 340
+       nets get hold buffers.
+     - The top's hold report at FF on the table inputs. Not yet run
+   * - R13
+     - A reset synchronizer's output falls asynchronously. Where it
+       resets ordinary synchronous logic directly, some flops of a state
+       machine take the assertion at an edge and others don't, so a
+       waiting table command can end with no state active and the bus
+       held for good.
+     - Serious
+     - An ``sdm_sync`` follows every ``sdm_reset_sync``, and only its
+       output resets other registers.
+     - Bench run ``core_reset``, and the crossings check of sign-off
+   * - R14
+     - A fabric reset cuts a command short while the core still works on
+       it. A new command sent at once reaches the core before it has seen
+       the request low, and the old acknowledge ends the new command with
+       the old command's data.
+     - Moderate
+     - After ``hresetn`` the first table command waits until 16 ``hclk``
+       cycles (40 ns) have passed and the acknowledge is seen low. The
+       table port's longest time from a request to its acknowledge being
+       seen low is about 17 ns.
+     - Bench run ``fabric_reset``
+   * - R15
+     - A tile's Liberty view carries no power tables, so the top's
+       IR-drop analysis sees the tiles draw nothing and passes on the
+       memories and the top's own cells alone.
+     - Serious
+     - Each tile's power is taken from its own sign-off under the
+       sustained workload into the top's analysis, and the top's total is
+       checked to include eight tiles.
+     - The top's sign-off power and IR report. Not yet run
