@@ -140,7 +140,10 @@ AHB-Lite slave ports
 A transfer is sampled at a rising edge of ``hclk`` at which ``hresetn``,
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1. Register
 accesses complete with zero wait states. A table command (a write to
-CMD) holds ``ahb_hreadyout`` at 0 until the table port has answered.
+CMD) always has at least one wait state, and holds ``ahb_hreadyout`` at 0
+until the table port has answered. The slave judges the command in the
+second cycle of its data phase, so that no bus output depends
+combinationally on a bus input.
 ERROR is the standard two-cycle response: ``ahb_hresp`` is 1 in both
 cycles and ``ahb_hreadyout`` is 0 in the first. ``ahb_hrdata`` is 0 in
 every cycle that does not end a read with OKAY.
@@ -277,7 +280,8 @@ Table commands
 A table command ends with OKAY when the table port has carried it out,
 and with ERROR when it is refused. A refused command changes no table,
 no capture word and no register. The slave refuses at once, without
-sending the command, while RUN is 1, IDLE is 0 or CORE_RESET is 1. The
+sending the command, after the first wait state, while RUN is 1, IDLE is
+0 or CORE_RESET is 1, and for OP 3. The
 table port refuses a command that reaches it while its own synchronized
 RUN is 1 or while a symbol is still in its pipeline (fewer than 10 core
 cycles since the last accepted symbol). A command waiting for the table
@@ -357,8 +361,9 @@ What each reset does
      - Unaffected. Groups already accepted complete.
    * - AHB outputs
      - Unaffected. A command waiting for the table port ends with ERROR.
-     - While ``hresetn`` is 0, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is
-       0 and no transfer is sampled. A waiting command is dropped.
+     - From the first rising edge of ``hclk`` at which ``hresetn`` is 0,
+       ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0,
+       and no transfer is sampled. A waiting command is dropped.
    * - CTRL
      - Unaffected.
      - RUN cleared.

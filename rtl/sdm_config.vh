@@ -1,0 +1,1 @@
+`define SDM_CANDIDATES 12

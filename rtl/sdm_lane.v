@@ -1,0 +1,96 @@
+module sdm_lane (
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         run,
+  input  wire         west_valid,
+  input  wire [31:0]  west_sym,
+  input  wire         port_enable,
+  input  wire         port_write,
+  input  wire [7:0]   port_addr,
+  input  wire         read_select,
+  input  wire [255:0] read_in,
+  output wire [255:0] read_out,
+  input  wire [255:0] ram_rdata,
+  output wire         ram_ce,
+  output wire         ram_we,
+  output wire [7:0]   ram_addr,
+  output wire         tile_valid,
+  output wire [31:0]  tile_sym
+);
+
+  function [1:0] region;
+    input [7:0] sample;
+    begin
+      region[1] = ~sample[7];
+      if (sample[7])
+        region[0] = sample[6:0] >= 7'd80;
+      else
+        region[0] = sample[6:0] >= 7'd48;
+    end
+  endfunction
+
+  wire        accept;
+  wire        sample_clk;
+  wire        delay_clk;
+  wire [7:0]  cell_addr;
+  reg  [31:0] sample;
+  reg  [31:0] sample_delay;
+  reg         valid0;
+  reg         valid1;
+
+  assign accept = west_valid & run;
+
+  // valid pipeline
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      valid0 <= 1'b0;
+      valid1 <= 1'b0;
+    end else begin
+      valid0 <= accept;
+      valid1 <= valid0;
+    end
+  end
+
+  // west input register
+  sdm_clock_gate u_sample_gate (
+    .clk       (core_clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    sample <= west_sym;
+  end
+
+  // cell address
+  assign cell_addr[1:0] = region(sample[7:0]);
+  assign cell_addr[3:2] = region(sample[15:8]);
+  assign cell_addr[5:4] = region(sample[23:16]);
+  assign cell_addr[7:6] = region(sample[31:24]);
+
+  // table controls, the table port takes over while it is active
+  assign ram_addr = port_enable ? port_addr : cell_addr;
+  assign ram_we = port_enable & port_write;
+  assign ram_ce = valid0 | port_enable;
+
+  // sample delay register
+  sdm_clock_gate u_delay_gate (
+    .clk       (core_clk),
+    .enable    (valid0),
+    .test_mode (test_mode),
+    .gated_clk (delay_clk)
+  );
+
+  always @(posedge delay_clk) begin
+    sample_delay <= sample;
+  end
+
+  assign tile_valid = valid1;
+  assign tile_sym = sample_delay;
+
+  // read-back chain
+  assign read_out = read_in | (ram_rdata & {256{read_select}});
+
+endmodule
