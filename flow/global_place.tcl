@@ -1,0 +1,16 @@
+source flow/open.tcl
+load_checkpoint pdn
+read_constraints $::env(SDC_FLOW)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# spread the cells, place the pins against them, then place for timing and routability
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/$::env(LEVEL)/pins.tcl
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/stitch.tcl
+
+check_constrained
+check_macros
+report_stage global_place
+save_checkpoint global_place

@@ -1,0 +1,38 @@
+# design
+DESIGN = sdm_tile
+RTL_FILES = $(wildcard $(RTL_DIR)/sdm_*.v)
+VT_LIST = LVT RVT
+
+# synthesis
+SYNTH_FLATTEN = 1
+SYNTH_ABC_SCRIPT = +strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+
+# constraints
+SDC_FLOW = constraints/sdm_tile/flow.sdc
+SDC_MODES = constraints/sdm_tile/func.sdc constraints/sdm_tile/shift.sdc
+# OpenSTA passes no clock edge through a clock gate that test_mode holds open, so the registers
+# behind the gates are untimed in shift. Sign-off times them.
+SDC_UNTIMED_MODES = constraints/sdm_tile/shift.sdc
+
+# scan
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_CHAINS = 2
+SCAN_ASYNC_FLOPS =
+
+# floorplan
+FLOORPLAN_UTILIZATION = 52
+FLOORPLAN_ASPECT_RATIO = 1.0
+FLOORPLAN_CORE_SPACE = 1.08
+ROUTING_LAYERS = M2-M6
+CLOCK_ROUTING_LAYERS = M4-M6
+PIN_LAYERS_HORIZONTAL = M4 M6
+PIN_LAYERS_VERTICAL = M5
+
+# power grid
+PDN_PIN_LAYER = M6
+
+# placement: setup repair may swap critical cells to SLVT, within the 32% share
+PLACE_DENSITY = 0.62
+PLACE_REPAIR_VT = SLVT
