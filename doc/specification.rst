@@ -875,8 +875,39 @@ then frozen together with the reference model and the standard tables.
 No logic is added to reach a size, and the throughput stays at eight
 symbols per cycle. The value is the default of the define
 ``SDM_CANDIDATES``, and the tile is never instantiated with an
-override. The cell counts at 12 and at the chosen value are in the run
-record of the first synthesis.
+override.
+
+The first synthesis of the tile, with the flow's own Yosys script on
+LVT and RVT cells at the slow corner, gave these counts (run record
+Tile first synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CANDIDATES
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - 8
+     - 34,710
+     - 1,533
+     - 3,790
+   * - 12
+     - 39,248
+     - 1,951
+     - 4,282
+   * - 16
+     - 44,877
+     - 2,369
+     - 4,870
+
+The 16 weighted-term multipliers take about 23,000 cells whatever the
+candidate count, so no value in the range reaches 27,000. CANDIDATES is
+therefore 8, the value nearest the estimate. At 8, a uniformly random
+symbol has a different LLR from the full sphere list about 16% of the
+time, against about 8% at 12, because fewer of each cell's candidates
+are searched. Samples cluster near the constellation points in use, so
+the figure is pessimistic.
 
 Not yet fixed
 -------------
@@ -889,7 +920,6 @@ The following are settled by the runs and recorded there.
   latency then stays at most 14 cycles and the same for every symbol,
   it is fixed at RTL freeze, and this document and the interface
   document give the final value.
-- CANDIDATES, set after the first synthesis.
 - The tile's outline and utilization, derived here from the estimate.
   The frozen outline joins the sign-off limits at RTL freeze.
 - The number of hold buffers on the table inputs, the scan chain

@@ -1,10 +1,15 @@
 import argparse
+import pathlib
+import re
 
 LEVELS = (-72, -24, 24, 72)
 DIMENSIONS = ("XI", "XQ", "YI", "YQ")
 LABEL_BITS = 7
 SLOTS = 16
-CANDIDATES = 12
+
+# the tile's candidate count, taken from the RTL's own setting
+CONFIG = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "sdm_config.vh"
+CANDIDATES = int(re.search(r"`define\s+SDM_CANDIDATES\s+(\d+)", CONFIG.read_text())[1])
 TERM_MAX = 1023
 METRIC_MAX = 1023
 LLR_MAX = 31

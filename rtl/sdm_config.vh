@@ -1,1 +1,1 @@
-`define SDM_CANDIDATES 12
+`define SDM_CANDIDATES 8
