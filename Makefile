@@ -49,7 +49,7 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: help synth scan floorplan pdn global_place place constraints check ci ci-tile clean FORCE
+.PHONY: help synth scan floorplan pdn global_place place constraints check picture ci ci-tile clean FORCE
 
 help:
 	@echo "make synth|scan|floorplan|pdn|global_place|place LEVEL=$(LEVEL)"
@@ -113,6 +113,13 @@ ci: global_place
 
 ci-tile:
 	$(MAKE) ci LEVEL=sdm_tile
+
+# layout picture: flops coloured by pipeline stage, macros blue, other cells grey
+PICTURE_STAGE ?= placed
+PYTHON_EXE ?= python3
+picture: $(OUT)/$(PICTURE_STAGE).odb
+	openroad -python -exit flow/picture_boxes.py $< flow/$(LEVEL)/picture.txt $(OUT)/reports/$(PICTURE_STAGE).boxes
+	$(PYTHON_EXE) flow/picture.py $(OUT)/reports/$(PICTURE_STAGE).boxes flow/picture_colours.txt $(OUT)/reports/$(PICTURE_STAGE).png 600 600
 
 clean:
 	rm -rf $(OUT)

@@ -9,4 +9,9 @@ if {$sdc in $::env(SDC_UNTIMED_MODES)} {
 } else {
   check_constrained
 }
+
+# slack of the mode, estimated from the placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
 puts "$sdc: clean"

@@ -17,31 +17,49 @@ sdc = ["constraints/sdm_tile/shift.sdc"]
 # tile port budgets, derived in the specification (Budgets, tile ports)
 [[timing.port]]
 name = "west_cand*"
-modes = ["func"]
 input_ns = [0.0, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "west_noise*"
-modes = ["func"]
 input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "west_*"
-modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "east_*"
-modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 5.0
+
+# chains, shifted at 100 MHz
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.0, 0.300]
 load_ff = 5.0
 
