@@ -1,0 +1,57 @@
+# design
+DESIGN = gondola_sdm
+RTL_FILES = $(RTL_DIR)/gondola_sdm.v $(wildcard $(RTL_DIR)/sdm_*.v)
+VT_LIST = LVT RVT
+
+# hardened tile and memories, as the flow reads them. The tile's views are its own once its views
+# stage has written them, and until then those of the placed tile (make tile_views).
+TILE_VIEWS = $(if $(filter 3,$(words $(wildcard $(addprefix build/sdm_tile/views/,sdm_tile.lef sdm_tile_ss.lib sdm_tile_ff.lib)))),build/sdm_tile/views,$(OUT)/views)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	$(TILE_VIEWS)/sdm_tile.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+	$(TILE_VIEWS)/sdm_tile_ss.lib
+
+# synthesis: the tile stays a black box, the memories come from their views
+SYNTH_FLATTEN = 1
+SYNTH_ABC_SCRIPT = +strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+SYNTH_BLACKBOXES = sdm_tile
+SYNTH_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# constraints
+SDC_FLOW = constraints/gondola_sdm/flow.sdc
+SDC_MODES = constraints/gondola_sdm/func.sdc constraints/gondola_sdm/shift.sdc
+# with test_mode at 1 OpenSTA passes no clock edge through the clock gates, so the registers
+# behind them are untimed in shift; sign-off times them
+SDC_UNTIMED_MODES = constraints/gondola_sdm/shift.sdc
+
+# scan: the tiles' chains pass through on bits 0 to 15, the top's own chains are per clock
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:hclk
+SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2*
+# a synchronizer's first stage may go metastable, so it never drives a scan output
+SCAN_NOT_LAST = *_sync.stage1$$*
+
+# floorplan: widths of the columns west to east, in um, the table and tile columns by their views
+FLOORPLAN_CORE_SPACE = 1.08
+FLOORPLAN_FEEDER_WIDTH = 30
+FLOORPLAN_EAST_CHANNEL = 10
+FLOORPLAN_EAST_COLUMN = 26
+FLOORPLAN_TILE_CHANNEL = 12
+FLOORPLAN_HALO_X = 2.16
+FLOORPLAN_HALO_Y = 0.54
+ROUTING_LAYERS = M2-M7
+CLOCK_ROUTING_LAYERS = M4-M7
+PIN_LAYERS_HORIZONTAL = M6
+PIN_LAYERS_VERTICAL = M7
+
+# power grid
+PDN_PIN_LAYER = M9
+
+# placement: setup repair may swap critical cells to SLVT, within the 32% share
+PLACE_DENSITY = 0.5
+# the routability estimate sees no tracks over the tiles and never converges, while the global
+# route of this placement shows no overflow
+PLACE_ROUTABILITY = 0
+PLACE_REPAIR_VT = SLVT
