@@ -71,8 +71,9 @@ Datapath ports
      - 1
      - ``east_llr`` carries the eight symbols accepted 9 cycles earlier.
 
-All datapath ports are sampled and driven on the rising edge of
-``core_clk``. ``east_llr`` holds its last value while ``east_valid`` is 0.
+Symbol s of a group is demapped with candidate table s, and all eight use
+the noise word of the group's slot. All datapath ports are sampled and
+driven on the rising edge of ``core_clk``. ``east_llr`` holds its last value while ``east_valid`` is 0.
 There is no back-pressure: the block accepts a symbol group in every
 cycle in which ``west_valid`` is 1 and the core's synchronized RUN is 1,
 and ignores ``west_valid`` otherwise.
@@ -280,8 +281,9 @@ Table commands
 A table command ends with OKAY when the table port has carried it out,
 and with ERROR when it is refused. A refused command changes no table,
 no capture word and no register. The slave refuses at once, without
-sending the command, after the first wait state, while RUN is 1, IDLE is
-0 or CORE_RESET is 1, and for OP 3. The
+sending the command, while RUN is 1, IDLE is 0 or CORE_RESET is 1, and
+for OP 3. Such a refusal takes three data-phase cycles: one wait state
+and the two ERROR cycles. The
 table port refuses a command that reaches it while its own synchronized
 RUN is 1 or while a symbol is still in its pipeline (fewer than 10 core
 cycles since the last accepted symbol). A command waiting for the table
@@ -319,8 +321,11 @@ Where requests meet
        0 or by the table port because its pipeline is not empty.
    * - RUN and the datapath
      - RUN changes with symbols in flight
-     - The change reaches the core 2 to 3 core cycles after the
-       ``hclk`` edge that ends the CTRL write. The groups accepted are
+     - The change reaches the core between the 2nd and the 4th rising
+       edge of ``core_clk`` after the ``hclk`` edge that ends the CTRL
+       write. In simulation the first group accepted after RUN rises is
+       sampled at the 3rd edge, and the last one before RUN falls at the
+       2nd. The groups accepted are
        exactly those sampled while the synchronized RUN is 1, so a stop
        loses none of the groups already accepted and a start never
        accepts half a group. Which group is the first or last one

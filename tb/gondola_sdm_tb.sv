@@ -415,6 +415,7 @@ module gondola_sdm_tb;
   int traffic_mode;
   int valid_percent;
   int boundary_percent;
+  int near_percent;
   bit [7:0] cell_pool [$];
   bit [4:0] slot_pool [$];
 
@@ -432,7 +433,15 @@ module gondola_sdm_tb;
       2'd2: begin low = 0; high = 47; level = 24; end
       default: begin low = 48; high = 127; level = 72; end
     endcase
-    if (rand_range(0, 99) < boundary_percent)
+    // near the middle between two levels the two hypotheses of a bit nearly tie
+    if (rand_range(0, 99) < near_percent)
+      case (region)
+        2'd0: sample_in = 8'(-49 - rand_range(0, 3));
+        2'd1: sample_in = (rand32() % 2) ? 8'(-48 + rand_range(0, 3)) : 8'(-1 - rand_range(0, 3));
+        2'd2: sample_in = (rand32() % 2) ? 8'(rand_range(0, 3)) : 8'(47 - rand_range(0, 3));
+        default: sample_in = 8'(48 + rand_range(0, 3));
+      endcase
+    else if (rand_range(0, 99) < boundary_percent)
       case (rand_range(0, 2))
         0: sample_in = low[7:0];
         1: sample_in = high[7:0];
@@ -753,6 +762,7 @@ module gondola_sdm_tb;
     traffic_mode = TRAFFIC_OFF;
     valid_percent = 100;
     boundary_percent = 10;
+    near_percent = 0;
     core_checks = 0;
     count_deliveries = 0;
     deliveries = 0;

@@ -118,7 +118,7 @@ task automatic test_random();
   start_run();
   pick_cells(40, cells);
   foreach (cells[i]) begin
-    word = random_word();
+    word = (i % 2) ? random_word() : standard_word[cells[i]];
     load_cell(cells[i], 8'hff, word);
     repeat (rand_range(1, 3)) begin
       for (int chunk = 0; chunk < 8; chunk++)
@@ -141,6 +141,7 @@ task automatic test_random();
   cell_pool = cells;
   use_all_slots();
   boundary_percent = 15;
+  near_percent = 15;
   valid_percent = 70;
   traffic_mode = TRAFFIC_RANDOM;
   wait_core(30);
@@ -157,7 +158,7 @@ task automatic test_random();
   report_latency();
 endtask
 
-// boundaries, saturation, empty hypotheses, extreme scales, review cases
+// boundaries, saturation, empty hypotheses, extreme scales, unused slots, lattice order
 logic [387:0] vector_line [0:1023];
 
 task automatic check_vectors(input string path, input int candidates);
@@ -208,7 +209,7 @@ task automatic test_edges();
   check_vectors("tests/cases/vectors_c16.hex", 16);
   start_run();
 
-  // noise slots: review cases, saturation, zero weights, every kind of scale
+  // noise slots: directed cases, saturation, zero weights, every kind of scale
   noise[0] = noise_word(256, 5);
   noise[1] = noise_word(16, 4);
   noise[2] = noise_word(1023, 0);
@@ -256,7 +257,7 @@ task automatic test_edges();
   for (int j = 0; j < 16; j++)
     words[7][16*j +: 16] = candidate(8'(rand32()), 7'(j * 9));
 
-  // the review's cases, computed by hand
+  // slot-13 and lattice-order cases, computed by hand
   r1_symbol = {8'd24, 8'd24, 8'd24, 8'd24};
   result = demap(r1_symbol, words[0], noise[0], CANDIDATES);
   if (CANDIDATES <= 13 && result != {7{6'd31}})
@@ -276,7 +277,7 @@ task automatic test_edges();
     if ($signed(result[6*b +: 6]) != (lone_label[b] ? -31 : 31))
       fail($sformatf("bench model gives%s for the lone candidate", llr_text(result)));
 
-  // cells 0xaa and 0xe2 carry the review cases, the rest a word style per lane
+  // cells 0xaa and 0xe2 carry the directed cases, the rest a word style per lane
   cells.push_back(8'haa);
   cells.push_back(8'he2);
   pick_cells(16, cells);
@@ -307,7 +308,7 @@ task automatic test_edges();
   set_run(1);
   wait_core(8);
 
-  // review cases first, one group each with gaps
+  // directed cases first, one group each with gaps
   clock_edge = core_edges + 2;
   send_group(clock_edge, same_symbols(r1_symbol), 5'd0);
   send_group(clock_edge + 3, same_symbols(r4_symbol), 5'd1);
