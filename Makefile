@@ -15,20 +15,24 @@ include flow/$(LEVEL)/settings.mk
 
 EXPORTED = LEVEL OUT DESIGN RTL_DIR RTL_FILES VT_LIST PLATFORM_DIR TECH_LEF SITE THREADS CELL_LEFS \
 	SLOW_LIBS PRIMARY_SEQ_LIB REPAIR_CELLS DONT_USE TIE_HIGH TIE_LOW PASS_BUFFER TAP_CELL SCAN_FLOP SYNTH_DONT_USE \
-	$(filter SYNTH_% SDC_% SCAN_% FLOORPLAN_% ROUTING_% CLOCK_ROUTING_% PIN_% PDN_% PLACE_%,$(.VARIABLES))
+	MACRO_LEFS MACRO_LIBS \
+	FAST_LIBS TYPICAL_LIBS FILL_CELLS RCX_RULES \
+	$(filter SYNTH_% SDC_% SCAN_% FLOORPLAN_% ROUTING_% CLOCK_ROUTING_% PIN_% PDN_% PLACE_% CTS_% REPAIR_% GRT_% DRT_% USAGE_% VIEWS_% GDS_%,$(.VARIABLES))
 export $(EXPORTED)
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+PYTHON_EXE ?= python3
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
 
 # stage inputs: scripts and constraints by content, settings by value
-CONSTRAINTS = $(wildcard constraints/$(LEVEL)/*.sdc)
+CONSTRAINTS = $(filter-out $(VIEWS_SDC),$(wildcard constraints/$(LEVEL)/*.sdc))
 COMMON_VARS = LEVEL DESIGN VT_LIST LAYOUT_VT_LIST PLATFORM_DIR THREADS DONT_USE REPAIR_CELLS
 
 files_synth = flow/synth.tcl $(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh)
 vars_synth = $(filter SYNTH_% RTL_FILES TIE_% PASS_BUFFER PRIMARY_SEQ_LIB,$(EXPORTED)) YOSYS_VERSION
-files_scan = flow/open.tcl flow/scan.tcl
-vars_scan = SCAN_FLOP SCAN_ENABLE OPENROAD_VERSION
+files_scan = flow/open.tcl flow/scan.tcl $(MACRO_LEFS) $(MACRO_LIBS)
+vars_scan = SCAN_FLOP SCAN_ENABLE MACRO_LEFS MACRO_LIBS OPENROAD_VERSION
 files_floorplan = flow/open.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl
 vars_floorplan = $(filter FLOORPLAN_% PIN_%,$(EXPORTED)) SITE TAP_CELL OPENROAD_VERSION
 files_pdn = flow/open.tcl flow/$(LEVEL)/pdn.tcl
@@ -37,6 +41,20 @@ files_global_place = flow/open.tcl flow/global_place.tcl flow/stitch.tcl flow/$(
 vars_global_place = $(filter PLACE_% SCAN_% PIN_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_place = flow/open.tcl flow/place.tcl $(CONSTRAINTS)
 vars_place = $(filter PLACE_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
+files_cts = flow/open.tcl flow/corners.tcl flow/cts.tcl $(CONSTRAINTS)
+vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
+files_global_route = flow/open.tcl flow/corners.tcl flow/global_route.tcl $(CONSTRAINTS)
+vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
+files_track_usage = flow/track_usage.tcl
+vars_track_usage = $(filter USAGE_% ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
+files_detail_route = flow/open.tcl flow/corners.tcl flow/detail_route.tcl $(CONSTRAINTS)
+vars_detail_route = $(filter DRT_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) FILL_CELLS OPENROAD_VERSION
+files_final = flow/open.tcl flow/corners.tcl flow/final.tcl $(CONSTRAINTS)
+vars_final = SDC_FLOW RCX_RULES OPENROAD_VERSION
+files_gds = flow/gds.py
+vars_gds = $(filter GDS_%,$(EXPORTED)) TECH_LEF CELL_LEFS KLAYOUT_VERSION
+files_views = flow/views.tcl $(VIEWS_SDC)
+vars_views = VIEWS_SDC OPENROAD_VERSION
 
 # run a stage, keep its log and its wall time
 define run
@@ -49,12 +67,14 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: help synth scan floorplan pdn global_place place constraints check picture ci ci-tile clean FORCE
+.PHONY: help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff constraints check picture \
+	ci ci-flow ci-tile ci-model ci-top-synth ci-early clean FORCE
 
 help:
 	@echo "make synth|scan|floorplan|pdn|global_place|place LEVEL=$(LEVEL)"
+	@echo "make cts|global_route|detail_route|final|gds|views LEVEL=$(LEVEL), make signoff LEVEL=$(LEVEL)"
 	@echo "make check LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE)"
-	@echo "make ci-tile"
+	@echo "make ci-tile, make ci (the test command)"
 
 synth: $(OUT)/synth.v
 scan: $(OUT)/scan.odb
@@ -62,6 +82,12 @@ floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 global_place: $(OUT)/global_place.odb
 place: $(OUT)/placed.odb
+cts: $(OUT)/cts.odb
+global_route: $(OUT)/global_route.odb $(OUT)/reports/track_usage.rpt
+detail_route: $(OUT)/detail_route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(OUT)/views/$(DESIGN).lef $(OUT)/views/$(DESIGN)_ss.lib $(OUT)/views/$(DESIGN)_ff.lib $(OUT)/views/$(DESIGN)_tt.lib
 
 # a stage reruns when the hash of its inputs changes, whatever their dates
 $(OUT)/hash/%: FORCE
@@ -76,6 +102,9 @@ $(OUT)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 
 $(OUT)/synth.v: $(OUT)/hash/synth $(SYNTH_LIBS)
 	$(call run,synth,yosys -c flow/synth.tcl)
+
+# macro views are hashed by content, so they must exist before the hash is taken
+$(OUT)/hash/scan: $(MACRO_LEFS) $(MACRO_LIBS)
 
 $(OUT)/scan.odb: $(OUT)/hash/scan $(OUT)/synth.v $(SLOW_LIBS)
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)
@@ -92,6 +121,59 @@ $(OUT)/global_place.odb: $(OUT)/hash/global_place $(OUT)/pdn.odb
 $(OUT)/placed.odb: $(OUT)/hash/place $(OUT)/global_place.odb
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
+# from the clock tree on, every corner is loaded
+$(OUT)/cts.odb: $(OUT)/hash/cts $(OUT)/placed.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(OUT)/global_route.odb: $(OUT)/hash/global_route $(OUT)/cts.odb
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+# routing usage over the region that USAGE_REGION_CELLS names
+$(OUT)/reports/track_usage.rpt: $(OUT)/hash/track_usage $(OUT)/global_route.odb
+	$(call run,track_usage,$(OPENROAD) flow/track_usage.tcl)
+
+$(OUT)/detail_route.odb: $(OUT)/hash/detail_route $(OUT)/global_route.odb
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# final database, its DEF, netlist and extracted parasitics
+$(OUT)/final.odb: $(OUT)/hash/final $(OUT)/detail_route.odb
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(OUT)/final.gds: $(OUT)/hash/gds $(OUT)/final.odb
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py)
+
+# abstract and timing views, each corner in a session of its own
+$(OUT)/views/$(DESIGN).lef $(OUT)/views/$(DESIGN)_ss.lib &: $(OUT)/hash/views $(OUT)/final.odb
+	$(call run,views_slow,VIEWS_CORNER=slow $(OPENROAD) flow/views.tcl)
+
+$(OUT)/views/$(DESIGN)_ff.lib: $(OUT)/hash/views $(OUT)/final.odb
+	$(call run,views_fast,VIEWS_CORNER=fast $(OPENROAD) flow/views.tcl)
+
+$(OUT)/views/$(DESIGN)_tt.lib: $(OUT)/hash/views $(OUT)/final.odb
+	$(call run,views_typical,VIEWS_CORNER=typical $(OPENROAD) flow/views.tcl)
+
+# the top's stand-in for the tile's views until the tile's views stage has written them: views
+# of the placed tile, with placement parasitics and an ideal clock, each corner in a session of its own
+ifeq ($(LEVEL),gondola_sdm)
+PLACED_TILE = build/sdm_tile/placed.odb
+PLACED_TILE_INPUTS = $(PLACED_TILE) flow/tile_views.tcl constraints/sdm_tile/views.sdc
+.PHONY: tile_views
+tile_views: $(OUT)/views/sdm_tile.lef $(OUT)/views/sdm_tile_ss.lib $(OUT)/views/sdm_tile_ff.lib $(OUT)/views/sdm_tile_tt.lib
+
+$(OUT)/views/sdm_tile.lef $(OUT)/views/sdm_tile_ss.lib &: $(PLACED_TILE_INPUTS) $(SLOW_LIBS)
+	$(call run,tile_views_slow,PLACED_TILE=$(PLACED_TILE) VIEWS_CORNER=slow $(OPENROAD) flow/tile_views.tcl)
+
+$(OUT)/views/sdm_tile_ff.lib: $(PLACED_TILE_INPUTS) $(FAST_LIBS)
+	$(call run,tile_views_fast,PLACED_TILE=$(PLACED_TILE) VIEWS_CORNER=fast $(OPENROAD) flow/tile_views.tcl)
+
+$(OUT)/views/sdm_tile_tt.lib: $(PLACED_TILE_INPUTS) $(TYPICAL_LIBS)
+	$(call run,tile_views_typical,PLACED_TILE=$(PLACED_TILE) VIEWS_CORNER=typical $(OPENROAD) flow/tile_views.tcl)
+endif
+
+# the level's whole sign-off, into its default folder
+signoff: $(OUT)/final.gds
+	signoff run signoff/$(LEVEL).toml -j $(THREADS)
+
 # every mode's constraints on the placed netlist: no name that matches nothing, no unconstrained endpoint
 CONSTRAINTS_STAGE ?= global_place
 constraints: $(OUT)/$(CONSTRAINTS_STAGE).odb
@@ -105,18 +187,38 @@ check: $(CHECK_ODB) $(CHECK_FLOORPLAN)
 	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 		$(OPENROAD) flow/check.tcl
 
-# continuous integration: synthesis through global placement, the constraints of every mode,
-# then the floorplan and scan check
-ci: global_place
+# a level's flow for continuous integration: synthesis through global placement, the constraints
+# of every mode, then the floorplan and scan check
+ci-flow: global_place
 	$(MAKE) constraints CONSTRAINTS_STAGE=global_place
 	$(MAKE) check CHECK_STAGE=global_place
 
 ci-tile:
-	$(MAKE) ci LEVEL=sdm_tile
+	$(MAKE) ci-flow LEVEL=sdm_tile
+
+# the test command: model tests, the bench and its mutants on both levels, the tile's flow through
+# global placement, and the early sign-off of both levels
+SIGNOFF_CORES ?= 6
+SIGNOFF_FUNCTION = lock,design,bench,mutants
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/ci/$*-function
+
+ci-top-synth:
+	$(MAKE) synth LEVEL=gondola_sdm
+
+ci-early: ci-tile ci-top-synth
+	signoff run signoff/sdm_tile.toml --early build/sdm_tile/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/sdm_tile-early
+	signoff run signoff/gondola_sdm.toml --early build/gondola_sdm/synth.v -j $(SIGNOFF_CORES) --out build/ci/gondola_sdm-early
+
+ci: ci-model
+	$(MAKE) -j 3 ci-function-sdm_tile ci-function-gondola_sdm ci-early
 
 # layout picture: flops coloured by pipeline stage, macros blue, other cells grey
 PICTURE_STAGE ?= placed
-PYTHON_EXE ?= python3
 picture: $(OUT)/$(PICTURE_STAGE).odb
 	openroad -python -exit flow/picture_boxes.py $< flow/$(LEVEL)/picture.txt $(OUT)/reports/$(PICTURE_STAGE).boxes
 	$(PYTHON_EXE) flow/picture.py $(OUT)/reports/$(PICTURE_STAGE).boxes flow/picture_colours.txt $(OUT)/reports/$(PICTURE_STAGE).png 600 600

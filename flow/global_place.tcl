@@ -6,7 +6,8 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 # spread the cells, place the pins against them, then place for timing and routability
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/$::env(LEVEL)/pins.tcl
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 source flow/stitch.tcl
 

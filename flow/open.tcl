@@ -6,6 +6,9 @@ suppress_message STA 1212
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
 
 proc load_checkpoint {name} {
   read_db $::env(OUT)/$name.odb
@@ -44,7 +47,8 @@ proc check_constrained {} {
   }
 }
 
-proc check_supplies {} {
+# every supply pin on a net
+proc check_supply_pins {} {
   set block [ord::get_db_block]
   set open {}
   foreach inst [$block getInsts] {
@@ -57,7 +61,14 @@ proc check_supplies {} {
   if {[llength $open]} {
     error "[llength $open] supply pins unconnected, first: [lrange $open 0 9]"
   }
-  foreach net [$block getNets] {
+  puts "supply pins: all connected"
+}
+
+# supply pins and the grid itself. check_power_grid takes minutes a net at the top, so the stages
+# after the power grid check only the pins.
+proc check_supplies {} {
+  check_supply_pins
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
       check_power_grid -net [$net getName]
     }

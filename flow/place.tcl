@@ -24,7 +24,7 @@ optimize_mirroring
 check_placement -verbose
 
 global_connect
-check_supplies
+check_supply_pins
 check_constrained
 
 estimate_parasitics -placement

@@ -4,6 +4,9 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
 read_verilog $out/synth.v
 link_design $::env(DESIGN)
 

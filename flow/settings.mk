@@ -4,16 +4,20 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SITE = asap7sc7p5t
 THREADS = 8
 
-# slow-corner libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages
+# libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages
 vt_tag = $(patsubst %VT,%,$(1))
 PRIMARY_VT = $(call vt_tag,$(firstword $(VT_LIST)))
 LAYOUT_VT_LIST = $(VT_LIST) $(PLACE_REPAIR_VT)
 CELL_LEFS = $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
-slow_names = AO_$(1)_SS_nldm_211120 INVBUF_$(1)_SS_nldm_220122 OA_$(1)_SS_nldm_211120 SIMPLE_$(1)_SS_nldm_211120
-slow_libs = $(foreach vt,$(1),$(patsubst %,$(OUT)/lib/asap7sc7p5t_%.lib,$(call slow_names,$(vt))) \
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SYNTH_LIBS = $(call slow_libs,$(VT_LIST))
-SLOW_LIBS = $(call slow_libs,$(LAYOUT_VT_LIST))
+corner_names = AO_$(1)_$(2)_nldm_211120 INVBUF_$(1)_$(2)_nldm_220122 OA_$(1)_$(2)_nldm_211120 SIMPLE_$(1)_$(2)_nldm_211120
+corner_libs = $(foreach vt,$(1),$(patsubst %,$(OUT)/lib/asap7sc7p5t_%.lib,$(call corner_names,$(vt),$(2))) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+SYNTH_LIBS = $(call corner_libs,$(VT_LIST),SS)
+SLOW_LIBS = $(call corner_libs,$(LAYOUT_VT_LIST),SS)
+
+# fast and typical corners, from the clock tree on
+FAST_LIBS = $(call corner_libs,$(LAYOUT_VT_LIST),FF)
+TYPICAL_LIBS = $(call corner_libs,$(LAYOUT_VT_LIST),TT)
 PRIMARY_SEQ_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
 REPAIR_CELLS = $(foreach vt,$(PLACE_REPAIR_VT),*_ASAP7_75t_$(call vt_tag,$(vt)))
 
@@ -27,3 +31,30 @@ SCAN_FLOP = DFFHQNx1_ASAP7_75t_$(PRIMARY_VT) SDFHx1_ASAP7_75t_$(PRIMARY_VT)
 
 # synthesis: flops only as DFFHQNx1, whose scan twin is SDFHx1
 SYNTH_DONT_USE = $(DONT_USE) SDF* ICG* DFFHQNx2_* DFFHQNx3_* DFFLQ*
+
+# hardened blocks and memories: black boxes and Liberty in synthesis, LEF and Liberty in layout
+SYNTH_BLACKBOXES =
+SYNTH_MACRO_LIBS =
+MACRO_LEFS =
+MACRO_LIBS =
+
+# scan: flops that must not end a chain
+SCAN_NOT_LAST =
+
+# global placement driven by the routability estimate
+PLACE_ROUTABILITY = 1
+
+# clock tree on SLVT buffers, which cut the insertion delay by a tenth against LVT
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+
+# fill of every gap in the rows, in each threshold voltage, since a gap takes fill of its neighbours' implant
+fill_names = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+FILL_CELLS = $(foreach vt,$(LAYOUT_VT_LIST),$(patsubst %,%_ASAP7_75t_$(call vt_tag,$(vt)),$(fill_names)))
+
+# extraction rules of the platform
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS: the platform's layer map and the cells' layouts
+GDS_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES = $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -1,14 +1,61 @@
 set block [ord::get_db_block]
-set chains $::env(SCAN_CHAINS)
+
+# chains as BIT:CLOCK entries, each on the flops of its clock, or as a bare count N for chains
+# 0 to N-1 over every scan flop
+set chains {}
+if {[string is integer -strict $::env(SCAN_CHAINS)]} {
+  for {set bit 0} {$bit < $::env(SCAN_CHAINS)} {incr bit} {
+    lappend chains [list $bit ""]
+  }
+} else {
+  foreach entry $::env(SCAN_CHAINS) {
+    lappend chains [split $entry :]
+  }
+}
+set clocks [lsort -unique [lmap chain $chains {lindex $chain 1}]]
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# clock domain of every flop, macros aside
+set domain {}
+foreach clock $clocks {
+  if {$clock eq ""} continue
+  foreach register [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $domain $name]} {
+      error "$name is clocked by both [dict get $domain $name] and $clock"
+    }
+    dict set domain $name $clock
+  }
+}
 
 set flops {}
+foreach clock $clocks {
+  dict set flops $clock {}
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  set name [$inst getName]
+  if {[matches_any $name $::env(SCAN_ASYNC_FLOPS)]} continue
+  set clock ""
+  if {[dict exists $domain $name]} {
+    set clock [dict get $domain $name]
+  }
+  if {![dict exists $flops $clock]} {
+    error "$name is on [expr {$clock eq "" ? "no clock" : $clock}], which has no chain"
+  }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -integer -index 1 $flops]
-set count [llength $flops]
 
 proc net_of {block iterm_or_bterm name} {
   set net [$iterm_or_bterm getNet]
@@ -44,9 +91,23 @@ proc prune_driver {net} {
   }
 }
 
-# chains of equal length side by side from west to east
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+# the chains of a clock are of equal length and lie side by side from west to east
+foreach chain $chains {
+  lassign $chain bit clock
+  set bits {}
+  foreach other $chains {
+    if {[lindex $other 1] eq $clock} {
+      lappend bits [lindex $other 0]
+    }
+  }
+  set part [lsearch -exact $bits $bit]
+  set domain_flops [lsort -integer -index 1 [dict get $flops $clock]]
+  set count [llength $domain_flops]
+  set parts [llength $bits]
+  set members [lrange $domain_flops [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+  if {![llength $members]} {
+    error "chain $bit on [expr {$clock eq "" ? "every clock" : $clock}] has no flops"
+  }
 
   # each chain is a serpentine over an even number of columns, so that it starts and ends
   # at the south edge, and the columns are about as wide as the mean spacing of its flops
@@ -68,9 +129,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order {*}[lsort -integer -index 2 {*}[expr {$column % 2 ? "-decreasing" : ""}] $cells]
   }
 
+  # a flop that must not drive the scan output swaps places with the last one that may
+  set last [llength $order]
+  while {$last > 0 && [matches_any [[lindex $order $last-1 0] getName] $::env(SCAN_NOT_LAST)]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    error "chain $bit: every flop is one that must not end a chain"
+  }
+  if {$last < [llength $order]} {
+    set order [concat [lreplace $order $last-1 $last-1] [list [lindex $order $last-1]]]
+  }
+
   # scan_in, SI to QN along the order, scan_out
-  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
-  set net [net_of $block $scan_in "$::env(SCAN_IN)\[$chain\]"]
+  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$bit\]"]
+  if {$scan_in eq "NULL"} {
+    error "no port $::env(SCAN_IN)\[$bit\]"
+  }
+  set net [net_of $block $scan_in "$::env(SCAN_IN)\[$bit\]"]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -78,12 +154,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the rtl ties scan_out low: its tie cell and buffers go, the last QN drives the port
-  set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+  set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {
     prune_driver $tied
   }
   $scan_out connect $net
-  puts "chain $chain: [llength $order] flops in $columns columns"
+  puts "chain $bit[expr {$clock eq "" ? "" : " on $clock"}]: [llength $order] flops in $columns columns"
 }

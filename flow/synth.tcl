@@ -17,9 +17,20 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty -lib $lib
 }
 
-# rtl
+# macros from their views
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty -lib $lib
+}
+
+# rtl, each hardened block cut down to its ports so that it stays a single instance
 read_verilog -defer -I $::env(RTL_DIR) {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+if {[llength $::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    blackbox $module
+  }
+  hierarchy -top $design
+}
 
 # generic synthesis without the built-in abc and the platform's adder cells. Left as plain
 # gates, the arithmetic maps smaller and faster in the final abc than with booth or kogge-stone.

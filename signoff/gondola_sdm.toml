@@ -2,10 +2,14 @@ include = "signoff/gondola_sdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# the tile's views: its own by default, those of the placed tile with -D tile_views=build/gondola_sdm/views
+[vars]
+tile_views = "build/sdm_tile/views"
+
 [files]
-synth = "build/gondola_sdm/1_synth.v"
-odb = "build/gondola_sdm/6_final.odb"
-gds = "build/gondola_sdm/6_final.gds"
+synth = "build/gondola_sdm/synth.v"
+odb = "build/gondola_sdm/final.odb"
+gds = "build/gondola_sdm/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +21,9 @@ sdc = ["constraints/gondola_sdm/shift.sdc"]
 
 [[macro]]
 name = "sdm_tile"
-lef = "build/sdm_tile/views/sdm_tile.lef"
-gds = "build/sdm_tile/6_final.gds"
-lib = { slow = "build/sdm_tile/views/sdm_tile_ss.lib", fast = "build/sdm_tile/views/sdm_tile_ff.lib" }
+lef = "$tile_views/sdm_tile.lef"
+gds = "build/sdm_tile/final.gds"
+lib = { slow = "$tile_views/sdm_tile_ss.lib", typical = "$tile_views/sdm_tile_tt.lib", fast = "$tile_views/sdm_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -33,3 +37,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so scan_en and the top's own chains exist only in the layout"
+
+# port budgets that the locked limits leave open, as the constraints state them
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# chains, shifted at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# the data ports keep their functional budgets in the shift mode
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+output_ns = [0.0, 0.465]
+load_ff = 10.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -2,9 +2,9 @@ include = "signoff/sdm_tile.limits.toml"
 design = "designs/sdm_tile.json"
 
 [files]
-synth = "build/sdm_tile/1_synth.v"
-odb = "build/sdm_tile/6_final.odb"
-gds = "build/sdm_tile/6_final.gds"
+synth = "build/sdm_tile/synth.v"
+odb = "build/sdm_tile/final.odb"
+gds = "build/sdm_tile/final.gds"
 
 [[mode]]
 name = "func"

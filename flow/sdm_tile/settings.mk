@@ -36,3 +36,17 @@ PDN_PIN_LAYER = M6
 # placement: setup repair may swap critical cells to SLVT, within the 32% share
 PLACE_DENSITY = 0.62
 PLACE_REPAIR_VT = SLVT
+
+# timing repair from the clock tree on, margins in ps: hold inside a block reads 4 to 6 ps worse
+# in the flat analysis than alone
+REPAIR_SETUP_MARGIN = 0
+REPAIR_HOLD_MARGIN = 8
+
+# timing views
+VIEWS_SDC = constraints/sdm_tile/views.sdc
+
+# global routing: the platform's reduction of every layer's capacity
+GRT_LAYER_ADJUSTMENT = 0.25
+
+# routing usage is reported over the box of the min-reduction network's registers
+USAGE_REGION_CELLS = bit_index* u_set_tree* u_clear_tree* set_least_7* clear_least_7*

@@ -1,0 +1,41 @@
+source flow/corners.tcl
+load_checkpoint cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FLOW)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
+
+# global routing stops with an error on any overflow left after its congestion iterations
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
+
+# electrical and timing repair on global-route parasitics, the changed nets routed again
+estimate_parasitics -global_routing
+if {$::env(REPAIR_CELLS) ne ""} {
+  unset_dont_use $::env(REPAIR_CELLS)
+  set_dont_use $::env(DONT_USE)
+}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_timing.rpt -verbose
+check_placement -verbose
+check_constrained
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -scenes slow \
+  -fields {slew cap fanout input_pins} -digits 1 > $out/reports/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scenes fast \
+  -fields {slew cap fanout input_pins} -digits 1 > $out/reports/global_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/global_route_electrical.rpt
+report_register_slack $out/reports/global_route_registers.rpt
+report_stage global_route
+report_corners global_route
+save_checkpoint global_route
