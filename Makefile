@@ -1,5 +1,9 @@
 LEVEL ?= sdm_tile
-OUT ?= build/$(LEVEL)
+# OUT is exported to the stage scripts, so a sub-make of another level must not take it
+# from the environment
+ifneq ($(origin OUT),command line)
+OUT := build/$(LEVEL)
+endif
 RTL_DIR ?= rtl
 CHECK_STAGE ?= placed
 CHECK_ODB ?= $(OUT)/$(CHECK_STAGE).odb
@@ -221,7 +225,7 @@ ci: ci-model
 PICTURE_STAGE ?= placed
 picture: $(OUT)/$(PICTURE_STAGE).odb
 	openroad -python -exit flow/picture_boxes.py $< flow/$(LEVEL)/picture.txt $(OUT)/reports/$(PICTURE_STAGE).boxes
-	$(PYTHON_EXE) flow/picture.py $(OUT)/reports/$(PICTURE_STAGE).boxes flow/picture_colours.txt $(OUT)/reports/$(PICTURE_STAGE).png 600 600
+	$(PYTHON_EXE) flow/picture.py $(OUT)/reports/$(PICTURE_STAGE).boxes flow/picture_colours.txt $(OUT)/reports/$(PICTURE_STAGE).png 600
 
 clean:
 	rm -rf $(OUT)

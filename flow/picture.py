@@ -38,4 +38,8 @@ for group in order:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, int(sys.argv[4]) if len(sys.argv) > 4 else 600, int(sys.argv[5]) if len(sys.argv) > 5 else 600)
+# the longer side of the die gets the given size in pixels
+size = int(sys.argv[4]) if len(sys.argv) > 4 else 600
+die = top.dbbox()
+scale = size / max(die.width(), die.height())
+view.save_image(image, max(1, round(die.width() * scale)) + 8, max(1, round(die.height() * scale)) + 8)

@@ -1,0 +1,77 @@
+Flow checks on bad inputs
+=========================
+
+The flow's own checks were each run once on a deliberately damaged copy,
+kept under ``build/``, to show that they fail. The damaged copies are
+not committed.
+
+Floorplan and scan check, tile
+------------------------------
+
+A copy of the tile's placed database had ``west_valid`` moved to the
+north edge and one SI pin disconnected, and a copy of its settings named
+M7 as a routing layer::
+
+    make check CHECK_ODB=build/sdm_tile/doctored/placed.odb \
+      CHECK_SETTINGS=build/sdm_tile/doctored/settings.mk
+
+    FAIL  ROUTING_LAYERS M2-M7, top M6
+    FAIL  signal pins on their sides {west_valid on the north edge, not west}
+    FAIL  every chain runs from its scan_in to its scan_out {chain 1: 0 scan loads on _01842_} {chain 1 ends at ''}
+    FAIL  chain lengths balanced: 975 199
+    FAIL  every one of 1951 scan flops on exactly one chain: 777 on none, 0 on several
+    Error: check.tcl, 256 5 checks failed
+
+Floorplan and scan check, top
+-----------------------------
+
+A copy of the top's placed database had the noise table turned to R0, a
+buffer moved into the halo of table 3 and one flop's SI cut, and a copy
+of its settings put chain 18 on ``hclk``::
+
+    make check LEVEL=gondola_sdm THREADS=4 CHECK_ODB=build/top-flow/doctored/placed.odb \
+      CHECK_SETTINGS=build/top-flow/doctored/settings.mk
+
+    FAIL  every chain runs from its scan_in to its scan_out {chain 17: 0 scan loads on _1039_} {chain 17 ends at ''}
+    FAIL  chain lengths balanced on core_clk: 487 395
+    FAIL  chain lengths balanced on hclk: 488 605
+    FAIL  every chain holds only flops of its own clock ...
+    FAIL  every one of 2068 scan flops on exactly one chain: 93 on none ...
+    FAIL  u_cand_ram_3.u_macro clear by 2.16 x 0.54 um: 1 cells inside place17252
+    FAIL  u_noise_ram.u_macro orientation R0, target MY
+    FAIL  u_noise_ram.u_macro clear by 2.16 x 0.54 um: 364 cells inside ...
+    Error: check.tcl, 424 8 checks failed
+
+Constraint, supply and macro checks
+-----------------------------------
+
+- A constraint naming a port that does not exist (``nosuch_port``) was
+  refused by ``make constraints``.
+- Before the chains were stitched, ``make constraints`` reported the
+  1,967 open SI pins as unconstrained endpoints.
+- A disconnected VDD pin failed the supply check.
+- An unplaced table macro failed the macro check ("is not fixed", "lies
+  outside the core").
+
+Reference model tests
+---------------------
+
+Each of eight deliberate faults in a copy of the model (truncation in
+place of floor rounding, all 16 slots read, a reversed tie-break, a wrong
+Gray code, a wrapping 10-bit term, XI read from bits [7:6], a region
+boundary off by one, and one edited vector line) failed at least one
+test of ``tests/test_model.py``.
+
+Testbench
+---------
+
+Faults planted in copies of the RTL were caught by the bench: the core
+reset released one edge early, ``east_valid`` cleared one edge late, the
+16-cycle hold after ``hresetn`` shortened, read data leaking onto
+``ahb_hrdata``, and symbols accepted one cycle late. IDLE reported four
+cycles early escaped the first bench, which then gained its IDLE timing
+check and now catches it in the run ``run_change``. Two faults stay
+uncaught because they cannot be seen at the ports: dropping the
+"acknowledge low" condition of the first command after ``hresetn``
+(the 16-cycle hold already covers it), and dropping the core-reset term
+from the OKAY condition (ERROR takes priority).

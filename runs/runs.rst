@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and
+TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and the specification's uncertainty. Hold is the worst hold
+slack at the fast corner. Placement figures use ideal clocks and wire
+estimates. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - Tile first synthesis, 12 candidates
+     - b6615ea
+     - tile
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39,248 cells, 4,282 um2
+   * - Tile first synthesis, 8 candidates
+     - e15b925
+     - tile
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 34,710 cells, 3,790 um2
+   * - Tile trial placement, 12 candidates
+     - 4c39b6f
+     - tile
+     - placement
+     - -0.3
+     - -0.3
+     - \-
+     - \-
+     - \-
+     - 94.4 x 94.4 um die, 43,173 cells
+   * - Tile trial placement, 8 candidates
+     - e15b925
+     - tile
+     - placement
+     - +0.2
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 88.8 x 88.8 um die, 38,331 cells
