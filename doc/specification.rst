@@ -564,11 +564,14 @@ Floorplan
 Top
 ~~~
 
-The top is about 175 um wide and 700 um tall. The eight candidate
-tables, 84.0 um tall each, stack to 672 um at an 84 um pitch, and the
-rows above and below the stack bring the height to about 700 um. An
-outline about four times as tall as wide then gives 175 um. From west to
-east the top has five columns.
+The lane pitch is the tile's height plus a channel of 12 um. The plan
+assumed a tile of 72 um and the tables' own pitch of 84 um, for an
+outline of about 175 by 700 um. The tile came out 88.78 um square at the
+first synthesis (run records Tile first synthesis and Tile trial
+placement), so the pitch is 100.78 um, the tables are centred in their
+lanes with 16.8 um between them, and the die is 190.19 by 808.38 um, still
+about four times as tall as wide (run record Top trial placement). From
+west to east the top has five columns.
 
 .. list-table::
    :header-rows: 1
@@ -581,32 +584,33 @@ east the top has five columns.
      - The eight candidate tables, lane 0 at the north, mirrored so that
        their pins face east
    * - Feeder channel
-     - 12 um at most
+     - 30 um
      - Each lane's feeder beside its table. At mid-height the noise
        table, the slot and noise registers, the ``core_clk`` reset
        synchronizers and the table port
    * - Tile column
-     - About 72 um
+     - 88.78 um
      - The eight tiles, each beside its own table at the same pitch
    * - East channel
-     - 12 um at most
+     - 10 um
      - Routes from the tiles' east pins
    * - East column
-     - About 46 um
+     - 26 um
      - Each lane's east output register beside its tile. At the north
        end the AHB slave and every other ``hclk`` register
 
-The first four columns need about 129 um, and the east column takes the
-remaining 46 um. The top's own 14,000 cells, about 1,400 um\ :sup:`2` at
-0.1 um\ :sup:`2` each, fill only a small part of the channels and the
-east column, so the outline is set by the memories, the tiles and the
-pin edges rather than by the top's cell area.
+The top's own logic synthesizes to about 7,000 cells and places with
+about 13,400, so it fills only a small part of the channels and the
+east column, and the outline is set by the memories, the tiles and the
+pin edges rather than by the top's cell area. The placer takes the AHB
+slave's staging and capture registers to the table port at mid-height,
+where their 256-bit buses end, rather than to the north end.
 
 ``fakeram7_256x256`` is 33.25 x 84.0 um and has all its pins on one
 edge, on M4. Mirrored about its vertical axis, that edge faces east, so
 the read data cross the feeder channel straight into the tile's west
-pins. The tiles stand at the tables' 84 um pitch, which leaves channels
-of 12 um between them. The noise table ``fakeregfile_32x46``
+pins. The tiles stand at the lane pitch with channels of 12 um between
+them. The noise table ``fakeregfile_32x46``
 (6.08 x 16.8 um) fits in the feeder channel.
 
 The memories block M1 to M4. Each lane's 32 sample pins lie on the west
@@ -632,21 +636,23 @@ which also crosses the tiles, since the tiles stop at M6.
 Tile
 ~~~~
 
-The tile is near-square, about 72 um on a side. Its estimate of 27,000
+The tile is square. The plan's estimate of 27,000
 cells holds about 2,000 flops of 0.36 um\ :sup:`2` and otherwise mostly
 adders, comparators and multiplexers below 0.1 um\ :sup:`2`, about
 0.10 um\ :sup:`2` a cell on average. The 2,700 um\ :sup:`2` of cells at
 the starting utilization of 52% need 5,200 um\ :sup:`2`, a square of
-72 um, which fits the 84 um pitch with a 12 um channel. The flow derives
-the outline from the synthesized area at that utilization, and the
-measured area and outline are in the tile's run records.
+72 um, which would fit the tables' 84 um pitch with a 12 um channel. The
+flow derives the outline from the synthesized area at that utilization.
+At CANDIDATES = 8 the tile synthesizes to 34,710 cells and
+3,934 um\ :sup:`2` after the scan swap, so the outline is 88.78 um
+square (run record Tile trial placement).
 
 The tile uses M1 to M6 for signals and supplies. Its inputs are on the
 west edge, its LLRs on the east edge and its test pins on the south
-edge. At CANDIDATES = 12 the west edge carries 272 inputs besides
-``core_clk`` (32 sample, 192 candidate and 46 noise bits, ``west_valid``
-and ``core_rst_n``) on M4 and M6, whose 72 um offer about 1,500 and
-1,100 tracks, so the pins are no constraint. The data flow runs west to
+edge. At CANDIDATES = 8 the west edge carries 208 inputs besides
+``core_clk`` (32 sample, 128 candidate and 46 noise bits, ``west_valid``
+and ``core_rst_n``) on M4 and M6, whose 88 um offer about 1,800 and
+1,400 tracks, so the pins are no constraint. The data flow runs west to
 east: the distances and the weight register near the inputs, candidate
 assembly next, the min-reduction network at the centre, and LLR forming
 beside the east edge. The network's per-layer track usage is recorded
@@ -665,7 +671,7 @@ because their drops add. The tile takes 1.0%, from its own pins, and
 the top 2.0%, from the bumps to the tile and memory pins. The top takes
 the larger share because its grid carries the current of all eight
 tiles and nine memories, while a tile's grid carries its own current
-over 72 um.
+over 89 um.
 
 .. list-table::
    :header-rows: 1

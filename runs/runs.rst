@@ -60,3 +60,13 @@ estimates. A dash means the stage was not reached.
      - \-
      - \-
      - 88.8 x 88.8 um die, 38,331 cells
+   * - Top trial placement
+     - 913929e
+     - top
+     - placement
+     - +8.3
+     - 0.0
+     - \-
+     - 0 (trial global route)
+     - \-
+     - 190.2 x 808.4 um die, 13,410 own cells
