@@ -70,3 +70,23 @@ estimates. A dash means the stage was not reached.
      - 0 (trial global route)
      - \-
      - 190.2 x 808.4 um die, 13,410 own cells
+   * - Tile clock tree
+     - 913929e
+     - tile
+     - clock tree
+     - -0.2
+     - -0.2
+     - +7.3
+     - \-
+     - \-
+     - 39,468 cells, 58.4%
+   * - Tile global route
+     - 913929e
+     - tile
+     - global route
+     - -3.9
+     - -20.2
+     - +8.1
+     - 0
+     - \-
+     - 39,646 cells, 58.7%

@@ -12,9 +12,9 @@ Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 1
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, tile | 927.5 ps at SS | WNS +0.3 ps placed (ideal clocks); -0.2 ps after the clock tree, -3.9 ps at global route | runs/tile_trial_placement.rst, e15b925; runs/tile_backend.rst, TILE_COMMIT |
+| Core clock, setup, tile | 927.5 ps at SS | WNS +0.3 ps placed (ideal clocks); -0.2 ps after the clock tree, -3.9 ps at global route | runs/tile_trial_placement.rst, e15b925; runs/tile_backend.rst, 913929e |
 | Core and fabric clocks, setup, top | 927.5 ps and 2.5 ns at SS | WNS +8.3 ps placed (ideal clocks, placed-tile views) | runs/top_trial_placement.rst, 913929e |
-| Hold | at every corner | tile after the clock tree: +7.3 ps at FF, +22.8 ps at SS; top not yet | runs/tile_backend.rst, TILE_COMMIT |
+| Hold | at every corner | tile after the clock tree: +7.3 ps at FF, +22.8 ps at SS; top not yet | runs/tile_backend.rst, 913929e |
 | Throughput | 8 symbols per cycle | 8 (FIGURE symbols_per_cycle 8.000) | bench run workload, 32d7c21 |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run, spread 0 | bench, 32d7c21 |
 | Tile size | about 27,000 cells | 34,710 cells at synthesis (CANDIDATES 8) | runs/tile_first_synthesis.rst, e15b925 |
