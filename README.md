@@ -44,7 +44,7 @@ Open:
 - The full sign-off at both levels, and with it hold at the top, power, static IR drop, DRC, LVS, gate-level simulation, equivalence, crossings and coverage. Nothing of these has been run, so nothing of them is claimed.
 - The project's own sign-off scripts: scan shift through every chain, the four-state reset simulation, flat timing across the hierarchy, and the SLVT share. Not written yet.
 - RTL freeze. The latency (9) and CANDIDATES (8) are not frozen yet.
-- Mutant survivors that still want a better test: the request synchronizer's reset stuck at 1 (`rtl/sdm_sync.v`, in the table port), and, at the tile, the test pin of one clock gate inverted. A third survivor inverts a bit that the square's sum never uses, which no test can see.
+- Three mutant survivors, within the bars, that the tool's proof did not settle in its time. None has a test yet, and by reasoning none can be seen at the ports: the table port's request synchronizer with its reset stuck at 1 (the slave raises no request until it has seen the core's reset end, by which time the synchronizer holds the true request), one tile clock gate's test pin inverted (the stage's registers then also load in gaps, but the next stage loads only valid data, so only power changes), and an inverted bit of a partial square that the sum never uses. The reasoning is not a proof.
 - Sizes: the tile is 29% over its estimate of 27,000 cells and 88.78 um square against the planned 72 um, so the top is 808 um tall against the planned 700 um. The top's own logic is half its estimate.
 
 Weaknesses seen and not yet mended are listed in each run record under runs/.
