@@ -157,7 +157,8 @@ open.
      - Serious
      - An ``sdm_sync`` follows every ``sdm_reset_sync``, and only its
        output resets other registers.
-     - Bench run ``core_reset``, and the crossings check of sign-off
+     - Bench run ``core_reset``, and the crossings check of sign-off.
+       The crossings check is not yet run
    * - R14
      - A fabric reset cuts a command short while the core still works on
        it. A new command sent at once reaches the core before it has seen
