@@ -11,15 +11,7 @@ check_placement -verbose
 
 detailed_route -verbose 1 -output_drc $out/reports/detail_route_drc.rpt
 
-# the checker's markers, each the first line of an entry
-set violations 0
-set file [open $out/reports/detail_route_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $file
+set violations [drt::detailed_route_num_drvs]
 puts "detailed routing: $violations violations"
 
 estimate_parasitics -global_routing

@@ -2,9 +2,9 @@
 
 GONDOLA-SDM is a four-dimensional dual-polarization soft demapper for an 800G coherent DSP, built on ASAP7 for a 1.078 GHz core clock. Every core cycle it takes eight 4D symbols (four 8-bit samples each) from carrier recovery on its west edge and returns seven 6-bit LLRs per symbol to the FEC deinterleaver on its east edge, 9 cycles later and with no stall. Each lane has a 256x256 candidate table, and a 32x46 register file holds the inverse noise variances and LLR scale of each pilot slot. A 32-bit AHB-Lite slave on the 400 MHz fabric clock loads them. The design has two levels: the top `gondola_sdm`, and the demap tile `sdm_tile`, hardened once and placed eight times.
 
-<img src="runs/top_placed.png" alt="top level after placement" height="480"> <img src="runs/tile_placed.png" alt="tile after placement" width="240">
+<img src="runs/top_placed.png" alt="top level after placement" height="400">
 
-The top after placement (left): the eight candidate tables in the west column, the eight tiles beside them, the east output registers in the east column, and the noise table, table port and AHB slave at mid-height. The tile (right) with its flip-flops coloured by pipeline edge, west to east. Both pictures are from `make picture` on the runs named below.
+The top after placement: the eight candidate tables in the west column, the eight tiles beside them, the east output registers (pink) in the east column, and the noise table, table port and AHB slave (red and purple) at mid-height in the feeder channel. The picture is from `make picture LEVEL=gondola_sdm` on the run Top trial placement.
 
 ## Targets and results
 
