@@ -72,12 +72,28 @@ routes (``flow/track_usage.tcl``)::
 The network's all-to-all bundle rides on M2 and M3. M4 to M6 are nearly
 free over it, so the tile's outline leaves routing room for it.
 
-Not done in this run
---------------------
+Detailed routing, not finished
+------------------------------
 
-Detailed routing, fill, the GDS, the views and the tile's sign-off run
-had not finished when these figures were taken. The setup miss of 3.9 ps
-at global routing is left to the repair after detailed routing or to an
-ECO. The first RTL change held in reserve is the replication of the
-weight register, worth about 100 ps on the weighted-term stage (Tile
-trial placement).
+Detailed routing (``make detail_route LEVEL=sdm_tile``, 8 threads, with
+filler cells placed ahead of it) was still converging when this record
+was written. The router's violation count fell steadily, from 4,919
+after its first pass to 943, 712 and 289 after the next three, and
+then::
+
+    [INFO DRT-0199]   Number of violations = 289.   Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 230.   Start 5th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 200.   Start 6th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 163.   Start 7th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 140.   Start 8th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 129.   Start 9th optimization iteration.
+
+The run was stopped there, at 116 violations part-way through the ninth
+pass, about an hour into the stage. Fill, the GDS, the views from the
+routed tile and the tile's sign-off run were not reached, so nothing of
+them is claimed.
+
+The setup miss of 3.9 ps at global routing is left to the repair after
+detailed routing or to an ECO. The first RTL change held in reserve is
+the replication of the weight register, worth about 100 ps on the
+weighted-term stage (Tile trial placement).

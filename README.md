@@ -40,7 +40,7 @@ Closed:
 - The flow from synthesis through placement at both levels, with stitched chains, and the floorplan and scan check on both placed databases.
 
 Open:
-- Clock trees, routing, GDS and the hand-off views. The tile has reached global routing (Tile clock tree and global routing); the top has not passed placement.
+- Clock trees, routing, GDS and the hand-off views. The tile has reached global routing with no overflow, and its detailed routing was converging (116 violations in the ninth pass) when it was stopped (Tile clock tree and global routing); the top has not passed placement.
 - The full sign-off at both levels, and with it hold at the top, power, static IR drop, DRC, LVS, gate-level simulation, equivalence and crossings. None of these has been run, so none is claimed. Coverage was run once on the top, outside CI, at commit 218c822: 97.9% of lines and 97.4% of branches. It joins CI at RTL freeze.
 - The project's own sign-off scripts: scan shift through every chain, the four-state reset simulation, flat timing across the hierarchy, and the SLVT share. Not written yet.
 - RTL freeze. The latency (9) and CANDIDATES (8) are not frozen yet.
