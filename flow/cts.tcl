@@ -7,12 +7,13 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# double width and spacing on the trunk, every clock net that reaches no register directly
+# double spacing on the trunk, every clock net that reaches no register directly. The width stays:
+# the next width that the width tables of M2 to M6 allow is five times the least.
 set leaves {}
 foreach net [get_nets -of_objects [sta::all_registers -clock_pins]] {
   dict set leaves [[sta::sta_to_db_net $net] getName] 1
 }
-create_ndr -name clock_trunk -spacing *2 -width *2
+create_ndr -name clock_trunk -spacing *2
 set trunk 0
 foreach net [sta::find_all_clk_nets] {
   if {![dict exists $leaves [$net getName]]} {
@@ -20,7 +21,7 @@ foreach net [sta::find_all_clk_nets] {
     incr trunk
   }
 }
-puts "clock trunk: $trunk nets on double width and spacing"
+puts "clock trunk: $trunk nets on double spacing"
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -45,6 +46,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   -fields {slew cap fanout input_pins} -digits 1 > $out/reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scenes fast \
   -fields {slew cap fanout input_pins} -digits 1 > $out/reports/cts_hold_paths.rpt
+file delete $out/reports/cts_clock.rpt
 foreach corner {slow fast typical} {
   report_clock_latency -scenes $corner -digits 1 >> $out/reports/cts_clock.rpt
 }

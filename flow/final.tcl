@@ -26,6 +26,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scenes fast \
   -fields {slew cap fanout input_pins} -digits 1 > $out/reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.rpt
+file delete $out/reports/final_clock.rpt
 foreach corner {slow fast typical} {
   report_clock_latency -scenes $corner -digits 1 >> $out/reports/final_clock.rpt
 }

@@ -37,10 +37,11 @@ PDN_PIN_LAYER = M6
 PLACE_DENSITY = 0.62
 PLACE_REPAIR_VT = SLVT
 
-# timing repair from the clock tree on, margins in ps: hold inside a block reads 4 to 6 ps worse
-# in the flat analysis than alone
+# timing repair from the clock tree on, margins in ps. Hold inside a block reads 4 to 6 ps worse in
+# the flat analysis than alone, and the extracted layout reads about 3 ps less hold slack at FF than
+# the global-route estimate on which the last repair works.
 REPAIR_SETUP_MARGIN = 0
-REPAIR_HOLD_MARGIN = 8
+REPAIR_HOLD_MARGIN = 12
 
 # timing views
 VIEWS_SDC = constraints/sdm_tile/views.sdc
