@@ -462,7 +462,9 @@ task automatic test_registers();
     check_read(STAGE + 12'(4 * i), word[32*i +: 32], $sformatf("STAGE%0d", i));
 
   // CAPTURE is read only
-  previous = capture_shadow;
+  // the capture buffer has no reset: compare with what it holds, read over the bus
+  read_capture(previous);
+  capture_shadow = previous;
   for (int i = 0; i < 8; i++)
     write_reg(CAPTURE + 12'(4 * i), ~previous[32*i +: 32], ERROR);
   for (int i = 0; i < 8; i++)
@@ -503,7 +505,9 @@ task automatic test_registers();
   check_cell(3'd0, 8'h33);
 
   // reserved OP changes nothing
-  previous = capture_shadow;
+  // the capture buffer has no reset: compare with what it holds, read over the bus
+  read_capture(previous);
+  capture_shadow = previous;
   bus_push(1, CMD, command_word(2'd3, 8'h33, 8'hff, 3'd0), ERROR, id);
   bus_wait(id);
   read_capture(word);
@@ -582,7 +586,9 @@ task automatic test_registers();
   stage_shadow[255:224] = 32'hdead_beef;
 
   // first cycle after a later hresetn: STAGE and CAPTURE survive it
-  previous = capture_shadow;
+  // the capture buffer has no reset: compare with what it holds, read over the bus
+  read_capture(previous);
+  capture_shadow = previous;
   wait_hclk(1);
   fabric_reset_request = 3;
   bus_push(1, STAGE + 12'h008, 32'h0bad_cafe, OKAY, first);
@@ -668,7 +674,9 @@ task automatic test_run_change();
   wait_hclk(4);
   set_run(1);
   wait_core(60);
-  previous = capture_shadow;
+  // the capture buffer has no reset: compare with what it holds, read over the bus
+  read_capture(previous);
+  capture_shadow = previous;
   write_reg(CTRL, 32'h0);
   bus_push(1, CMD, command_word(2'd1, cells[1], 8'h00, 3'd3), ERROR, id);
   bus_drain();
