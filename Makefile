@@ -19,7 +19,7 @@ include flow/$(LEVEL)/settings.mk
 
 EXPORTED = LEVEL OUT DESIGN RTL_DIR RTL_FILES VT_LIST PLATFORM_DIR TECH_LEF SITE THREADS CELL_LEFS \
 	SLOW_LIBS PRIMARY_SEQ_LIB REPAIR_CELLS DONT_USE TIE_HIGH TIE_LOW PASS_BUFFER TAP_CELL SCAN_FLOP SYNTH_DONT_USE \
-	MACRO_LEFS MACRO_LIBS \
+	MACRO_LEFS MACRO_LIBS MACRO_LIBS_FAST MACRO_LIBS_TYPICAL \
 	FAST_LIBS TYPICAL_LIBS FILL_CELLS RCX_RULES \
 	$(filter SYNTH_% SDC_% SCAN_% FLOORPLAN_% ROUTING_% CLOCK_ROUTING_% PIN_% PDN_% PLACE_% CTS_% REPAIR_% GRT_% DRT_% USAGE_% VIEWS_% GDS_%,$(.VARIABLES))
 export $(EXPORTED)
@@ -45,15 +45,15 @@ files_global_place = flow/open.tcl flow/global_place.tcl flow/stitch.tcl flow/$(
 vars_global_place = $(filter PLACE_% SCAN_% PIN_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_place = flow/open.tcl flow/place.tcl $(CONSTRAINTS)
 vars_place = $(filter PLACE_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_cts = flow/open.tcl flow/corners.tcl flow/cts.tcl $(CONSTRAINTS)
+files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/macro_clocks.tcl $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_global_route = flow/open.tcl flow/corners.tcl flow/global_route.tcl $(CONSTRAINTS)
+files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl $(CONSTRAINTS)
 vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_track_usage = flow/track_usage.tcl
 vars_track_usage = $(filter USAGE_% ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_detail_route = flow/open.tcl flow/corners.tcl flow/detail_route.tcl $(CONSTRAINTS)
+files_detail_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/detail_route.tcl $(CONSTRAINTS)
 vars_detail_route = $(filter DRT_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) FILL_CELLS OPENROAD_VERSION
-files_final = flow/open.tcl flow/corners.tcl flow/final.tcl $(CONSTRAINTS)
+files_final = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/final.tcl $(CONSTRAINTS)
 vars_final = SDC_FLOW RCX_RULES OPENROAD_VERSION
 files_gds = flow/gds.py
 vars_gds = $(filter GDS_%,$(EXPORTED)) TECH_LEF CELL_LEFS KLAYOUT_VERSION
@@ -71,8 +71,8 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff constraints check picture \
-	ci ci-flow ci-tile ci-model ci-top-synth ci-early clean FORCE
+.PHONY: run help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff handoff checks constraints check picture \
+	ci ci-flow ci-tile ci-model ci-reset ci-top-synth ci-early clean FORCE
 
 help:
 	@echo "make synth|scan|floorplan|pdn|global_place|place LEVEL=$(LEVEL)"
@@ -174,9 +174,45 @@ $(OUT)/views/sdm_tile_tt.lib: $(PLACED_TILE_INPUTS) $(TYPICAL_LIBS)
 	$(call run,tile_views_typical,PLACED_TILE=$(PLACED_TILE) VIEWS_CORNER=typical $(OPENROAD) flow/tile_views.tcl)
 endif
 
-# the level's whole sign-off, into its default folder
-signoff: $(OUT)/final.gds
-	signoff run signoff/$(LEVEL).toml -j $(THREADS)
+# the whole sign-off from the committed files: the tile first, since the top reads its views and
+# its report, then the top, then the project's own checks. Every part runs, and the target fails
+# if any part failed.
+SIGNOFF_ARGS ?=
+signoff:
+	@status=0; \
+	$(MAKE) views gds LEVEL=sdm_tile || status=1; \
+	signoff run signoff/sdm_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views gds LEVEL=gondola_sdm || status=1; \
+	signoff run signoff/gondola_sdm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# the project's own checks on the final databases of both levels, each with its report under
+# build/checks; every check runs, and the target fails if any failed
+CHECKS = build/checks
+checks:
+	@mkdir -p $(CHECKS); status=0; \
+	python3 checks/scan_shift.py --netlist build/sdm_tile/final.v --report $(CHECKS)/scan_shift_tile.rpt --work $(CHECKS)/scan_shift_tile || status=1; \
+	python3 checks/scan_shift.py --netlist build/gondola_sdm/final.v --tile build/sdm_tile/final.v --report $(CHECKS)/scan_shift_top.rpt --work $(CHECKS)/scan_shift_top || status=1; \
+	python3 checks/reset_xcheck.py --netlist build/sdm_tile/final.v --report $(CHECKS)/reset_xcheck.rpt --work $(CHECKS)/reset_xcheck || status=1; \
+	python3 checks/layout_checks.py --out $(CHECKS)/layout build/sdm_tile/final.odb build/gondola_sdm/final.odb || status=1; \
+	python3 checks/flat_timing.py --corners slow fast typical --untimed-modes constraints/gondola_sdm/shift.sdc \
+		--out $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.rpt || status=1; \
+	cp build/sdm_tile/reports/track_usage.rpt $(CHECKS)/track_usage_tile.rpt || status=1; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and the mode constraints
+HANDOFF = build/handoff
+handoff:
+	$(MAKE) views gds LEVEL=sdm_tile
+	$(MAKE) views gds LEVEL=gondola_sdm
+	@for level in sdm_tile gondola_sdm; do \
+		rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
+			build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_ff.lib \
+			constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
+		ls -l $(HANDOFF)/$$level; \
+	done
 
 # every mode's constraints on the placed netlist: no name that matches nothing, no unconstrained endpoint
 CONSTRAINTS_STAGE ?= global_place
@@ -218,7 +254,11 @@ ci-early: ci-tile ci-top-synth
 	signoff run signoff/sdm_tile.toml --early build/sdm_tile/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/sdm_tile-early
 	signoff run signoff/gondola_sdm.toml --early build/gondola_sdm/synth.v -j $(SIGNOFF_CORES) --out build/ci/gondola_sdm-early
 
-ci: ci-model
+# the four-state reset simulation on the RTL of both levels
+ci-reset:
+	python3 checks/reset_xcheck.py --report build/ci/reset_xcheck.rpt --work build/ci/reset_xcheck
+
+ci: ci-model ci-reset
 	$(MAKE) -j 3 ci-function-sdm_tile ci-function-gondola_sdm ci-early
 
 # layout picture: flops coloured by pipeline stage, macros blue, other cells grey
@@ -231,3 +271,8 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# an OpenROAD script in a level's settings, for work outside the stages
+SCRIPT ?=
+run:
+	$(OPENROAD) $(SCRIPT)

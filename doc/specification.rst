@@ -627,11 +627,18 @@ which also crosses the tiles, since the tiles stop at M6.
        ``core_rst_n``, ``west_valid`` and ``west_slot`` at mid-height
    * - East
      - ``east_llr``, each lane beside its tile. ``east_valid`` at
-       mid-height
+       mid-height. Each tile's ``scan_in`` and ``scan_out`` bits level
+       with the channel under the tile
    * - North
      - ``hclk``, ``hresetn`` and the AHB ports
    * - South
-     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+     - ``scan_en``, ``test_mode``, and bits 16 to 19 of ``scan_in`` and
+       ``scan_out``
+
+A tile's chain ports stand beside it because a chain output carries
+the last flop's state in the functional mode too, and tile 0's output
+missed its 100 ps outside budget by 75 ps across the die to the south
+edge.
 
 Tile
 ~~~~

@@ -3,15 +3,17 @@ set_thread_count $::env(THREADS)
 # libraries of every corner: the slow one for setup, the fast and typical ones for hold and the clock's slew
 suppress_message STA 1212
 define_corners slow fast typical
-foreach {corner libs} {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} {
-  foreach lib $::env($libs) {
+foreach {corner libs macro_libs} {slow SLOW_LIBS MACRO_LIBS fast FAST_LIBS MACRO_LIBS_FAST typical TYPICAL_LIBS MACRO_LIBS_TYPICAL} {
+  foreach lib [concat $::env($libs) $::env($macro_libs)] {
     read_liberty -corner $corner $lib
   }
 }
 
 # open.tcl reads the slow libraries alone, with no corner named, which a session of several
-# corners refuses, so its list is emptied here
+# corners refuses, so its lists are emptied here
 set ::env(SLOW_LIBS) {}
+set ::env(MACRO_LIBS_SLOW) $::env(MACRO_LIBS)
+set ::env(MACRO_LIBS) {}
 source flow/open.tcl
 
 # slack of each corner, and the clock at the registers: latency and its spread at the slow corner,

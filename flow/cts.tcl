@@ -3,15 +3,23 @@ load_checkpoint placed
 read_constraints $::env(SDC_FLOW)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
+if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
+  source flow/macro_clocks.tcl
+  detach_macro_clocks
+}
+
 # clock tree on wires estimated as M5, with the gated branches balanced against the free ones
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$::env(CTS_ARGS)
 
 # double spacing on the trunk, every clock net that reaches no register directly. The width stays:
 # the next width that the width tables of M2 to M6 allow is five times the least.
 set leaves {}
 foreach net [get_nets -of_objects [sta::all_registers -clock_pins]] {
-  dict set leaves [[sta::sta_to_db_net $net] getName] 1
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net ne "NULL"} {
+    dict set leaves [$db_net getName] 1
+  }
 }
 create_ndr -name clock_trunk -spacing *2
 set trunk 0
@@ -28,6 +36,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
+if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
+  attach_macro_clocks
+  estimate_parasitics -placement
+}
 
 # setup at the slow corner, then hold at every corner with margin for the flat analysis at the top
 if {$::env(REPAIR_CELLS) ne ""} {
@@ -39,7 +51,10 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-check_constrained
+if {[catch check_constrained problem]} {
+  save_checkpoint cts_failed
+  error $problem
+}
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -scenes slow \

@@ -37,6 +37,8 @@ SYNTH_BLACKBOXES =
 SYNTH_MACRO_LIBS =
 MACRO_LEFS =
 MACRO_LIBS =
+MACRO_LIBS_FAST =
+MACRO_LIBS_TYPICAL =
 
 # scan: flops that must not end a chain
 SCAN_NOT_LAST =
@@ -47,6 +49,10 @@ PLACE_ROUTABILITY = 1
 # clock tree on SLVT buffers, which cut the insertion delay by a tenth against LVT
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_ARGS =
+
+# macro clock pins hung on the register tree after it is built, as master/pin
+CTS_HUNG_CLOCK_PINS =
 
 # fill of every gap in the rows, in each threshold voltage, since a gap takes fill of its neighbours' implant
 fill_names = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

@@ -6,7 +6,8 @@ set design $::env(DESIGN)
 set corner $::env(VIEWS_CORNER)
 set suffix [dict get {slow ss fast ff typical tt} $corner]
 suppress_message STA 1212
-foreach lib $::env([dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]) {
+foreach lib [concat $::env([dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]) \
+    $::env([dict get {slow MACRO_LIBS fast MACRO_LIBS_FAST typical MACRO_LIBS_TYPICAL} $corner])] {
   read_liberty $lib
 }
 read_db $out/final.odb

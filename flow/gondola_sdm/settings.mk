@@ -1,15 +1,22 @@
 # design
 DESIGN = gondola_sdm
+
+# the top runs beside the tile's runs
+THREADS = 4
+
 RTL_FILES = $(RTL_DIR)/gondola_sdm.v $(wildcard $(RTL_DIR)/sdm_*.v)
 VT_LIST = LVT RVT
 
 # hardened tile and memories, as the flow reads them. The tile's views are its own once its views
 # stage has written them, and until then those of the placed tile (make tile_views).
-TILE_VIEWS = $(if $(filter 3,$(words $(wildcard $(addprefix build/sdm_tile/views/,sdm_tile.lef sdm_tile_ss.lib sdm_tile_ff.lib)))),build/sdm_tile/views,$(OUT)/views)
+TILE_VIEWS = $(if $(filter 4,$(words $(wildcard $(addprefix build/sdm_tile/views/,sdm_tile.lef sdm_tile_ss.lib sdm_tile_ff.lib sdm_tile_tt.lib)))),build/sdm_tile/views,$(OUT)/views)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
 	$(TILE_VIEWS)/sdm_tile.lef
-MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-	$(TILE_VIEWS)/sdm_tile_ss.lib
+# the memories have one view, which serves every corner
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+MACRO_LIBS = $(MEMORY_LIBS) $(TILE_VIEWS)/sdm_tile_ss.lib
+MACRO_LIBS_FAST = $(MEMORY_LIBS) $(TILE_VIEWS)/sdm_tile_ff.lib
+MACRO_LIBS_TYPICAL = $(MEMORY_LIBS) $(TILE_VIEWS)/sdm_tile_tt.lib
 
 # synthesis: the tile stays a black box, the memories come from their views
 SYNTH_FLATTEN = 1
@@ -55,3 +62,17 @@ PLACE_DENSITY = 0.5
 # route of this placement shows no overflow
 PLACE_ROUTABILITY = 0
 PLACE_REPAIR_VT = SLVT
+
+# clock tree: the memories are hung on the tree once it is built, 60 ps ahead of the registers,
+# which covers their input hold and leaves their read path more time
+CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/60 fakeregfile_32x46/rclk/60 fakeregfile_32x46/wclk/60
+CTS_HUNG_RADIUS = 50
+CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_HUNG_BUFFER_DELAY = 15
+
+# timing repair from the clock tree on, margins in ps
+REPAIR_SETUP_MARGIN = 0
+REPAIR_HOLD_MARGIN = 8
+
+# timing views
+VIEWS_SDC = constraints/gondola_sdm/views.sdc
