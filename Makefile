@@ -45,7 +45,7 @@ files_global_place = flow/open.tcl flow/global_place.tcl flow/stitch.tcl flow/$(
 vars_global_place = $(filter PLACE_% SCAN_% PIN_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_place = flow/open.tcl flow/place.tcl $(CONSTRAINTS)
 vars_place = $(filter PLACE_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/macro_clocks.tcl $(CONSTRAINTS)
+files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/cts_repair.tcl flow/macro_clocks.tcl $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl $(CONSTRAINTS)
 vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
@@ -87,7 +87,7 @@ pdn: $(OUT)/pdn.odb
 global_place: $(OUT)/global_place.odb
 place: $(OUT)/placed.odb
 cts: $(OUT)/cts.odb
-global_route: $(OUT)/global_route.odb $(OUT)/reports/track_usage.rpt
+global_route: $(OUT)/global_route.odb $(if $(USAGE_REGION_CELLS),$(OUT)/reports/track_usage.rpt)
 detail_route: $(OUT)/detail_route.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
@@ -128,6 +128,7 @@ $(OUT)/placed.odb: $(OUT)/hash/place $(OUT)/global_place.odb
 # from the clock tree on, every corner is loaded
 $(OUT)/cts.odb: $(OUT)/hash/cts $(OUT)/placed.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(if $(CTS_HUNG_CLOCK_PINS),$(call run,cts_repair,$(OPENROAD) flow/cts_repair.tcl))
 
 $(OUT)/global_route.odb: $(OUT)/hash/global_route $(OUT)/cts.odb
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)

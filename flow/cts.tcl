@@ -38,34 +38,15 @@ read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
 if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
   attach_macro_clocks
-  estimate_parasitics -placement
+  global_connect
+  detailed_placement
 }
 
-# setup at the slow corner, then hold at every corner with margin for the flat analysis at the top
-if {$::env(REPAIR_CELLS) ne ""} {
-  unset_dont_use $::env(REPAIR_CELLS)
-  set_dont_use $::env(DONT_USE)
-}
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-if {[catch check_constrained problem]} {
-  save_checkpoint cts_failed
-  error $problem
+# OpenSTA keeps its clock network from before any macro was hung, so repair then starts afresh
+# in a session of its own
+save_checkpoint cts_tree
+if {$::env(CTS_HUNG_CLOCK_PINS) eq ""} {
+  set ::cts_in_session 1
+  source flow/cts_repair.tcl
 }
 
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -scenes slow \
-  -fields {slew cap fanout input_pins} -digits 1 > $out/reports/cts_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scenes fast \
-  -fields {slew cap fanout input_pins} -digits 1 > $out/reports/cts_hold_paths.rpt
-file delete $out/reports/cts_clock.rpt
-foreach corner {slow fast typical} {
-  report_clock_latency -scenes $corner -digits 1 >> $out/reports/cts_clock.rpt
-}
-report_register_slack $out/reports/cts_registers.rpt
-report_stage cts
-report_corners cts
-save_checkpoint cts

@@ -76,3 +76,6 @@ REPAIR_HOLD_MARGIN = 8
 
 # timing views
 VIEWS_SDC = constraints/gondola_sdm/views.sdc
+
+# global routing: the platform's reduction of every layer's capacity
+GRT_LAYER_ADJUSTMENT = 0.25
