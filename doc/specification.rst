@@ -754,13 +754,20 @@ Table input hold
 
 The tables' inputs need 50 ps of hold at every corner, 55 ps derated,
 and 63 ps with the hold uncertainty. A register driving them directly
-gives about 45 ps at FF, so each such net gets a hold buffer: the 256
-write-data nets from the table port to all eight tables, and about 80
-address and control nets in the lanes (eight address bits, chip enable
-and write enable in each), about 340 nets in all. They launch on the
-rising edge. A falling-edge launch would save the buffers but leave only
-463.75 - 115 - 55 - 28 = about 265 ps for the up to 330 um of write data
-to tables 0 and 7.
+gives about 45 ps at FF. Rather than a hold buffer on each of the
+about 340 nets (the 256 write-data nets from the table port to all
+eight tables, and the address, chip enable and write enable of each
+lane), each table's clock pin is taken off the clock before the tree is
+built and hung on it afterwards through a buffer of its own, from the
+nearby tree net whose arrival is closest to 60 ps ahead of the
+registers' mean. The advance covers the hold and costs the same on the
+tables' input setup, where the write data and addresses have several
+hundred picoseconds to spare, and it gives the read path the same time
+back. The arrivals reached are listed in the clock tree report of the
+top's run record, and hold repair fixes what the advance leaves. A
+falling-edge launch was rejected, because it would leave only
+463.75 - 115 - 55 - 28 = about 265 ps for the up to 330 um of write
+data to tables 0 and 7.
 
 Noise broadcast
 ~~~~~~~~~~~~~~~
@@ -922,20 +929,18 @@ time, against about 8% at 12, because fewer of each cell's candidates
 are searched. Samples cluster near the constellation points in use, so
 the figure is pessimistic.
 
-Not yet fixed
--------------
+RTL freeze
+----------
 
-The following are settled by the runs and recorded there.
+The RTL is frozen at the state in which both levels were first taken to
+GDS and signed off (run records Tile back-end and Top back-end). No
+stage was added, so the latency is 9 core cycles for every symbol, and
+CANDIDATES is 8. The tile's outline is fixed at 88.776 x 88.776 um, a
+goal of its sign-off configuration. From the freeze on, coverage runs
+in continuous integration, and each RTL change cites the report, review
+finding or failing test that needs it.
 
-- The latency. The pipeline above is the planned one. Up to five stages
-  may be added where trial synthesis or placement shows a path that
-  can't be met, most likely in the weighted terms or LLR forming. The
-  latency then stays at most 14 cycles and the same for every symbol,
-  it is fixed at RTL freeze, and this document and the interface
-  document give the final value.
-- The tile's outline and utilization, derived here from the estimate.
-  The frozen outline joins the sign-off limits at RTL freeze.
-- The number of hold buffers on the table inputs, the scan chain
-  lengths and the shares of LVT and SLVT cells.
-- The block's power and IR drop, which come from the top's sign-off
-  power and IR report.
+The following are settled by the runs and recorded there: the number
+of hold buffers on the table inputs, the scan chain lengths, the shares
+of LVT and SLVT cells, and the block's power and IR drop, which come
+from the top's sign-off power and IR report.
