@@ -240,7 +240,7 @@ ci-tile:
 # the test command: model tests, the bench and its mutants on both levels, the tile's flow through
 # global placement, and the early sign-off of both levels
 SIGNOFF_CORES ?= 4
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests

@@ -38,6 +38,9 @@ read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
 if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
   attach_macro_clocks
+
+  # the top's long tree wires left clock pins with 100 to 190 ps of slew at TT, over the 60 ps limit
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
   global_connect
   detailed_placement
 }

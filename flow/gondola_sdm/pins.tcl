@@ -121,14 +121,15 @@ set ahb [list hclk hresetn ahb_hsel {*}[bits ahb_haddr 0 11] {*}[bits ahb_htrans
   {*}[bits ahb_hsize 0 2] ahb_hready ahb_hreadyout ahb_hresp {*}[bits ahb_hwdata 0 31] {*}[bits ahb_hrdata 0 31]]
 place_group $ahb north M7 [expr {($tile_east + [[$block getDieArea] xMax]) / 2}] 4
 
-# east: each tile's chain ports level with the channel under it, where its own scan pins face.
-# At the south edge, tile 0's scan_out crossed 800 um of die against its 100 ps functional budget.
+# east: each tile's chain ports level with the channel under it, where its own scan pins face,
+# and clear of east_valid at mid-height. At the south edge, tile 0's scan_out crossed 800 um of
+# die against its 100 ps functional budget.
 dict for {lane centre} $lane_centres {
   set chain_ports {}
   foreach bit [list [expr {2 * $lane}] [expr {2 * $lane + 1}]] {
     lappend chain_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
-  place_group $chain_ports east M6 [expr {$centre - $lane_pitch / 2 + $offset}] 4
+  place_group $chain_ports east M6 [expr {$centre - $lane_pitch / 2 + 2 * $offset}] 4
 }
 
 # south: the shift enable, the test mode and the top's own chains under the tile column
