@@ -145,9 +145,12 @@ open.
        and the data must travel up to 330 um to tables 0 and 7, so setup
        fails.
      - Minor
-     - Address and write data launch on the rising edge, and about 340
-       nets get hold buffers.
-     - The top's hold report at FF on the table inputs. Not yet run
+     - Address and write data launch on the rising edge. The tables'
+       clock pins are hung on the clock tree after it is built, through
+       buffers of their own, about 60 ps ahead of the registers, and
+       hold repair fixes what that leaves.
+     - The top's hold report at FF on the table inputs (run record Top
+       back-end)
    * - R13
      - A reset synchronizer's output falls asynchronously. Where it
        resets ordinary synchronous logic directly, some flops of a state

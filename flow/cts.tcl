@@ -37,10 +37,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
 if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
-  attach_macro_clocks
-
   # the top's long tree wires left clock pins with 100 to 190 ps of slew at TT, over the 60 ps limit
   repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+  buffer_block_clock_pins
+  estimate_parasitics -placement
+  attach_macro_clocks
   global_connect
   detailed_placement
 }

@@ -144,11 +144,10 @@ proc attach_macro_clocks {} {
     }
     lassign $best net arrival distance near
 
-    # a buffer of its own where the net passes nearest, so that the wire to the pin loads no leaf
+    # a buffer of its own beside the pin, so that the pin sees the slew of one short stub
     set name [string map {. _ / _} "hung_clock_${inst_name}_$pin_name"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_HUNG_BUFFER)] $name]
-    lassign $near bx by
-    $buffer setLocation $bx $by
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set hung_net [odb::dbNet_create $block ${name}_net]
     $hung_net setSigType CLOCK
@@ -187,4 +186,36 @@ proc attach_macro_clocks {} {
   }
   close $file
   puts [exec cat $::env(OUT)/reports/cts_macro_clocks.rpt]
+}
+
+# a buffer beside each hardened block's clock pin, which the tree reaches over long wires.
+# insert_buffer crashed here, so the buffer is made in the database.
+proc buffer_block_clock_pins {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      if {![get_property [get_pins $pin_name] is_register_clock]} continue
+      lassign [$iterm getAvgXY] found x y
+      set name [string map {. _ / _} "clock_pin_$pin_name"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_HUNG_BUFFER)] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      $pin_net setSigType CLOCK
+      $iterm disconnect
+      foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+          $buffer_pin connect $net
+        } elseif {[$buffer_pin isOutputSignal]} {
+          $buffer_pin connect $pin_net
+        }
+      }
+      $iterm connect $pin_net
+      puts "clock pin buffer: $pin_name"
+    }
+  }
 }

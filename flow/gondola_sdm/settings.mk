@@ -69,7 +69,7 @@ CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/60 fakeregfile_32x46/rclk/60 fakeregf
 CTS_HUNG_RADIUS = 50
 CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_HUNG_BUFFER_DELAY = 15
-CTS_MAX_WIRE = 50
+CTS_MAX_WIRE = 80
 
 # timing repair from the clock tree on, margins in ps
 REPAIR_SETUP_MARGIN = 0
