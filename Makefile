@@ -71,7 +71,7 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: run help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff handoff checks constraints check picture \
+.PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff handoff checks constraints check picture \
 	ci ci-flow ci-tile ci-model ci-reset ci-top-synth ci-early clean FORCE
 
 help:
@@ -187,6 +187,11 @@ signoff:
 	signoff run signoff/gondola_sdm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# the top's feed points for sign-off's IR-drop analysis, one bump a rail on a 50 um pitch, from
+# its power grid; the file is committed
+bump_sources: build/gondola_sdm/pdn.odb
+	OUT=build/gondola_sdm BUMP_SOURCES=signoff/gondola_sdm.sources.toml openroad -exit -no_init -threads 1 flow/bump_sources.tcl
 
 # the project's own checks on the final databases of both levels, each with its report under
 # build/checks; every check runs, and the target fails if any failed

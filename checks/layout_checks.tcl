@@ -88,7 +88,8 @@ proc run_checks {} {
       set outline {190.19 808.38}
       set cell_ceiling 28000
       set starting_utilization ""
-      set pin_sides {west {core_clk core_rst_n west_*} east {east_*} north {hclk hresetn ahb_*} south {scan_* test_mode}}
+      # each tile's chain ports beside it on the east edge, the top's own chains on the south
+      set pin_sides {west {core_clk core_rst_n west_*} east {east_* {scan_in\[[0-9]\]} {scan_out\[[0-9]\]} {scan_in\[1[0-5]\]} {scan_out\[1[0-5]\]}} north {hclk hresetn ahb_*} south {scan_en test_mode {scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}}}
       set top_layer M7
     }
     default {
@@ -371,7 +372,7 @@ proc side_class {name pin_sides} {
   set found {}
   foreach {side patterns} $pin_sides {
     foreach pattern $patterns {
-      if {[string match $pattern $base]} {
+      if {[string match $pattern $name] || [string match $pattern $base]} {
         lappend found $side
       }
     }

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+set_thread_count $::env(DRT_THREADS)
 load_checkpoint global_route
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
@@ -19,6 +20,9 @@ report_stage detail_route
 report_corners detail_route
 if {$violations} {
   save_checkpoint detail_route_drc
-  error "$violations routing violations, see $out/reports/detail_route_drc.rpt"
+  if {!$::env(DRT_KEEP_VIOLATIONS)} {
+    error "$violations routing violations, see $out/reports/detail_route_drc.rpt"
+  }
+  puts "detailed routing: $violations violations kept, for sign-off's routing check to report"
 }
 save_checkpoint detail_route

@@ -3,6 +3,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SITE = asap7sc7p5t
 THREADS = 8
+DRT_THREADS = 8
+
+# a routed database with violations stops the flow, unless a level carries it on to sign-off
+DRT_KEEP_VIOLATIONS = 0
 
 # libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages
 vt_tag = $(patsubst %VT,%,$(1))

@@ -1,4 +1,4 @@
-include = "signoff/gondola_sdm.limits.toml"
+include = ["signoff/gondola_sdm.limits.toml", "signoff/gondola_sdm.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,8 +1,10 @@
 # design
 DESIGN = gondola_sdm
 
-# the top runs beside the tile's runs
+# the top runs beside the tile's runs, and routes on 8 threads, since the router's first pass
+# over its 190 x 808 um took 8 minutes for a tenth of the die on 4
 THREADS = 4
+DRT_THREADS = 8
 
 RTL_FILES = $(RTL_DIR)/gondola_sdm.v $(wildcard $(RTL_DIR)/sdm_*.v)
 VT_LIST = LVT RVT
