@@ -932,8 +932,8 @@ the figure is pessimistic.
 RTL freeze
 ----------
 
-The RTL is frozen at the state in which both levels were first taken to
-GDS and signed off (run records Tile back-end and Top back-end). No
+The RTL is frozen at the state of the tile's signed-off layout and the
+top's first routing (run records Tile back-end and Top back-end). No
 stage was added, so the latency is 9 core cycles for every symbol, and
 CANDIDATES is 8. The tile's outline is fixed at 88.776 x 88.776 um, a
 goal of its sign-off configuration. From the freeze on, coverage runs

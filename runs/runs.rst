@@ -90,3 +90,33 @@ estimates. A dash means the stage was not reached.
      - 0
      - \-
      - 39,646 cells, 58.7%
+   * - Tile back-end, hold margin 8 ps
+     - a465dc5 and the clock-trunk change of c51970e
+     - tile
+     - sign-off
+     - +25.4
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 39,757 cells; SIGNOFF FAIL on gatesim (a bench fault) and record
+   * - Tile back-end
+     - c51970e
+     - tile
+     - sign-off
+     - +26.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 39,932 cells, 88.8 x 88.8 um; SIGNOFF PASS
+   * - Top back-end
+     - 8ee5bfb
+     - top
+     - global route (detailed routing converged, database lost)
+     - -24.7
+     - -29.1
+     - -0.0
+     - 0
+     - \-
+     - 16,005 own cells, 190.2 x 808.4 um

@@ -18,6 +18,9 @@ carry a rule of double spacing. Double width was dropped, because the
 width tables of M2 to M6 allow no width between the least and five
 times it.
 
+This record replaces that of the first clock tree and global routing
+(commit 913929e), whose figures stay in the table of runs.
+
 Results
 -------
 
