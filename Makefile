@@ -21,7 +21,7 @@ EXPORTED = LEVEL OUT DESIGN RTL_DIR RTL_FILES VT_LIST PLATFORM_DIR TECH_LEF SITE
 	SLOW_LIBS PRIMARY_SEQ_LIB REPAIR_CELLS DONT_USE TIE_HIGH TIE_LOW PASS_BUFFER TAP_CELL SCAN_FLOP SYNTH_DONT_USE \
 	MACRO_LEFS MACRO_LIBS MACRO_LIBS_FAST MACRO_LIBS_TYPICAL \
 	FAST_LIBS TYPICAL_LIBS FILL_CELLS RCX_RULES \
-	$(filter SYNTH_% SDC_% SCAN_% FLOORPLAN_% ROUTING_% CLOCK_ROUTING_% PIN_% PDN_% PLACE_% CTS_% REPAIR_% GRT_% DRT_% USAGE_% VIEWS_% GDS_%,$(.VARIABLES))
+	$(filter SYNTH_% SDC_% SCAN_% FLOORPLAN_% ROUTING_% CLOCK_ROUTING_% PIN_% PDN_% PLACE_% CTS_% REPAIR_% GRT_% DRT_% ECO_% USAGE_% VIEWS_% GDS_%,$(.VARIABLES)) FINAL_FROM
 export $(EXPORTED)
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
@@ -53,8 +53,10 @@ files_track_usage = flow/track_usage.tcl
 vars_track_usage = $(filter USAGE_% ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_detail_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/detail_route.tcl $(CONSTRAINTS)
 vars_detail_route = $(filter DRT_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) FILL_CELLS OPENROAD_VERSION
+files_eco = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/extract.tcl flow/eco.tcl $(CONSTRAINTS)
+vars_eco = $(filter ECO_% REPAIR_% SDC_%,$(EXPORTED)) RCX_RULES OPENROAD_VERSION
 files_final = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/final.tcl $(CONSTRAINTS)
-vars_final = SDC_FLOW RCX_RULES OPENROAD_VERSION
+vars_final = SDC_FLOW RCX_RULES $(if $(filter eco,$(FINAL_FROM)),FINAL_FROM) OPENROAD_VERSION
 files_gds = flow/gds.py
 vars_gds = $(filter GDS_%,$(EXPORTED)) TECH_LEF CELL_LEFS KLAYOUT_VERSION
 files_views = flow/views.tcl $(VIEWS_SDC)
@@ -71,7 +73,7 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route final gds views signoff handoff checks constraints check picture \
+.PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route eco final gds views signoff handoff checks constraints check picture \
 	ci ci-flow ci-tile ci-model ci-reset ci-top-synth ci-early clean FORCE
 
 help:
@@ -89,6 +91,7 @@ place: $(OUT)/placed.odb
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb $(if $(USAGE_REGION_CELLS),$(OUT)/reports/track_usage.rpt)
 detail_route: $(OUT)/detail_route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 views: $(OUT)/views/$(DESIGN).lef $(OUT)/views/$(DESIGN)_ss.lib $(OUT)/views/$(DESIGN)_ff.lib $(OUT)/views/$(DESIGN)_tt.lib
@@ -140,8 +143,14 @@ $(OUT)/reports/track_usage.rpt: $(OUT)/hash/track_usage $(OUT)/global_route.odb
 $(OUT)/detail_route.odb: $(OUT)/hash/detail_route $(OUT)/global_route.odb
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# the last repairs on the routed database, where a level asks for them, on parasitics extracted
+# in a session of their own, since extraction drops the router's patches from the database
+$(OUT)/eco.odb: $(OUT)/hash/eco $(OUT)/detail_route.odb
+	$(call run,eco_extract,EXTRACT_FROM=detail_route $(OPENROAD) flow/extract.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
 # final database, its DEF, netlist and extracted parasitics
-$(OUT)/final.odb: $(OUT)/hash/final $(OUT)/detail_route.odb
+$(OUT)/final.odb: $(OUT)/hash/final $(OUT)/$(FINAL_FROM).odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/final.gds: $(OUT)/hash/gds $(OUT)/final.odb

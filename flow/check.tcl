@@ -130,7 +130,7 @@ foreach bterm [$block getBTerms] {
   set side ""
   foreach {class patterns} $pin_sides {
     foreach pattern $patterns {
-      if {[string match $pattern [regsub {\[.*} $name ""]]} {
+      if {[string match $pattern $name] || [string match $pattern [regsub {\[.*} $name ""]]} {
         lappend side $class
       }
     }

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_checkpoint detail_route
+load_checkpoint $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 

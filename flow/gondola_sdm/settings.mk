@@ -82,3 +82,6 @@ VIEWS_SDC = constraints/gondola_sdm/views.sdc
 
 # global routing: the platform's reduction of every layer's capacity
 GRT_LAYER_ADJUSTMENT = 0.25
+
+# engineering change on the routed database, by threshold flavour, in up to four rounds
+ECO_ROUNDS = 4

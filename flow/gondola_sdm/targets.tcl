@@ -9,12 +9,12 @@ set top_layer M7
 set top_supply_layer M9
 set supply_pin_layer M9
 
-# port classes by edge
+# port classes by edge; each tile's scan ports lie on the east edge beside it
 set pin_sides {
   west {core_clk core_rst_n west_*}
-  east {east_*}
+  east {east_* {scan_in\[[0-9]\]} {scan_out\[[0-9]\]} {scan_in\[1[0-5]\]} {scan_out\[1[0-5]\]}}
   north {hclk hresetn ahb_*}
-  south {scan_* test_mode}
+  south {scan_en test_mode {scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}}
 }
 
 # scan: the top's own chains on bits 16 to 19, the tiles' chains pass through on bits 2t and 2t+1

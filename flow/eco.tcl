@@ -1,0 +1,252 @@
+# Engineering change on the routed database, without new wiring: every change swaps a cell for
+# its twin of another threshold flavour, which has the same layout and pins, so that every wire
+# stays as routed. On the parasitics extracted from the routed layout (flow/extract.tcl):
+# - clock pins over ECO_CLOCK_SLEW ps at the typical corner: their net's driver becomes SLVT;
+# - setup misses at the slow corner, with ECO_SETUP_MARGIN ps: cells of the failing paths become
+#   SLVT, where their hold slack keeps ECO_HOLD_MARGIN ps and the SLVT share stays under
+#   ECO_SLVT_SHARE percent;
+# - hold misses at any corner, with ECO_HOLD_MARGIN ps: in each round, the cell of each failing
+#   path with the most setup slack, at least ECO_SETUP_RESERVE ps, becomes RVT, the slowest
+#   flavour.
+# A round is repeated while it mends something, at most ECO_ROUNDS times. The figures before and
+# after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
+source flow/corners.tcl
+load_checkpoint detail_route
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FLOW)
+set block [ord::get_db_block]
+file delete $out/reports/eco_change.rpt $out/reports/eco_swaps.rpt
+
+proc flavour_twin {master_name flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master_name "_ASAP7_75t_$flavour" twin]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $twin]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+proc log_swap {inst from why} {
+  set file [open $::env(OUT)/reports/eco_swaps.rpt a]
+  puts $file [format "%-60s %-26s -> %-26s %s" [$inst getName] $from [[$inst getMaster] getName] $why]
+  close $file
+}
+
+proc swap_flavour {inst flavour why} {
+  set from [[$inst getMaster] getName]
+  set twin [flavour_twin $from $flavour]
+  if {$twin eq "" || $twin eq [$inst getMaster]} {
+    return 0
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set done [$inst swapMaster $twin]
+  $inst setDoNotTouch $held
+  if {$done} {
+    log_swap $inst $from $why
+  }
+  return $done
+}
+
+# the highest slew at each register clock pin at the typical corner, where the limit is judged
+proc clock_pin_slews {} {
+  set scenes [list [sta::find_scene typical]]
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+    lappend slews [list $pin $slew]
+  }
+  return $slews
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc eco_report {when} {
+  set file [open $::env(OUT)/reports/eco_change.rpt a]
+  puts $file $when
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "  %-8s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  set worst 0
+  set over 0
+  foreach entry [clock_pin_slews] {
+    lassign $entry pin slew
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60} {
+      incr over
+    }
+  }
+  puts $file [format "  clock pins over 60 ps at typical: %d, highest %.1f ps" $over $worst]
+  puts $file [format "  SLVT share %.1f%%" [slvt_share]]
+  close $file
+}
+
+# instances of a path's data part, clock network aside
+proc path_insts {path_end} {
+  set insts {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc worst_pin_slack {inst min_max} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$min_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {} {
+  set count 0
+  foreach entry [clock_pin_slews] {
+    lassign $entry pin slew
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr count [swap_flavour [$iterm getInst] SL [format "clock pin slew %.1f ps" $slew]]
+      }
+    }
+  }
+  return $count
+}
+
+# the failing paths as slack and instances, each instance with its worst slack of the other kind,
+# all read out before any swap, since a swap updates timing and frees the timer's paths
+proc failing_paths {guard args} {
+  set paths {}
+  foreach path_end [find_timing_paths {*}$args -group_path_count 500 -endpoint_path_count 1] {
+    lappend paths [list [get_property $path_end slack] [path_insts $path_end]]
+  }
+  set found {}
+  foreach path $paths {
+    lassign $path slack path_insts
+    set insts {}
+    foreach inst $path_insts {
+      lappend insts [list $inst [worst_pin_slack $inst $guard]]
+    }
+    lappend found [list $slack $insts]
+  }
+  return $found
+}
+
+proc repair_setup_by_flavour {} {
+  set count 0
+  foreach path [failing_paths min -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN)] {
+    lassign $path slack insts
+    if {[slvt_share] >= $::env(ECO_SLVT_SHARE)} break
+    foreach entry $insts {
+      lassign $entry inst hold_slack
+      if {[string match *_SL [[$inst getMaster] getName]]} continue
+      if {$hold_slack < $::env(ECO_HOLD_MARGIN) + 10} continue
+      incr count [swap_flavour $inst SL [format "setup %.1f ps" $slack]]
+    }
+  }
+  return $count
+}
+
+# one cell a failing path and round, the one with the most setup slack, since the slower cells of
+# one path add up against its setup slack
+proc repair_hold_by_flavour {} {
+  set count 0
+  foreach path [failing_paths max -path_delay min -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lassign $path slack insts
+    set best ""
+    set best_slack $::env(ECO_SETUP_RESERVE)
+    foreach entry $insts {
+      lassign $entry inst setup_slack
+      if {[string match *_R [[$inst getMaster] getName]] || [flavour_twin [[$inst getMaster] getName] R] eq ""} continue
+      if {$setup_slack >= $best_slack} {
+        set best $inst
+        set best_slack $setup_slack
+      }
+    }
+    if {$best ne ""} {
+      incr count [swap_flavour $best R [format "hold %.1f ps" $slack]]
+    }
+  }
+  return $count
+}
+
+# a swap takes the cell's pins out of the timer and back, and with them the parasitics of its
+# nets, so the routed parasitics are read again after each kind of swap
+proc read_routed_parasitics {} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(OUT)/detail_route.spef
+  }
+}
+
+proc nets_without_wire {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+read_routed_parasitics
+set open_nets [nets_without_wire]
+eco_report "routed, before the change"
+# a swap tells the global router of the cell's nets, whose grid must then exist; its
+# incremental mode is never ended, so no net is routed again
+global_route -start_incremental
+if {$::env(REPAIR_CELLS) ne ""} {
+  unset_dont_use $::env(REPAIR_CELLS)
+  set_dont_use $::env(DONT_USE)
+}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set clock [repair_clock_slew]
+  read_routed_parasitics
+  set setup [repair_setup_by_flavour]
+  read_routed_parasitics
+  set hold [repair_hold_by_flavour]
+  read_routed_parasitics
+  set file [open $out/reports/eco_change.rpt a]
+  puts $file "round $round: $clock clock drivers, $setup cells for setup, $hold cells for hold swapped"
+  close $file
+  if {$clock + $setup + $hold == 0} break
+}
+eco_report "after the change"
+
+# the change adds no wire and removes none
+if {[nets_without_wire] != $open_nets} {
+  error "the change left [expr {[nets_without_wire] - $open_nets}] more nets without wires"
+}
+check_constrained
+report_stage eco
+puts [exec cat $out/reports/eco_change.rpt]
+save_checkpoint eco
