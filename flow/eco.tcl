@@ -37,9 +37,23 @@ proc swap_flavour {inst flavour why} {
   if {$twin eq "" || $twin eq [$inst getMaster]} {
     return 0
   }
+  # the swap leaves the supply pins unconnected, and global connection skips do-not-touch cells,
+  # so each supply pin is joined again to the net it was on
+  set supplies {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend supplies [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set done [$inst swapMaster $twin]
+  foreach {pin net} $supplies {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
+  }
   $inst setDoNotTouch $held
   if {$done} {
     log_swap $inst $from $why
@@ -246,6 +260,21 @@ eco_report "after the change"
 if {[nets_without_wire] != $open_nets} {
   error "the change left [expr {[nets_without_wire] - $open_nets}] more nets without wires"
 }
+# global connection skips do-not-touch cells, which left the clock cells that the tree stage holds
+# (the buffers of the hung table pins and the tree nets that feed them) without supply nets
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "supply pins of [llength $held] do-not-touch cells connected"
+check_supply_pins
 check_constrained
 report_stage eco
 puts [exec cat $out/reports/eco_change.rpt]

@@ -25,6 +25,13 @@ for cell in layout.each_cell():
 for gds in os.environ["GDS_CELL_FILES"].split():
     layout.read(gds)
 
+# hardened blocks' layouts replace their abstracts; the library cells that they hold again are
+# the same layouts, which the blocks' copies overwrite
+macro_options = db.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in os.environ.get("GDS_MACRO_FILES", "").split():
+    layout.read(gds, macro_options)
+
 # only what the design instantiates
 streamed = db.Layout()
 streamed.dbu = layout.dbu

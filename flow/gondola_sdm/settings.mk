@@ -85,3 +85,7 @@ GRT_LAYER_ADJUSTMENT = 0.25
 
 # engineering change on the routed database, by threshold flavour, in up to four rounds
 ECO_ROUNDS = 4
+
+# GDS: the tiles from the tile's own GDS; the memories are abstracts of the platform with no layout
+GDS_MACRO_FILES = build/sdm_tile/final.gds
+GDS_ALLOW_EMPTY = ^fake(ram|regfile).*
