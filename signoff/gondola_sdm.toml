@@ -32,6 +32,36 @@ name = "fakeram7_256x256"
 name = "fakeregfile_32x46"
 model = ["tb/fakeregfile_32x46.v"]
 
+# AHB-Lite: a transfer is NONSEQ or SEQ, both with htrans[1] set, and a slave that takes every
+# transfer alike needs only that bit (interface, AHB-Lite slave ports)
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is sampled when htrans[1] is 1 (interface, AHB-Lite slave ports): NONSEQ and SEQ are served alike, so htrans[0] is read by nothing"
+
+# clock crossings, as the specification lists them (Clocks, crossings and resets; Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "core_idle", "request", "run"]
+reason = "RUN, IDLE, the request and the acknowledge each pass through an sdm_sync (specification, Crossings)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_ahb_slave.u_core_reset_sync.stage1", "u_ahb_slave.u_core_reset_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the asynchronous core reset enters each clock through an sdm_reset_sync, then an sdm_sync (specification, Crossings and Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command", "stage_word"]
+reason = "held from the request's rise until it falls, and taken by the table port after the synchronized request rises (specification, Handshake, steps 1 and 2)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["capture_word", "refused"]
+reason = "held from the acknowledge's rise until the request falls, and taken by the slave when the synchronized acknowledge rises (specification, Handshake, steps 4 and 5)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
