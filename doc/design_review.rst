@@ -181,4 +181,7 @@ open.
      - Each tile's power is taken from its own sign-off under the
        sustained workload into the top's analysis, and the top's total is
        checked to include eight tiles.
-     - The top's sign-off power and IR report. Not yet run
+     - The top's sign-off power and IR report. Run Top back-end: the
+       power check notes that each sdm_tile counts with the 5.341 mW of
+       its own run, and the top's total of 94.0 mW at TT holds eight
+       tiles; power and IR drop pass

@@ -120,3 +120,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - \-
      - 16,005 own cells, 190.2 x 808.4 um
+   * - Top back-end, routed, change by threshold flavour
+     - e502430 (flow), 1d3d50e (sign-off configuration)
+     - top
+     - sign-off
+     - +0.8
+     - 0.0
+     - -11.1
+     - 0
+     - 0
+     - 16,005 own cells, 190.2 x 808.4 um, SLVT 21.5%; SIGNOFF FAIL on slack (hold), clocks, electrical, structure and crossings
