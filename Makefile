@@ -73,6 +73,10 @@ endef
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
+# a sub-make of another level starts from the settings of that level alone: the variables that this
+# level exports would otherwise leak into it where that level sets none of its own
+LEVEL_MAKE = env $(foreach var,$(EXPORTED),-u $(var)) $(MAKE)
+
 .PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route eco final gds views signoff handoff checks constraints check picture \
 	ci ci-flow ci-tile ci-model ci-reset ci-top-synth ci-early clean FORCE
 
@@ -190,9 +194,9 @@ endif
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
-	$(MAKE) views gds LEVEL=sdm_tile || status=1; \
+	$(LEVEL_MAKE) views gds LEVEL=sdm_tile || status=1; \
 	signoff run signoff/sdm_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) views gds LEVEL=gondola_sdm || status=1; \
+	$(LEVEL_MAKE) views gds LEVEL=gondola_sdm || status=1; \
 	signoff run signoff/gondola_sdm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
@@ -219,8 +223,8 @@ checks:
 # hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and the mode constraints
 HANDOFF = build/handoff
 handoff:
-	$(MAKE) views gds LEVEL=sdm_tile
-	$(MAKE) views gds LEVEL=gondola_sdm
+	$(LEVEL_MAKE) views gds LEVEL=sdm_tile
+	$(LEVEL_MAKE) views gds LEVEL=gondola_sdm
 	@for level in sdm_tile gondola_sdm; do \
 		rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; \
 		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
@@ -249,7 +253,7 @@ ci-flow: global_place
 	$(MAKE) check CHECK_STAGE=global_place
 
 ci-tile:
-	$(MAKE) ci-flow LEVEL=sdm_tile
+	$(LEVEL_MAKE) ci-flow LEVEL=sdm_tile
 
 # the test command: model tests, the bench and its mutants on both levels, the tile's flow through
 # global placement, and the early sign-off of both levels
@@ -263,7 +267,7 @@ ci-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/ci/$*-function
 
 ci-top-synth:
-	$(MAKE) synth LEVEL=gondola_sdm
+	$(LEVEL_MAKE) synth LEVEL=gondola_sdm
 
 ci-early: ci-tile ci-top-synth
 	signoff run signoff/sdm_tile.toml --early build/sdm_tile/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/sdm_tile-early
