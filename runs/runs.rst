@@ -129,4 +129,4 @@ estimates. A dash means the stage was not reached.
      - -11.1
      - 0
      - 0
-     - 16,005 own cells, 190.2 x 808.4 um, SLVT 21.5%; SIGNOFF FAIL on slack (hold), clocks, electrical, structure and crossings
+     - 16,005 own cells, 190.2 x 808.4 um, SLVT 21.5%; SIGNOFF FAIL on slack (hold), clocks, electrical, structure and crossings; with crossings listed and pending rows, SIGNOFF OPEN (slack, clocks, electrical)

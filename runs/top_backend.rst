@@ -154,8 +154,7 @@ It took 55 minutes on 8 cores, as long as DRC alone, which ran beside the other 
    * - ir
      - pass: 1.40% on VDD and 1.09% on VSS (limit 2%), static, fed at
        the 64 bumps of each rail on M9; figures from the second run's
-       IR logs (``build/signoff/gondola_sdm/ir/``), which read the same
-       layout
+       IR logs (``build/signoff/gondola_sdm/ir/``), on the same layout
    * - power
      - pass: 94.0 mW at TT under the workload, each tile counted with
        the 5.341 mW of its own run (review finding R15), each candidate
@@ -196,8 +195,11 @@ comes out about 10 ps later at FF than in sign-off's session of one
 corner. The paths hold only a port buffer and the capturing register,
 both already RVT, so the change by threshold flavour cannot mend them.
 
-A second run with the pending rows and the completed configuration
-(started at 11:06) is recorded below where it finished in time.
+A second run on the same layout, with the crossings and the unread
+input listed (1d3d50e) and the three layout misses in signoff/pending
+(e6f4be0), ended in ``SIGNOFF OPEN gondola_sdm``: 26 checks passed,
+and slack, clocks and electrical are open with the same figures
+(console output in ``runs/gondola_sdm_signoff_2.txt``).
 
 Own checks
 ----------

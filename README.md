@@ -13,7 +13,7 @@ Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 1
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (26 checks passed, 8 with nothing to judge) | Tile back-end, c51970e (flow), 76ab198 (bench) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL gondola_sdm**: 24 checks passed (DRC, LVS, IR, power, gate-level simulation, equivalence, RTL, routing, grid, setup among them); failed slack (hold), clocks (slew), electrical (slew), and structure and crossings, whose entries were missing from the configuration and now pass (`--only crossings,structure`) | Top back-end, e502430 (flow), 1d3d50e (configuration) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN gondola_sdm**: 26 checks passed (DRC, LVS, IR, power, gate-level simulation, equivalence, RTL, crossings, routing, grid, setup among them); open, in signoff/pending: slack (hold), clocks (clock-pin slew), electrical (slew). The first run, before the crossings and the unread input were listed, ended in SIGNOFF FAIL | Top back-end, e502430 (flow), 1d3d50e (configuration and pending rows of e6f4be0) |
 | Core clock, setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | Tile back-end |
 | Setup, top | 927.5 ps and 2.5 ns at SS | +0.8 ps, every mode and corner (sign-off); -99.4 ps on the routed layout before the engineering change | Top back-end, e502430 |
 | Hold | at every corner | tile +7.4 ps (sign-off, FF); top -11.1 ps at FF and -4.2 ps at TT on 35 input paths (sign-off, fail) | Tile back-end, Top back-end |
@@ -35,7 +35,7 @@ Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 1
 
 Every figure in this README names the run and the commit that made it, in the table above or beside it.
 
-The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass (scan shift through both chains, the four-state reset simulation on RTL and netlist, SLVT share, size and pin sides). The top is not signed off. It is routed with no violation, changed on the routed database by threshold flavour only, streamed to GDS with the tiles' layout, and has its LEF and SS, TT and FF Liberty. Its sign-off run (run Top back-end, flow of e502430) ended in `SIGNOFF FAIL gondola_sdm`: DRC, LVS, IR drop, power, routing, the grid, setup, gate-level simulation, equivalence and the RTL comparison passed; hold, clock slew and slew failed, and so did structure and crossings, whose configuration entries were missing (added in 1d3d50e, and `signoff run --only crossings,structure` then passes). The three failures in the layout stand in `signoff/pending` with their figures.
+The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass (scan shift through both chains, the four-state reset simulation on RTL and netlist, SLVT share, size and pin sides). The top is not signed off. It is routed with no violation, changed on the routed database by threshold flavour only, streamed to GDS with the tiles' layout, and has its LEF and SS, TT and FF Liberty. Its sign-off (run Top back-end, flow of e502430) ends in `SIGNOFF OPEN gondola_sdm`: DRC, LVS, IR drop, power, routing, the grid, setup, crossings, gate-level simulation, equivalence and the RTL comparison pass, and hold, clock-pin slew and slew fail, each standing in `signoff/pending` with its figures. The first run ended in `SIGNOFF FAIL`, since the configuration also lacked the clock crossings and the unread `ahb_htrans[0]` (added in 1d3d50e).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R15) and the integration notes, in `doc/`.
