@@ -39,6 +39,26 @@ estimate_parasitics -placement
 if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
   # the top's long tree wires left clock pins with 100 to 190 ps of slew at TT, over the 60 ps limit
   repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+
+  # the long-wire repair buffers in the first flavour and as small as BUFx4f, which left 60 to 90 ps
+  # of slew at their registers, so its buffers on the tree become the tree's largest buffer
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set tree_buffer [lindex $::env(CTS_BUFFERS) end]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {wire*} [$inst getName]] && ![string match {max_length*} [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || ![dict exists $clock_nets [[$output getNet] getName]]} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $tree_buffer
+    $inst setDoNotTouch $kept
+    incr resized
+  }
+  puts "clock long-wire buffers resized to $tree_buffer: $resized"
   buffer_block_clock_pins
   estimate_parasitics -placement
   attach_macro_clocks

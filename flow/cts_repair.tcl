@@ -7,6 +7,8 @@ if {![info exists ::cts_in_session]} {
   estimate_parasitics -placement
 }
 
+source flow/early_inputs.tcl
+
 # setup at the slow corner, then hold at every corner with margin for the flat analysis at the top
 if {$::env(REPAIR_CELLS) ne ""} {
   unset_dont_use $::env(REPAIR_CELLS)

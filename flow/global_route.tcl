@@ -10,19 +10,23 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
 
 # electrical and timing repair on global-route parasitics, the changed nets routed again
+source flow/early_inputs.tcl
 estimate_parasitics -global_routing
 if {$::env(REPAIR_CELLS) ne ""} {
   unset_dont_use $::env(REPAIR_CELLS)
   set_dont_use $::env(DONT_USE)
 }
-repair_design
+repair_design {*}$::env(GRT_DESIGN_ARGS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+if {$::env(GRT_DESIGN_LAST)} {
+  repair_design {*}$::env(GRT_DESIGN_ARGS)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_timing.rpt -verbose

@@ -71,6 +71,16 @@ CTS_ARGS =
 # macro clock pins hung on the register tree after it is built, as master/pin
 CTS_HUNG_CLOCK_PINS =
 
+# inputs whose hold the repair sessions judge with extra margin, as clock, margin in ps and ports
+REPAIR_EARLY_INPUTS =
+
+# global routing: its setup margin in ps, extra arguments of its electrical and setup repair, and
+# a second electrical repair after timing repair (1)
+GRT_SETUP_MARGIN = $(REPAIR_SETUP_MARGIN)
+GRT_DESIGN_ARGS =
+GRT_SETUP_ARGS =
+GRT_DESIGN_LAST = 0
+
 # fill of every gap in the rows, in each threshold voltage, since a gap takes fill of its neighbours' implant
 fill_names = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 FILL_CELLS = $(foreach vt,$(LAYOUT_VT_LIST),$(patsubst %,%_ASAP7_75t_$(call vt_tag,$(vt)),$(fill_names)))

@@ -71,17 +71,31 @@ CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/60 fakeregfile_32x46/rclk/60 fakeregf
 CTS_HUNG_RADIUS = 50
 CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_HUNG_BUFFER_DELAY = 15
-CTS_MAX_WIRE = 80
+# leaf nets of 70 to 90 um left 60 to 90 ps of slew at their registers even from BUFx12f, against
+# 60 ps at TT; at 40 um the highest estimate is 33 ps
+CTS_MAX_WIRE = 40
 
 # timing repair from the clock tree on, margins in ps
 REPAIR_SETUP_MARGIN = 0
 REPAIR_HOLD_MARGIN = 8
+
+# with every corner in one session, the flow read hold from the west inputs about 10 ps better
+# at FF and 12 ps at TT than sign-off, which loads one corner at a time
+REPAIR_EARLY_INPUTS = core_clk 15 west_sym[*] west_valid west_slot[*]
 
 # timing views
 VIEWS_SDC = constraints/gondola_sdm/views.sdc
 
 # global routing: the platform's reduction of every layer's capacity
 GRT_LAYER_ADJUSTMENT = 0.25
+
+# repair on the global routes: the routed wires read up to 75 ps slower than their estimate on the
+# long table write-data nets, and setup repair had removed 470 buffers of electrical repair, which
+# left 132 pins over the slew limit once routed, so electrical repair runs again last with margin
+GRT_DESIGN_ARGS = -slew_margin 20
+GRT_SETUP_MARGIN = 20
+GRT_SETUP_ARGS = -skip_buffer_removal
+GRT_DESIGN_LAST = 1
 
 # engineering change on the routed database, by threshold flavour, in up to four rounds
 ECO_ROUNDS = 4
