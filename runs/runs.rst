@@ -130,3 +130,23 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - 16,005 own cells, 190.2 x 808.4 um, SLVT 21.5%; SIGNOFF FAIL on slack (hold), clocks, electrical, structure and crossings; with crossings listed and pending rows, SIGNOFF OPEN (slack, clocks, electrical)
+   * - Top back-end, second layout pass
+     - 6b84bc3
+     - top
+     - global route
+     - +20.1
+     - 0.0
+     - +8.0
+     - 0
+     - \-
+     - 40 um clock wires with BUFx12f; 16,274 own cells after routing
+   * - Top back-end, second layout pass, routed, change by threshold flavour
+     - 6b84bc3
+     - top
+     - sign-off
+     - +5.0
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 16,274 own cells, 190.2 x 808.4 um, SLVT 20.7%; SIGNOFF FAIL on two stale pending rows (slack, clocks, since removed) and electrical open (4 pins over the slew limit)

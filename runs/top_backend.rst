@@ -9,7 +9,9 @@ the signed-off tile's own views
 (LEF, and SS, TT and FF Liberty written each in a session of its own).
 From the clock tree on, every corner is loaded with its own tile view;
 the memories have one view, which serves every corner with the doubled
-derate of the constraints.
+derate of the constraints. A second layout pass from the clock tree on,
+with the scripts of 6b84bc3, is described in Second layout pass; the
+sections before it describe the first.
 
 Clock tree
 ----------
@@ -236,29 +238,197 @@ The flat hold misses are sign-off's hold misses, 1.7 ps worse at FF.
 The flat setup miss inside tile 7 is a path that the tile's timing view
 gives its own budget; it is listed in signoff/pending as flat_timing.
 
+Second layout pass
+------------------
+
+The first pass left three layout misses in sign-off (hold on the west
+inputs, clock-pin slew, slew), and each had its cause in a stage ahead of
+detailed routing. The top was therefore run again from the clock tree
+(flow of 6b84bc3), with these changes:
+
+- Clock tree. The long-wire repair of the tree (``repair_clock_nets``)
+  inserts the platform's smallest buffers in the first flavour (BUFx4f
+  and BUFx6f, LVT), and left leaf nets of 70 to 90 um behind them. The
+  stage now resizes those buffers to the tree's BUFx12f (SLVT) and
+  repairs wires longer than 40 um instead of 80 um.
+- Hold on the west inputs. The repair sessions of the tree and global
+  routing see the ``west_sym``, ``west_valid`` and ``west_slot`` inputs
+  15 ps earlier than the constraints give them (``flow/early_inputs.tcl``,
+  ``REPAIR_EARLY_INPUTS``), which covers the 10 to 12 ps by which the
+  flow's session of every corner read these paths better than sign-off.
+  Sign-off and the engineering change read the constraints unchanged.
+- Global routing. Setup repair runs with a 20 ps margin and without
+  buffer removal, and electrical repair runs again after hold repair,
+  both with a 20% slew margin.
+
+Four forms of the tree were judged at the tree stage and on the global
+routes, each from the same placement (``build/gondola_sdm/reports/cts.rpt``
+and ``global_route.rpt`` of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Clock-pin slew TT (ps)
+     - Hold buffers
+   * - long wires at 80 um, platform buffers
+     - -0.3
+     - +5.9
+     - 81.4
+     - 1,090
+   * - 50 um, platform buffers
+     - +1.9
+     - -66.6
+     - 63.6
+     - 360, stopped (RSZ-0064)
+   * - 80 um, resized to BUFx12f
+     - -2.6 (-1.6 routed globally)
+     - +5.1
+     - 70.1 (90.6 routed globally)
+     - 1,680
+   * - 40 um, resized to BUFx12f
+     - +1.1 (+20.1 routed globally)
+     - +5.6 (+8.0 routed globally)
+     - 32.9 (39.5 routed globally)
+     - 1,487 and 85
+
+At 50 um with the platform's buffers the registers' mean arrival rose by
+35 ps, the nets of the tree within 50 um of the tables arrived late, and
+table 3 was clocked 3.6 ps behind the register mean instead of ahead of
+it. Its write data, launched from the table port's gated branch at
+315 ps against the table's 410 ps at FF, then missed hold by 67 ps, and
+hold repair stopped because the same write-data registers feed all
+eight tables. Widening the tables' search radius to 80 um made it worse
+(-83.0 ps). With the long-wire buffers resized, the tree is faster and
+the tables find nets ahead of the mean again (2 to 77 ps ahead).
+
+The global routes of the 40 um tree (no overflow, 12.0% of the
+resources, 785,772 um of wire) showed the tables' write data before
+detailed routing this time: setup repair started at -82.7 ps (without
+its margin) at ``u_cand_ram_7.u_macro/wd_in[103]`` and ended with every
+path 20 ps clear after 432 changes of threshold flavour. No pin was
+over the slew limit afterwards.
+
+Detailed routing of the second pass (8 threads, filler cells placed
+ahead of it) converged to no violation in seven passes::
+
+    7,003   948   596   16   2   2   0
+
+It took 2 hours 56 minutes and 24.9 GB at its peak. Routed parasitics
+(``build/gondola_sdm/reports/eco_change.rpt``) again read the tables'
+write data worse than the global routes did, by less than before, and
+the engineering change closed setup in two rounds (2,116 cells to SLVT
+for setup, 34 to RVT for hold, none on the clock)::
+
+    routed, before the change
+      slow     setup wns -75.5 ps, tns -4187.6 ps, hold wns 23.4 ps
+      fast     setup wns 171.2 ps, hold wns 0.3 ps
+      typical  setup wns 115.9 ps, hold wns 12.8 ps
+      clock pins over 60 ps at typical: 0, highest 35.8 ps
+      SLVT share 7.7%
+    after the change
+      slow     setup wns 5.0 ps, tns 0.0 ps, hold wns 27.8 ps
+      fast     setup wns 171.2 ps, hold wns 3.6 ps
+      typical  setup wns 115.9 ps, hold wns 14.6 ps
+      clock pins over 60 ps at typical: 0, highest 35.8 ps
+      SLVT share 20.7%
+
+The final stage's electrical report lists 4 pins over the 320 ps slew
+limit at SS, against 132 in the first pass: two OA21x2 inputs of the
+read-back multiplexer behind BUFx5 (SLVT) drivers on long
+point-to-point nets (418 and 357 ps at ``_8972_/A1`` and
+``_8965_/A2``), and two AO221x1 inputs (350 and 321 ps). The electrical
+repair on the global routes saw them inside its 20% margin.
+
+Sign-off of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gondola_sdm.toml -j 8 --record`` on the second
+pass's final database and GDS (console output in
+``runs/gondola_sdm_signoff_3.txt``) ended in ``SIGNOFF FAIL``, and only
+because two rows of signoff/pending no longer failed: the tool reported
+"nothing fails under the pending row" for slack and for clocks. Both
+rows were removed. Every other check passed except electrical, which
+is open under its updated row. A run of ``--only
+slack,clocks,electrical`` on the same layout then passed slack and
+clocks and left electrical open (``SIGNOFF PARTIAL``,
+``runs/gondola_sdm_signoff_3_pending.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass
+     - Second pass
+   * - slack, setup
+     - +0.8 ps
+     - +5.0 ps at SS (table 7's write data)
+   * - slack, hold
+     - -11.1 ps at FF, -4.2 ps at TT (35 west inputs)
+     - +8.0 ps at FF, +14.6 ps at TT, +27.8 ps at SS
+   * - clocks, clock-pin slew at TT
+     - 88.0 ps, 4 pins over 60 ps
+     - 35.8 ps, none over; port skew 45.4 ps against 46.4 ps at SS
+   * - electrical, slew over 320 ps
+     - 132 pins at SS, 68 at TT, 58 at FF
+     - 4 pins at SS, 2 at TT and FF (open)
+   * - ir
+     - 1.40% VDD, 1.09% VSS
+     - 1.41% VDD, 1.10% VSS
+   * - power at TT
+     - 94.0 mW
+     - POWER_FIGURE
+   * - drc, lvs
+     - pass
+     - DRC_RESULT
+
+On the final databases, netlists and SPEF of both levels (``make
+checks``), scan shift passes through all 20 chains of the top and both
+of the tile, the four-state reset simulation passes 6 of 6, and the
+layout checks pass (SLVT 3,363 of 16,268 logic cells at the top,
+20.7%). Flat timing passes in shift and misses func setup at SS by
+3.6 ps::
+
+    mode     corner    setup wns  setup tns   hold wns   hold tns   time s  result
+    func     slow           -3.6       -3.6       27.3        0.0      405  FAIL
+    func     fast          153.3        0.0        7.4        0.0      392  ok
+    func     typical        97.5        0.0       14.6        0.0      378  ok
+    shift    slow          177.8        0.0       30.2        0.0      259  ok
+    shift    fast          453.1        0.0        8.7        0.0      281  ok
+    shift    typical       358.4        0.0       17.1        0.0      265  ok
+
+The miss is the clock-gating check of lane 7's sample clock gate, whose
+enable comes from ``west_valid``. With the tiles flattened, their
+registers join the mean clock arrival from which the input budget
+counts: the input's reference register arrives at 563.8 ps there,
+against the top's own mean of 511.2 ps in sign-off, which passes the
+path. The setup miss inside tile 7 of the first pass (-19.4 ps, a
+BUFx2 driving three tiles' noise inputs with 412 ps of slew) is gone.
+
 Not done or weak
 ----------------
 
-- The routed top misses hold, clock slew and slew in sign-off; each
-  fix needs global and detailed routing again (see Routed timing and
-  the engineering change). The next pass: setup repair at global
-  routing without buffer removal and electrical repair after it; hold
-  repair with a larger margin on the west inputs, or in a session of
-  one corner; the lane registers' leaf nets kept short in the tree
-  stage; and the tables' write data registered per table or buffered
-  with strong repeaters.
+- Four pins of the read-back multiplexer exceed the slew limit at SS in
+  the second pass. New buffers on their nets need a full detailed route
+  (about 3 hours), which was not run.
 - The change on the routed database can only swap threshold flavours.
   A change with new cells reroutes the whole die with this router.
 - The flow's own analysis loads every corner in one session, and its
   FF hold figures on input paths come out about 10 ps better than
-  sign-off's.
+  sign-off's. The repair sessions give the west inputs 15 ps of extra
+  margin for it, a figure taken from the first pass.
+- Routed parasitics read the tables' write data 60 to 80 ps slower than
+  the global routes. The merged write-data registers beside table 0
+  stay, and the change closes the difference with SLVT cells; the top's
+  SLVT share is 20.7%.
 - The clock tree is the tree builder's, with the tables hung on it by
-  script. Its registers spread from 307 to 619 ps at SS, mostly between
+  script. Its registers spread from 355 to 625 ps at SS, mostly between
   gated and free branches, and the lane clock gates' enables from
-  ``west_valid`` lose what their early clock costs (the flow's analysis
-  shows -13.4 ps there; sign-off passes them).
+  ``west_valid`` lose what their early clock costs.
 - The tree stage leaves its do-not-touch cells without supply nets;
   the change stage joins them. A top without the change stage would
   stop at the final stage's supply check.
-- DRC ran on a fifth of the windows (324 of 1,620), as sign-off draws
-  them; another seed draws others.
+- DRC ran on a fifth of the windows, as sign-off draws them; another
+  seed draws others.

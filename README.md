@@ -13,29 +13,29 @@ Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 1
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (26 checks passed, 8 with nothing to judge) | Tile back-end, c51970e (flow), 76ab198 (bench) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN gondola_sdm**: 26 checks passed (DRC, LVS, IR, power, gate-level simulation, equivalence, RTL, crossings, routing, grid, setup among them); open, in signoff/pending: slack (hold), clocks (clock-pin slew), electrical (slew). The first run, before the crossings and the unread input were listed, ended in SIGNOFF FAIL | Top back-end, e502430 (flow), 1d3d50e (configuration and pending rows of e6f4be0) |
+| Sign-off, top | SIGNOFF PASS | **not signed off**: electrical open, 4 pins over the slew limit (signoff/pending); every other check passes, hold and clock slew among them. The full run ended in SIGNOFF FAIL only on the two pending rows that no longer failed (slack, clocks), since removed | Top back-end (second layout pass), 6b84bc3 (flow) |
 | Core clock, setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | Tile back-end |
-| Setup, top | 927.5 ps and 2.5 ns at SS | +0.8 ps, every mode and corner (sign-off); -99.4 ps on the routed layout before the engineering change | Top back-end, e502430 |
-| Hold | at every corner | tile +7.4 ps (sign-off, FF); top -11.1 ps at FF and -4.2 ps at TT on 35 input paths (sign-off, fail) | Tile back-end, Top back-end |
-| Flat timing across the hierarchy | met at SS and FF | both levels' final netlists and extracted SPEF: func setup -19.4 ps at SS (inside tile 7), hold -12.8 ps at FF, -6.6 ps at TT (fail); shift passes at SS, TT and FF | Top back-end, own check |
-| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 88.0 ps at 4 of 2,072 pins (sign-off, fail) | Tile back-end, Top back-end |
+| Setup, top | 927.5 ps and 2.5 ns at SS | +5.0 ps, every mode and corner (sign-off); -75.5 ps on the routed layout before the engineering change | Top back-end, 6b84bc3 |
+| Hold | at every corner | tile +7.4 ps (sign-off, FF); top +8.0 ps at FF, +14.6 ps at TT, +27.8 ps at SS (sign-off) | Tile back-end, Top back-end (6b84bc3) |
+| Flat timing across the hierarchy | met at SS and FF | both levels' final netlists and extracted SPEF: func setup -3.6 ps at SS on a lane clock gate's enable from `west_valid` (fail), +153.3 ps at FF; hold +27.3 ps at SS, +7.4 ps at FF; shift passes at SS, TT and FF | Top back-end (6b84bc3), own check |
+| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 35.8 ps, no pin of 2,072 over (sign-off) | Tile back-end, Top back-end (6b84bc3) |
 | Throughput | 8 symbols per cycle | 8 (bench, RTL and gate level) | sign-off bench and gatesim |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.23% (ideal supplies on its M6 pins); top 1.40% on VDD and 1.09% on VSS (sign-off, static, fed at bumps on a 50 um pitch on M9, each tile at its own run's power) | Tile back-end, Top back-end |
 | Power | | tile 5.34 mW at TT under the workload; top 94.0 mW at TT, each tile at its own 5.34 mW and each candidate table at 5 mW (sign-off) | Tile back-end, Top back-end |
 | Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed (33,623 without buffers and ties, sign-off) | Tile back-end |
-| Top's own size | about 14,000 cells | 6,962 at synthesis (sign-off), 16,005 logic cells routed | Top back-end |
+| Top's own size | about 14,000 cells | 6,962 at synthesis (sign-off), 16,274 logic cells routed | Top back-end (6b84bc3) |
 | Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | Tile back-end |
 | Top outline | about 4:1 | 190.186 x 808.380 um (4.25:1) | Top back-end |
 | Channels between tiles | at most 12 um | 11.83 to 12.02 um | own layout check |
-| SLVT share | at most 32% at each level | tile 10.3%, top 21.5% (own layout check on both final databases) | Tile back-end, Top back-end |
+| SLVT share | at most 32% at each level | tile 10.3%, top 20.7% (own layout check on both final databases) | Tile back-end, Top back-end (6b84bc3) |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 97.9% and 97.4% | sign-off coverage, 45b7b92 |
 
 ## Status
 
 Every figure in this README names the run and the commit that made it, in the table above or beside it.
 
-The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass (scan shift through both chains, the four-state reset simulation on RTL and netlist, SLVT share, size and pin sides). The top is not signed off. It is routed with no violation, changed on the routed database by threshold flavour only, streamed to GDS with the tiles' layout, and has its LEF and SS, TT and FF Liberty. Its sign-off (run Top back-end, flow of e502430) ends in `SIGNOFF OPEN gondola_sdm`: DRC, LVS, IR drop, power, routing, the grid, setup, crossings, gate-level simulation, equivalence and the RTL comparison pass, and hold, clock-pin slew and slew fail, each standing in `signoff/pending` with its figures. The first run ended in `SIGNOFF FAIL`, since the configuration also lacked the clock crossings and the unread `ahb_htrans[0]` (added in 1d3d50e).
+The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass (scan shift through both chains, the four-state reset simulation on RTL and netlist, SLVT share, size and pin sides). The top is not signed off. Its second layout pass (flow of 6b84bc3) rebuilt the clock tree with short leaf wires, repaired the global routes with margin and without buffer removal, routed with no violation and closed timing by a change of threshold flavours on the routed database. In its sign-off every check passes except electrical, where 4 pins exceed the slew limit (signoff/pending). The full run ended in `SIGNOFF FAIL`, because the pending rows for hold and clock slew no longer failed; they were removed, and a run of slack, clocks and electrical alone on the same layout then passed slack and clocks and left electrical open (`SIGNOFF PARTIAL`, since that run leaves the other checks out).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R15) and the integration notes, in `doc/`.
@@ -44,16 +44,14 @@ Closed:
 - The testbench, whose runs pass on the RTL of both levels and on both levels' final netlists (sign-off gate-level simulation), and the mutant bars at both levels.
 - Constraints by mode for both levels, the views' constraints, and the flow from synthesis to GDS and timing views for both levels, with stitched chains, the tables' clock hung on the tree ahead of the registers, an engineering-change stage on the routed database, and every stage's database kept under `build/`.
 - The tile: routed with no violation, GDS, LEF and SS, TT and FF Liberty each written in a session of its own, and SIGNOFF PASS (run record Tile back-end).
-- The top's layout: detailed routing with no violation, GDS, LEF and timing views; in sign-off DRC, LVS, static IR drop at the bumps, power with each tile at its own run's power (review finding R15), routing, grid, setup (+0.8 ps), crossings and structure.
+- The top's layout: detailed routing with no violation, GDS, LEF and timing views; in sign-off setup, hold, clock slew, DRC, LVS, static IR drop at the bumps, power with each tile at its own run's power (review finding R15), routing, grid, crossings and structure pass.
 - The project's own checks, each seen to fail on a damaged input (Flow checks on bad inputs); on the final databases scan shift (20 of 20 chains at the top), the four-state reset simulation and the layout checks pass.
 
 Open:
-- Top hold, in sign-off: -11.1 ps at FF and -4.2 ps at TT on 35 input paths from `west_sym` to lane sample registers (signoff/pending). The flow's hold repair, with every corner in one session, saw these paths about 10 ps better than sign-off does. Hold buffers would mend them, and on this layout a change that adds cells costs a full detailed route (about 2 hours 40 minutes).
-- Top clock slew, in sign-off: 88.0 ps at 4 lane registers against 60 ps, on long leaf nets of the tree (signoff/pending).
-- Top slew, in sign-off: 132 pins over 320 ps at SS, where setup repair at global routing removed 470 placement buffers from long nets and no electrical repair followed (signoff/pending).
-- Flat timing across the hierarchy on the final netlists and SPEF misses (signoff/pending, key flat_timing): setup -19.4 ps at SS inside tile 7, hold -12.8 ps at FF on the `west_sym` inputs.
-- The fixes for the first three need the global route and the detailed route again: no buffer removal in setup repair and electrical repair last, a larger hold margin on the west inputs, and shorter leaf nets for the lane registers. Routed setup before the change was -99.4 ps, mostly the tables' write data, whose merged registers beside table 0 drive table 7 about 600 um away.
-- The clock tree is the tree builder's, with the tables hung on it by script; the top's registers spread from 307 to 619 ps at SS.
+- Top slew, in sign-off: 4 pins over 320 ps at SS (worst 418 ps at `_8972_/A1`) and 2 at TT and FF, read-back multiplexer inputs at the ends of long point-to-point nets whose drivers are already SLVT (signoff/pending). New buffers on these nets cost a full detailed route of the top, about 3 hours, which this pass did not run.
+- Flat timing across the hierarchy on the final netlists and SPEF misses setup by 3.6 ps at SS on lane 7's sample clock gate, whose enable comes from `west_valid` (signoff/pending, key flat_timing). The flattened analysis counts the tiles' registers into the mean clock arrival that the input budget starts from, so the input arrives later there than in sign-off, which passes the path. Hold passes at every corner.
+- The clock tree is the tree builder's, with the tables hung on it by script and its long wires buffered every 40 um; the top's registers spread from 355 to 625 ps at SS.
+- Routed parasitics read the tables' write data 60 to 80 ps slower than the global routes do. Synthesis merges the eight tables' equal write-data registers beside table 0, and the engineering change covers the difference with SLVT cells (top share 20.7%).
 - Three mutant survivors remain within the bars, without a test: the table port's request synchronizer with its reset stuck at 1, a tile clock gate's test pin inverted, and an inverted bit of a partial square that the sum never uses. By reasoning none can be seen at the ports; the reasoning is not a proof.
 - Sizes: the tile is 29% over its estimate of 27,000 cells and 88.78 um square against the planned 72 um, so the top is 808 um tall against the planned 700 um. The top's own logic is half its estimate.
 
