@@ -379,10 +379,10 @@ clocks and left electrical open (``SIGNOFF PARTIAL``,
      - 1.41% VDD, 1.10% VSS
    * - power at TT
      - 94.0 mW
-     - POWER_FIGURE
+     - 94.7 mW
    * - drc, lvs
      - pass
-     - DRC_RESULT
+     - pass (DRC on 324 of 1,620 windows, 59 minutes)
 
 On the final databases, netlists and SPEF of both levels (``make
 checks``), scan shift passes through all 20 chains of the top and both

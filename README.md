@@ -21,8 +21,8 @@ Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 1
 | Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 35.8 ps, no pin of 2,072 over (sign-off) | Tile back-end, Top back-end (6b84bc3) |
 | Throughput | 8 symbols per cycle | 8 (bench, RTL and gate level) | sign-off bench and gatesim |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.23% (ideal supplies on its M6 pins); top 1.40% on VDD and 1.09% on VSS (sign-off, static, fed at bumps on a 50 um pitch on M9, each tile at its own run's power) | Tile back-end, Top back-end |
-| Power | | tile 5.34 mW at TT under the workload; top 94.0 mW at TT, each tile at its own 5.34 mW and each candidate table at 5 mW (sign-off) | Tile back-end, Top back-end |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.23% (ideal supplies on its M6 pins); top 1.41% on VDD and 1.10% on VSS (sign-off, static, fed at bumps on a 50 um pitch on M9, each tile at its own run's power) | Tile back-end, Top back-end (6b84bc3) |
+| Power | | tile 5.34 mW at TT under the workload; top 94.7 mW at TT, each tile at its own 5.34 mW and each candidate table at 5 mW (sign-off) | Tile back-end, Top back-end (6b84bc3) |
 | Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed (33,623 without buffers and ties, sign-off) | Tile back-end |
 | Top's own size | about 14,000 cells | 6,962 at synthesis (sign-off), 16,274 logic cells routed | Top back-end (6b84bc3) |
 | Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | Tile back-end |
