@@ -318,8 +318,9 @@ ahead of it) converged to no violation in seven passes::
 
 It took 2 hours 56 minutes and 24.9 GB at its peak. Routed parasitics
 (``build/gondola_sdm/reports/eco_change.rpt``) again read the tables'
-write data worse than the global routes did, by less than before, and
-the engineering change closed setup in two rounds (2,116 cells to SLVT
+write data about 96 ps worse than the global routes did (+20.1 ps
+there, -75.5 ps routed; 75 ps in the first pass), and the engineering
+change closed setup in two rounds (2,116 cells to SLVT
 for setup, 34 to RVT for hold, none on the clock)::
 
     routed, before the change
@@ -419,7 +420,7 @@ Not done or weak
   FF hold figures on input paths come out about 10 ps better than
   sign-off's. The repair sessions give the west inputs 15 ps of extra
   margin for it, a figure taken from the first pass.
-- Routed parasitics read the tables' write data 60 to 80 ps slower than
+- Routed parasitics read the tables' write data 75 to 96 ps slower than
   the global routes. The merged write-data registers beside table 0
   stay, and the change closes the difference with SLVT cells; the top's
   SLVT share is 20.7%.

@@ -51,7 +51,7 @@ Open:
 - Top slew, in sign-off: 4 pins over 320 ps at SS (worst 418 ps at `_8972_/A1`) and 2 at TT and FF, read-back multiplexer inputs at the ends of long point-to-point nets whose drivers are already SLVT (signoff/pending). New buffers on these nets cost a full detailed route of the top, about 3 hours, which this pass did not run.
 - Flat timing across the hierarchy on the final netlists and SPEF misses setup by 3.6 ps at SS on lane 7's sample clock gate, whose enable comes from `west_valid` (signoff/pending, key flat_timing). The flattened analysis counts the tiles' registers into the mean clock arrival that the input budget starts from, so the input arrives later there than in sign-off, which passes the path. Hold passes at every corner.
 - The clock tree is the tree builder's, with the tables hung on it by script and its long wires buffered every 40 um; the top's registers spread from 355 to 625 ps at SS.
-- Routed parasitics read the tables' write data 60 to 80 ps slower than the global routes do. Synthesis merges the eight tables' equal write-data registers beside table 0, and the engineering change covers the difference with SLVT cells (top share 20.7%).
+- Routed parasitics read the tables' write data 75 to 96 ps slower than the global routes do. Synthesis merges the eight tables' equal write-data registers beside table 0, and the engineering change covers the difference with SLVT cells (top share 20.7%).
 - Three mutant survivors remain within the bars, without a test: the table port's request synchronizer with its reset stuck at 1, a tile clock gate's test pin inverted, and an inverted bit of a partial square that the sum never uses. By reasoning none can be seen at the ports; the reasoning is not a proof.
 - Sizes: the tile is 29% over its estimate of 27,000 cells and 88.78 um square against the planned 72 um, so the top is 808 um tall against the planned 700 um. The top's own logic is half its estimate.
 
