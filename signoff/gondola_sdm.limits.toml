@@ -83,3 +83,9 @@ max = 14
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# the outline frozen at RTL freeze: 190.186 x 808.380 um, from the tile's outline, the table column
+# and the channels; a narrower outline stays within it
+[[goal]]
+figure = "die_area_um2"
+max = 153743.0

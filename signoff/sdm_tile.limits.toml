@@ -22,3 +22,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# the outline frozen at RTL freeze: 88.776 um square, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7881.3

@@ -81,8 +81,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so scan_en and the chains exist only in the layout"
-
-# the outline frozen at RTL freeze, 88.776 um square
-[[goal]]
-figure = "die_area_um2"
-max = 7881.3

@@ -1,6 +1,7 @@
 # design
 DESIGN = sdm_tile
-RTL_FILES = $(wildcard $(RTL_DIR)/sdm_*.v)
+RTL_FILES = $(addprefix $(RTL_DIR)/,sdm_tile.v sdm_distance.v sdm_square.v sdm_weighted_term.v sdm_assembly.v \
+	sdm_min_network.v sdm_min_tree.v sdm_min_node.v sdm_llr.v sdm_clock_gate.v)
 VT_LIST = LVT RVT
 
 # synthesis
