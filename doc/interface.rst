@@ -76,7 +76,9 @@ the noise word of the group's slot. All datapath ports are sampled and
 driven on the rising edge of ``core_clk``. ``east_llr`` holds its last value while ``east_valid`` is 0.
 There is no back-pressure: the block accepts a symbol group in every
 cycle in which ``west_valid`` is 1 and the core's synchronized RUN is 1,
-and ignores ``west_valid`` otherwise.
+and ignores ``west_valid`` otherwise. The synchronized RUN is RUN after a
+two-flop synchronizer on ``core_clk`` and one more register, of which
+each lane, the noise feed and the table port have their own copy.
 
 Latency
 ~~~~~~~
@@ -321,11 +323,11 @@ Where requests meet
        0 or by the table port because its pipeline is not empty.
    * - RUN and the datapath
      - RUN changes with symbols in flight
-     - The change reaches the core between the 2nd and the 4th rising
+     - The change reaches the core between the 3rd and the 5th rising
        edge of ``core_clk`` after the ``hclk`` edge that ends the CTRL
        write. In simulation the first group accepted after RUN rises is
-       sampled at the 3rd edge, and the last one before RUN falls at the
-       2nd. The groups accepted are
+       sampled at the 4th edge, and the last one before RUN falls at the
+       3rd. The groups accepted are
        exactly those sampled while the synchronized RUN is 1, so a stop
        loses none of the groups already accepted and a start never
        accepts half a group. Which group is the first or last one
@@ -339,7 +341,7 @@ Where requests meet
        NOISE writes follow IDLE, which is 1 in core reset.
    * - The core and the fabric reset
      - Symbols while ``hresetn`` is low
-     - RUN is cleared, so the core stops accepting symbols 2 to 3 core
+     - RUN is cleared, so the core stops accepting symbols 3 to 4 core
        cycles later. Groups already accepted complete.
 
 Resets
@@ -356,8 +358,8 @@ What each reset does
      - ``hresetn`` alone
    * - ``west_*``
      - Ignored from the third rising edge of ``core_clk`` after
-       ``core_rst_n`` falls until the sixth edge after it rises.
-     - Ignored from 2 to 3 core cycles after the first ``hclk`` edge of
+       ``core_rst_n`` falls until the seventh edge after it rises.
+     - Ignored from 3 to 4 core cycles after the first ``hclk`` edge of
        the reset, because RUN is cleared.
    * - ``east_valid``, ``east_llr``
      - ``east_valid`` is 0 from the third rising edge after

@@ -43,7 +43,6 @@ module gondola_sdm (
   wire [7:0]     port_enable;
   wire           port_write;
   wire           port_noise_read;
-  wire [7:0]     read_select;
   wire [255:0]   write_data;
   wire [255:0]   read_word;
   wire           noise_write;
@@ -94,6 +93,14 @@ module gondola_sdm (
   wire [7:0]     ram_addr_5;
   wire [7:0]     ram_addr_6;
   wire [7:0]     ram_addr_7;
+  wire [255:0]   ram_wdata_0;
+  wire [255:0]   ram_wdata_1;
+  wire [255:0]   ram_wdata_2;
+  wire [255:0]   ram_wdata_3;
+  wire [255:0]   ram_wdata_4;
+  wire [255:0]   ram_wdata_5;
+  wire [255:0]   ram_wdata_6;
+  wire [255:0]   ram_wdata_7;
   wire           tile_valid_0;
   wire           tile_valid_1;
   wire           tile_valid_2;
@@ -193,7 +200,6 @@ module gondola_sdm (
     .port_enable     (port_enable),
     .port_write      (port_write),
     .port_noise_read (port_noise_read),
-    .read_select     (read_select),
     .write_data      (write_data),
     .read_word       (read_word),
     .noise_word      (noise_rdata)
@@ -241,13 +247,14 @@ module gondola_sdm (
     .port_enable (port_enable[0]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[0]),
+    .write_data  (write_data),
     .read_in     (256'd0),
     .read_out    (chain_0),
     .ram_rdata   (ram_rdata_0),
     .ram_ce      (ram_ce_0),
     .ram_we      (ram_we_0),
     .ram_addr    (ram_addr_0),
+    .ram_wdata   (ram_wdata_0),
     .tile_valid  (tile_valid_0),
     .tile_sym    (tile_sym_0)
   );
@@ -257,7 +264,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_0),
     .we_in   (ram_we_0),
     .addr_in (ram_addr_0),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_0),
     .rd_out  (ram_rdata_0)
   );
 
@@ -296,13 +303,14 @@ module gondola_sdm (
     .port_enable (port_enable[1]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[1]),
+    .write_data  (write_data),
     .read_in     (chain_0),
     .read_out    (chain_1),
     .ram_rdata   (ram_rdata_1),
     .ram_ce      (ram_ce_1),
     .ram_we      (ram_we_1),
     .ram_addr    (ram_addr_1),
+    .ram_wdata   (ram_wdata_1),
     .tile_valid  (tile_valid_1),
     .tile_sym    (tile_sym_1)
   );
@@ -312,7 +320,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_1),
     .we_in   (ram_we_1),
     .addr_in (ram_addr_1),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_1),
     .rd_out  (ram_rdata_1)
   );
 
@@ -351,13 +359,14 @@ module gondola_sdm (
     .port_enable (port_enable[2]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[2]),
+    .write_data  (write_data),
     .read_in     (chain_1),
     .read_out    (chain_2),
     .ram_rdata   (ram_rdata_2),
     .ram_ce      (ram_ce_2),
     .ram_we      (ram_we_2),
     .ram_addr    (ram_addr_2),
+    .ram_wdata   (ram_wdata_2),
     .tile_valid  (tile_valid_2),
     .tile_sym    (tile_sym_2)
   );
@@ -367,7 +376,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_2),
     .we_in   (ram_we_2),
     .addr_in (ram_addr_2),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_2),
     .rd_out  (ram_rdata_2)
   );
 
@@ -406,13 +415,14 @@ module gondola_sdm (
     .port_enable (port_enable[3]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[3]),
+    .write_data  (write_data),
     .read_in     (chain_2),
     .read_out    (chain_3),
     .ram_rdata   (ram_rdata_3),
     .ram_ce      (ram_ce_3),
     .ram_we      (ram_we_3),
     .ram_addr    (ram_addr_3),
+    .ram_wdata   (ram_wdata_3),
     .tile_valid  (tile_valid_3),
     .tile_sym    (tile_sym_3)
   );
@@ -422,7 +432,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_3),
     .we_in   (ram_we_3),
     .addr_in (ram_addr_3),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_3),
     .rd_out  (ram_rdata_3)
   );
 
@@ -461,13 +471,14 @@ module gondola_sdm (
     .port_enable (port_enable[4]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[4]),
+    .write_data  (write_data),
     .read_in     (chain_5),
     .read_out    (chain_4),
     .ram_rdata   (ram_rdata_4),
     .ram_ce      (ram_ce_4),
     .ram_we      (ram_we_4),
     .ram_addr    (ram_addr_4),
+    .ram_wdata   (ram_wdata_4),
     .tile_valid  (tile_valid_4),
     .tile_sym    (tile_sym_4)
   );
@@ -477,7 +488,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_4),
     .we_in   (ram_we_4),
     .addr_in (ram_addr_4),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_4),
     .rd_out  (ram_rdata_4)
   );
 
@@ -516,13 +527,14 @@ module gondola_sdm (
     .port_enable (port_enable[5]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[5]),
+    .write_data  (write_data),
     .read_in     (chain_6),
     .read_out    (chain_5),
     .ram_rdata   (ram_rdata_5),
     .ram_ce      (ram_ce_5),
     .ram_we      (ram_we_5),
     .ram_addr    (ram_addr_5),
+    .ram_wdata   (ram_wdata_5),
     .tile_valid  (tile_valid_5),
     .tile_sym    (tile_sym_5)
   );
@@ -532,7 +544,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_5),
     .we_in   (ram_we_5),
     .addr_in (ram_addr_5),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_5),
     .rd_out  (ram_rdata_5)
   );
 
@@ -571,13 +583,14 @@ module gondola_sdm (
     .port_enable (port_enable[6]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[6]),
+    .write_data  (write_data),
     .read_in     (chain_7),
     .read_out    (chain_6),
     .ram_rdata   (ram_rdata_6),
     .ram_ce      (ram_ce_6),
     .ram_we      (ram_we_6),
     .ram_addr    (ram_addr_6),
+    .ram_wdata   (ram_wdata_6),
     .tile_valid  (tile_valid_6),
     .tile_sym    (tile_sym_6)
   );
@@ -587,7 +600,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_6),
     .we_in   (ram_we_6),
     .addr_in (ram_addr_6),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_6),
     .rd_out  (ram_rdata_6)
   );
 
@@ -626,13 +639,14 @@ module gondola_sdm (
     .port_enable (port_enable[7]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .read_select (read_select[7]),
+    .write_data  (write_data),
     .read_in     (256'd0),
     .read_out    (chain_7),
     .ram_rdata   (ram_rdata_7),
     .ram_ce      (ram_ce_7),
     .ram_we      (ram_we_7),
     .ram_addr    (ram_addr_7),
+    .ram_wdata   (ram_wdata_7),
     .tile_valid  (tile_valid_7),
     .tile_sym    (tile_sym_7)
   );
@@ -642,7 +656,7 @@ module gondola_sdm (
     .ce_in   (ram_ce_7),
     .we_in   (ram_we_7),
     .addr_in (ram_addr_7),
-    .wd_in   (write_data),
+    .wd_in   (ram_wdata_7),
     .rd_out  (ram_rdata_7)
   );
 

@@ -8,13 +8,14 @@ module sdm_lane (
   input  wire         port_enable,
   input  wire         port_write,
   input  wire [7:0]   port_addr,
-  input  wire         read_select,
+  input  wire [255:0] write_data,
   input  wire [255:0] read_in,
   output wire [255:0] read_out,
   input  wire [255:0] ram_rdata,
   output wire         ram_ce,
   output wire         ram_we,
   output wire [7:0]   ram_addr,
+  output wire [255:0] ram_wdata,
   output wire         tile_valid,
   output wire [31:0]  tile_sym
 );
@@ -30,18 +31,35 @@ module sdm_lane (
     end
   endfunction
 
-  wire        accept;
-  wire        sample_clk;
-  wire        delay_clk;
-  wire [7:0]  cell_addr;
-  reg  [31:0] sample;
-  reg  [31:0] sample_delay;
-  reg         valid0;
-  reg         valid1;
+  wire         accept;
+  wire         sample_clk;
+  wire         delay_clk;
+  wire         table_clk;
+  wire [7:0]   cell_addr;
+  reg          running;
+  reg  [31:0]  sample;
+  reg  [31:0]  sample_delay;
+  reg          valid0;
+  reg          valid1;
+  reg          table_enable;
+  reg          table_write;
+  reg          table_select;
+  reg  [7:0]   table_addr;
+  reg  [255:0] table_data;
 
-  assign accept = west_valid & run;
+  // every lane keeps its own copy of RUN, so that no enable crosses the die from a port
+  (* keep *)
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= run;
+  end
+
+  assign accept = west_valid & running;
 
   // valid pipeline
+  (* keep *)
   always @(posedge core_clk) begin
     if (!rst_n) begin
       valid0 <= 1'b0;
@@ -52,10 +70,10 @@ module sdm_lane (
     end
   end
 
-  // west input register
+  // west input register, loaded every cycle while running; valid0 marks the symbols
   sdm_clock_gate u_sample_gate (
     .clk       (core_clk),
-    .enable    (accept),
+    .enable    (running),
     .test_mode (test_mode),
     .gated_clk (sample_clk)
   );
@@ -70,10 +88,38 @@ module sdm_lane (
   assign cell_addr[5:4] = region(sample[23:16]);
   assign cell_addr[7:6] = region(sample[31:24]);
 
-  // table controls, the table port takes over while it is active
-  assign ram_addr = port_enable ? port_addr : cell_addr;
-  assign ram_we = port_enable & port_write;
-  assign ram_ce = valid0 | port_enable;
+  // table port access, one cycle after the port's own registers
+  (* keep *)
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      table_enable <= 1'b0;
+      table_write <= 1'b0;
+      table_select <= 1'b0;
+    end else begin
+      table_enable <= port_enable;
+      table_write <= port_enable & port_write;
+      table_select <= table_enable & ~table_write;
+    end
+  end
+
+  sdm_clock_gate u_table_gate (
+    .clk       (core_clk),
+    .enable    (port_enable),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  (* keep *)
+  always @(posedge table_clk) begin
+    table_addr <= port_addr;
+    table_data <= write_data;
+  end
+
+  // table controls, the port's access takes over while it is active
+  assign ram_addr = table_enable ? table_addr : cell_addr;
+  assign ram_we = table_write;
+  assign ram_ce = valid0 | table_enable;
+  assign ram_wdata = table_data;
 
   // sample delay register
   sdm_clock_gate u_delay_gate (
@@ -90,7 +136,7 @@ module sdm_lane (
   assign tile_valid = valid1;
   assign tile_sym = sample_delay;
 
-  // read-back chain
-  assign read_out = read_in | (ram_rdata & {256{read_select}});
+  // read-back chain, the lane's word only in the cycle after its table was read
+  assign read_out = read_in | (ram_rdata & {256{table_select}});
 
 endmodule

@@ -16,18 +16,22 @@ module sdm_noise_feed (
   wire       accept;
   wire       slot_clk;
   wire       noise_clk;
+  reg        running;
   reg  [4:0] slot;
   reg        valid0;
   reg        valid1;
   reg [45:0] noise;
 
-  assign accept = west_valid & run;
+  // RUN registered once, as in every lane
+  assign accept = west_valid & running;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
+      running <= 1'b0;
       valid0 <= 1'b0;
       valid1 <= 1'b0;
     end else begin
+      running <= run;
       valid0 <= accept;
       valid1 <= valid0;
     end

@@ -16,7 +16,6 @@ module sdm_table_port (
   output reg  [7:0]   port_enable,
   output reg          port_write,
   output reg          port_noise_read,
-  output reg  [7:0]   read_select,
   output wire [255:0] write_data,
   input  wire [255:0] read_word,
   input  wire [45:0]  noise_word
@@ -24,9 +23,10 @@ module sdm_table_port (
 
   localparam WAIT_LOW = 3'd0;
   localparam READY    = 3'd1;
-  localparam ACCESS   = 3'd2;
-  localparam FETCH    = 3'd3;
-  localparam DONE     = 3'd4;
+  localparam ISSUE    = 3'd2;
+  localparam ACCESS   = 3'd3;
+  localparam FETCH    = 3'd4;
+  localparam DONE     = 3'd5;
 
   localparam OP_WRITE = 2'd0;
   localparam OP_READ  = 2'd1;
@@ -41,10 +41,10 @@ module sdm_table_port (
   wire         write_clk;
   wire         capture_clk;
   wire [7:0]   lane_select;
+  reg          running;
   reg  [2:0]   state;
   reg  [3:0]   quiet;
   reg  [1:0]   operation;
-  reg  [2:0]   lane;
   reg  [255:0] write_word;
   reg  [255:0] capture_data;
 
@@ -68,26 +68,28 @@ module sdm_table_port (
     .q     (request_sync)
   );
 
-  // cycles since the last accepted symbol
-  assign accept = west_valid & run_sync;
+  // cycles since the last accepted symbol, with RUN registered once as in every lane
+  assign accept = west_valid & running;
   assign drained = quiet == 4'd10;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
+      running <= 1'b0;
       quiet <= 4'd10;
       idle <= 1'b1;
     end else begin
+      running <= run_sync;
       if (accept)
         quiet <= 4'd0;
       else if (!drained)
         quiet <= quiet + 4'd1;
-      idle <= ~run_sync & drained;
+      idle <= ~run_sync & ~running & drained;
     end
   end
 
   // command decode
   assign take = (state == READY) & request_sync;
-  assign refuse = run_sync | ~drained | (command[20:19] == 2'd3);
+  assign refuse = run_sync | running | ~drained | (command[20:19] == 2'd3);
   assign capture = state == FETCH;
   assign lane_select = 8'd1 << command[18:16];
 
@@ -99,7 +101,6 @@ module sdm_table_port (
       port_enable <= 8'd0;
       port_write <= 1'b0;
       port_noise_read <= 1'b0;
-      read_select <= 8'd0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -112,9 +113,8 @@ module sdm_table_port (
               acknowledge <= 1'b1;
               state <= DONE;
             end else begin
-              state <= ACCESS;
+              state <= ISSUE;
               port_write <= command[20:19] == OP_WRITE;
-              port_noise_read <= command[20:19] == OP_NOISE;
               if (command[20:19] == OP_WRITE)
                 port_enable <= command[15:8];
               else if (command[20:19] == OP_READ)
@@ -122,21 +122,22 @@ module sdm_table_port (
             end
           end
         end
-        ACCESS: begin
+        ISSUE: begin
           port_enable <= 8'd0;
           port_write <= 1'b0;
+          port_noise_read <= operation == OP_NOISE;
+          state <= ACCESS;
+        end
+        ACCESS: begin
           port_noise_read <= 1'b0;
           if (operation == OP_WRITE) begin
             acknowledge <= 1'b1;
             state <= DONE;
           end else begin
             state <= FETCH;
-            if (operation == OP_READ)
-              read_select <= 8'd1 << lane;
           end
         end
         FETCH: begin
-          read_select <= 8'd0;
           acknowledge <= 1'b1;
           state <= DONE;
         end
@@ -158,12 +159,11 @@ module sdm_table_port (
     if (take) begin
       refused <= refuse;
       operation <= command[20:19];
-      lane <= command[18:16];
       port_addr <= command[7:0];
     end
   end
 
-  // write data, launched on the rising edge for every table
+  // write data, passed on to every lane's own table register in the next cycle
   sdm_clock_gate u_write_gate (
     .clk       (core_clk),
     .enable    (take),

@@ -233,22 +233,22 @@ module gondola_sdm_tb;
     longint k;
     window = -1;
     for (int i = 0; i < reset_fall_edge.size(); i++) begin
-      if (n >= reset_fall_edge[i] + 1 && n <= reset_rise_edge[i] + 6)
+      if (n >= reset_fall_edge[i] + 1 && n <= reset_rise_edge[i] + 7)
         return NEVER;
       if (n <= reset_fall_edge[i] && n + LATENCY >= reset_fall_edge[i] + 3)
         return NEVER;
     end
 
-    // RUN reaches the core 2 to 3 cycles after the hclk edge of the change
+    // RUN reaches the core 3 to 4 cycles after the hclk edge of the change
     value = 0;
     flux = 0;
     for (int e = 0; e < run_event_edge.size(); e++) begin
       k = n - run_event_edge[e];
-      if (k >= 5) begin
+      if (k >= 6) begin
         value = run_event_value[e];
         flux = 0;
         window = -1;
-      end else if (k >= 2) begin
+      end else if (k >= 3) begin
         flux = flux + 1;
         window = (flux == 1) ? e : -2;
       end
