@@ -50,7 +50,7 @@ set report_file [setting LAYOUT_REPORT [expr {$odb eq "" ? "build/layout_checks/
 
 proc run_checks {} {
   global odb slvt_limit tolerance outline_tolerance middle_band utilization_limit
-  global tile_channel table_gap feeder_channel east_channel east_column
+  global channel east_channel east_column
 
   # limits, from the specification unless set in the environment
   set slvt_limit [number SLVT_LIMIT 32]
@@ -58,9 +58,7 @@ proc run_checks {} {
   set outline_tolerance [number OUTLINE_TOLERANCE 0.01]
   set middle_band [number MIDDLE_BAND 10]
   set utilization_limit [number UTILIZATION_LIMIT ""]
-  set tile_channel [number TILE_CHANNEL 12]
-  set table_gap [number TABLE_GAP 16.8]
-  set feeder_channel [number FEEDER_CHANNEL 30]
+  set channel [number FLOORPLAN_CHANNEL 12]
   set east_channel [number EAST_CHANNEL 10]
   set east_column [number EAST_COLUMN 26]
 
@@ -85,7 +83,7 @@ proc run_checks {} {
       set top_layer M6
     }
     gondola_sdm {
-      set outline {190.19 808.38}
+      set outline {172.19 807.30}
       set cell_ceiling 28000
       set starting_utilization ""
       # each tile's chain ports beside it on the east edge, the top's own chains on the south
@@ -238,8 +236,57 @@ proc gap {a b} {
   return [um [expr {hypot($dx, $dy)}]]
 }
 
+# space across one axis between two boxes {xMin yMin xMax yMax} that face each other, or empty where
+# they do not: their spans along the other axis overlap and no other box stands between them
+proc facing_space {first second others across} {
+  set across_end [expr {$across + 2}]
+  set along [expr {1 - $across}]
+  set along_end [expr {$along + 2}]
+  set low [expr {max([lindex $first $along], [lindex $second $along])}]
+  set high [expr {min([lindex $first $along_end], [lindex $second $along_end])}]
+  if {$high <= $low} {
+    return ""
+  }
+  if {[lindex $first $across_end] <= [lindex $second $across]} {
+    set near [lindex $first $across_end]
+    set far [lindex $second $across]
+  } elseif {[lindex $second $across_end] <= [lindex $first $across]} {
+    set near [lindex $second $across_end]
+    set far [lindex $first $across]
+  } else {
+    return ""
+  }
+
+  # a block between the pair hides only the part of their common span it covers, so they face wherever a part stays open
+  set open [list [list $low $high]]
+  foreach other $others {
+    if {[lindex $other $across_end] <= $near || [lindex $other $across] >= $far} continue
+    set from [lindex $other $along]
+    set to [lindex $other $along_end]
+    set left {}
+    foreach part $open {
+      lassign $part start end
+      if {$to <= $start || $from >= $end} {
+        lappend left $part
+        continue
+      }
+      if {$start < $from} {
+        lappend left [list $start $from]
+      }
+      if {$to < $end} {
+        lappend left [list $to $end]
+      }
+    }
+    set open $left
+  }
+  if {![llength $open]} {
+    return ""
+  }
+  return [expr {$far - $near}]
+}
+
 proc check_channels {block tables tiles noise_table} {
-  global tolerance middle_band tile_channel table_gap feeder_channel east_channel east_column
+  global tolerance middle_band channel east_channel east_column
   set lanes [dict size $tiles]
   verdict [expr {$lanes == 8 && [dict size $tables] == 8 && $noise_table ne ""}] \
     "macros: $lanes tiles, [dict size $tables] candidate tables, noise table [expr {$noise_table eq "" ? "missing" : "found"}]"
@@ -248,10 +295,9 @@ proc check_channels {block tables tiles noise_table} {
   }
   set core [$block getCoreArea]
   set die [$block getDieArea]
+  set limit [expr {round($channel * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
-  # neighbours in the columns, lane 0 at the north
-  set tile_gaps {}
-  set table_gaps {}
+  # lane order in the columns, lane 0 at the north
   set disorder {}
   for {set lane 1} {$lane < $lanes} {incr lane} {
     foreach column {tiles tables} {
@@ -260,39 +306,61 @@ proc check_channels {block tables tiles noise_table} {
       if {[[$lower getBBox] yMax] > [[$upper getBBox] yMin]} {
         lappend disorder "[$lower getName] not below [$upper getName]"
       }
-      lappend [expr {$column eq "tiles" ? "tile_gaps" : "table_gaps"}] [gap [$upper getBBox] [$lower getBBox]]
     }
   }
   verdict [expr {![llength $disorder]}] "lanes in order, lane 0 at the north [lrange $disorder 0 5]"
-  set low [tcl::mathfunc::min {*}$tile_gaps]
-  set high [tcl::mathfunc::max {*}$tile_gaps]
-  verdict [expr {$low >= $tile_channel - $tolerance && $high <= $tile_channel + $tolerance}] \
-    [format "tile channels %.3f to %.3f um, specification %s +- %s um: %s" $low $high $tile_channel $tolerance \
-      [lmap value $tile_gaps {format %.3f $value}]]
-  set low [tcl::mathfunc::min {*}$table_gaps]
-  set high [tcl::mathfunc::max {*}$table_gaps]
-  verdict [expr {$low >= $table_gap - $tolerance && $high <= $table_gap + $tolerance}] \
-    [format "gaps between tables %.3f to %.3f um, specification %s +- %s um" $low $high $table_gap $tolerance]
+
+  # every pair of hard blocks that face each other
+  set macros [concat [dict values $tables] [dict values $tiles] [expr {$noise_table eq "" ? {} : [list $noise_table]}]]
+  set boxes {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set spaces {}
+  set wide {}
+  for {set first 0} {$first < [llength $macros]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+      set others [lreplace [lreplace $boxes $second $second] $first $first]
+      foreach across {0 1} {
+        set space [facing_space [lindex $boxes $first] [lindex $boxes $second] $others $across]
+        if {$space eq ""} continue
+        lappend spaces $space
+        if {$space > $limit} {
+          lappend wide [list $space "[[lindex $macros $first] getName]-[[lindex $macros $second] getName]"]
+        }
+      }
+    }
+  }
+  if {![llength $spaces]} {
+    error "no pair of hard blocks faces another"
+  }
+  set spaces [lsort -integer -decreasing $spaces]
+  say "channels between facing hard blocks, [llength $spaces] pairs, largest first (um): [lmap space $spaces {format %.3f [um $space]}]"
+  set over [lmap pair [lrange [lsort -integer -decreasing -index 0 $wide] 0 9] {format "%s %.3f" [lindex $pair 1] [um [lindex $pair 0]]}]
+  verdict [expr {![llength $wide]}] \
+    [format "channels at most %s um, largest %.3f um, %d of %d pairs over %s" $channel [um [lindex $spaces 0]] \
+      [llength $wide] [llength $spaces] [join $over {, }]]
 
   # columns west to east, lane by lane
-  set feeder {}
-  set offsets {}
+  set columns {}
+  set wide {}
   set east {}
   set flush {}
   dict for {lane tile} $tiles {
     set table_box [[dict get $tables $lane] getBBox]
     set tile_box [$tile getBBox]
-    lappend feeder [um [expr {[$tile_box xMin] - [$table_box xMax]}]]
-    lappend offsets [um [expr {abs(([$tile_box yMin] + [$tile_box yMax]) - ([$table_box yMin] + [$table_box yMax])) / 2}]]
+    set space [expr {[$tile_box xMin] - [$table_box xMax]}]
+    lappend columns $space
+    if {$space > $limit} {
+      lappend wide [format "lane %d %.3f" $lane [um $space]]
+    }
     lappend east [um [expr {[$core xMax] - [$tile_box xMax]}]]
     lappend flush [um [expr {[$table_box xMin] - [$core xMin]}]]
   }
-  set low [tcl::mathfunc::min {*}$feeder]
-  set high [tcl::mathfunc::max {*}$feeder]
-  verdict [expr {$low >= $feeder_channel - $tolerance && $high <= $feeder_channel + $tolerance}] \
-    [format "feeder channel, table to tile, %.3f to %.3f um, specification %s +- %s um" $low $high $feeder_channel $tolerance]
-  verdict [expr {[tcl::mathfunc::max {*}$offsets] <= $tolerance}] \
-    [format "each tile centred on its table, at most %.3f um apart, tolerance %s um" [tcl::mathfunc::max {*}$offsets] $tolerance]
+  verdict [expr {![llength $wide]}] \
+    [format "table column to tile column, lane by lane, %.3f to %.3f um, at most %s um %s" \
+      [um [tcl::mathfunc::min {*}$columns]] [um [tcl::mathfunc::max {*}$columns]] $channel [join $wide {, }]]
   set wanted [expr {$east_channel + $east_column}]
   set low [tcl::mathfunc::min {*}$east]
   set high [tcl::mathfunc::max {*}$east]
@@ -321,20 +389,19 @@ proc check_channels {block tables tiles noise_table} {
       [format "east column %.3f um, specification %s +- %s um" $column $east_column $tolerance]
   }
 
-  # noise table in the feeder channel at mid-height
+  # noise table in the channel between the columns at mid-height
   if {$noise_table ne ""} {
     set box [$noise_table getBBox]
     set west_limit [tcl::mathfunc::max {*}[lmap table [dict values $tables] {[$table getBBox] xMax}]]
     set east_limit [tcl::mathfunc::min {*}[lmap tile [dict values $tiles] {[$tile getBBox] xMin}]]
     verdict [expr {[$box xMin] >= $west_limit && [$box xMax] <= $east_limit}] \
-      [format "noise table inside the feeder channel, %.3f um from the tables and %.3f um from the tiles" \
+      [format "noise table inside the channel between the columns, %.3f um from the tables and %.3f um from the tiles" \
         [um [expr {[$box xMin] - $west_limit}]] [um [expr {$east_limit - [$box xMax]}]]]
     set offset [um [expr {abs(([$box yMin] + [$box yMax]) - ([$die yMin] + [$die yMax])) / 2}]]
     verdict [expr {$offset <= $middle_band}] [format "noise table %.3f um from mid-height, band %s um" $offset $middle_band]
   }
 
   # closest pair of all
-  set macros [concat [dict values $tables] [dict values $tiles] [expr {$noise_table eq "" ? {} : [list $noise_table]}]]
   set closest ""
   foreach first $macros {
     foreach second $macros {
