@@ -220,18 +220,41 @@ checks:
 	cp build/sdm_tile/reports/track_usage.rpt $(CHECKS)/track_usage_tile.rpt || status=1; \
 	exit $$status
 
-# hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and the mode constraints
+# hand-off views of both levels, from the final databases that make signoff leaves under build/:
+# nothing is rebuilt, so a missing database stops the target. Each timing view is written in a
+# session of its own corner, and each mode's constraints in a session of every corner. The views
+# are then read back as the chip's integration reads them.
 HANDOFF = build/handoff
+HANDOFF_RELEASE = 1.0
+HANDOFF_THREADS = 4
+HANDOFF_LEVEL = $(HANDOFF)/$(LEVEL)
+HANDOFF_OPENROAD = HANDOFF_DIR=$(HANDOFF_LEVEL) THREADS=$(HANDOFF_THREADS) openroad -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_INPUTS = $(addprefix $(OUT)/,final.odb final.v final.spef final.gds) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL)
+
 handoff:
-	$(LEVEL_MAKE) views gds LEVEL=sdm_tile
-	$(LEVEL_MAKE) views gds LEVEL=gondola_sdm
-	@for level in sdm_tile gondola_sdm; do \
-		rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
-			build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_ff.lib \
-			constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
-		ls -l $(HANDOFF)/$$level; \
+	rm -rf $(HANDOFF)
+	$(LEVEL_MAKE) handoff-level LEVEL=sdm_tile
+	$(LEVEL_MAKE) handoff-level LEVEL=gondola_sdm
+	python3 flow/handoff_manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF) --rules $(RCX_RULES) sdm_tile gondola_sdm
+	$(PYTHON_EXE) checks/handoff_readback.py --handoff $(HANDOFF) --platform $(PLATFORM_DIR) \
+		--work build/handoff_readback --report build/handoff_readback/readback.rpt
+
+# the top must read the tile's own views, not the stand-in of the placed tile
+.PHONY: handoff-level
+handoff-level: $(filter $(OUT)/lib/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+	@for file in $(HANDOFF_INPUTS); do \
+		test -s $$file || { echo "$(LEVEL): $$file is missing, run make signoff first"; exit 1; }; \
 	done
+	$(if $(TILE_VIEWS),@test $(TILE_VIEWS) = build/sdm_tile/views || { echo "$(LEVEL): the tile's views are missing from build/sdm_tile/views"; exit 1; })
+	@mkdir -p $(HANDOFF_LEVEL)
+	cp $(OUT)/final.gds $(HANDOFF_LEVEL)/$(DESIGN).gds
+	cp $(OUT)/final.v $(HANDOFF_LEVEL)/$(DESIGN).v
+	cp $(OUT)/final.spef $(HANDOFF_LEVEL)/$(DESIGN).spef
+	$(call run,handoff_slow,HANDOFF_CORNER=slow $(HANDOFF_OPENROAD) flow/handoff.tcl)
+	$(call run,handoff_fast,HANDOFF_CORNER=fast $(HANDOFF_OPENROAD) flow/handoff.tcl)
+	$(call run,handoff_func,HANDOFF_MODE=func $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
+	$(call run,handoff_shift,HANDOFF_MODE=shift $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
+	@ls -l $(HANDOFF_LEVEL)
 
 # every mode's constraints on the placed netlist: no name that matches nothing, no unconstrained endpoint
 CONSTRAINTS_STAGE ?= global_place
