@@ -265,6 +265,8 @@ def check_gds(report, level, folder, lef_sizes, allow_empty):
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
     unexpected = [name for name in empty if not re.search(allow_empty, name)]
     report.check(not unexpected, f"{level} GDS: no empty cell but the memory abstracts (empty: {empty})")
+    if level not in names:
+        report.check(False, f"{level} GDS: no cell {level}, so its outline cannot be compared with the LEF")
     for name, size in lef_sizes.items():
         if name not in names:
             continue
@@ -305,7 +307,7 @@ def judge_liberty(report, level, corner, mode, sdc, text, problem, ports_expecte
     report.check(not unreported, f"{label}: every data port reported ({len(timed)}) {unreported[:5]}")
     without = sorted(name for name, (direction, setup, hold) in timed.items()
                      if name not in held and name not in unread and (setup == "none" or (hold == "none" and name not in no_hold)))
-    report.check(not without, f"{label}: a setup and a hold path through every port but {len(held)} held by case"
+    report.check(timed and not without, f"{label}: a setup and a hold path through every port but {len(held)} held by case"
                  f" analysis and {len(unread)} unread, no hold path where the constraints waive it {sorted(no_hold)} {without[:8]}")
 
     groups = {}
@@ -383,29 +385,36 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for level in arguments.levels:
             folder = handoff / level
+            parsed = {}
             for corner in CORNERS:
                 try:
-                    library = read_liberty(folder / f"{level}_{corner}.lib")
-                    ports, pins = liberty_cell(library, level)
+                    parsed[corner] = liberty_cell(read_liberty(folder / f"{level}_{corner}.lib"), level)
                 except (OSError, ValueError, KeyError) as error:
                     report.check(False, f"{level} {corner.upper()} Liberty parsed: {error}")
-                    continue
-                # supply pins are plain inputs in a view that OpenSTA writes, so the chip leaves them open
-                level_supplies = supplies.get(level, [])
-                unread = unread_inputs(level)
+
+            # supply pins are plain inputs in a view that OpenSTA writes, so the chip leaves them open
+            level_supplies = supplies.get(level, [])
+            unread = unread_inputs(level)
+            for corner, (ports, pins) in parsed.items():
                 as_inputs = [name for name in level_supplies if pins.get(name, {}).get("direction") == "input"]
                 report.say(f"info  {level} {corner.upper()} Liberty: supply pins {as_inputs} written as inputs without arcs; unread inputs {unread}")
                 missing = missing_arcs(pins, set(level_supplies) | set(unread))
                 clocks = sorted(name for name, pin in pins.items() if pin["clock"])
                 report.check(not missing, f"{level} {corner.upper()} Liberty: {len(pins)} pins, clocks {clocks}, "
                              f"an arc on every other pin but the supplies and unread inputs ({len(missing)} without) {missing[:8]}")
-                wrapper = work / f"{level}_{corner}_wrapper.v"
+
+            # one wrapper serves both corners, so that OpenSTA also reads a view that did not parse
+            if parsed:
+                ports, pins = next(iter(parsed.values()))
+                wrapper = work / f"{level}_wrapper.v"
                 write_wrapper(level, ports, level_supplies, wrapper)
                 data_pins = [name for name, pin in pins.items() if not pin["clock"] and name not in level_supplies]
-                for mode in MODES:
-                    sessions[(level, corner, mode, "liberty")] = (
-                        pool.submit(liberty_session, level, folder, corner, mode, wrapper, arguments.platform, work, arguments.timeout),
-                        data_pins)
+                for corner in CORNERS:
+                    for mode in MODES:
+                        sessions[(level, corner, mode, "liberty")] = (
+                            pool.submit(liberty_session, level, folder, corner, mode, wrapper, arguments.platform, work,
+                                        arguments.timeout),
+                            data_pins)
             for corner, mode in (("ss", "func"), ("ff", "func"), ("ss", "shift")):
                 sessions[(level, corner, mode, "netlist")] = (
                     pool.submit(netlist_session, level, folder, corner, mode, handoff, arguments.platform, work, arguments.timeout),
