@@ -8,66 +8,263 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
+Release 1.0 is written from the final databases of two runs: the tile's
+from run Tile back-end (flow of c51970e), which is signed off, and the
+top's from run Top back-end, second layout pass (flow of 6b84bc3), which
+is not. The views were written and read back in run Hand-off views,
+release 1.0. Every figure below names the run it comes from. Figures
+that rest on the memories' typical-only views are estimates and are
+marked so.
+
 Hand-off views
 --------------
 
-``make views LEVEL=sdm_tile`` and ``make views LEVEL=gondola_sdm`` build
-the views of each level into ``build/sdm_tile/views/`` and
-``build/gondola_sdm/views/``. The tile must be built first, because the
-top uses its views. None of the views is committed.
+``make handoff`` writes the views of both levels into
+``build/handoff/sdm_tile/`` and ``build/handoff/gondola_sdm/`` from the
+final databases that ``make signoff`` leaves under ``build/``. It
+rebuilds no stage and stops if a database is missing. The file
+``build/handoff/manifest.txt`` lists every view with its size and
+sha256, the commit it was written at and whether the tree was clean.
+None of the views is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File (``gondola_sdm`` shown)
      - Contents
-   * - GDS
+   * - ``gondola_sdm.gds``
      - The routed layout. The top's layout places the tile's eight times.
-   * - LEF
-     - Outline, pins, obstructions and supply pins
-   * - Liberty
-     - Timing at SS (0.63 V, 100 C) and at FF, written from the routed
-       design with its extracted parasitics
-   * - Netlist
-     - The routed Verilog netlist with the scan chains, clock gates and
-       hold buffers
-   * - SPEF
-     - Extracted parasitics, one file for each corner
-   * - SDC
-     - The constraints of the ``func`` and ``shift`` modes that the
-       level was signed off with
+       The memories are empty cells (see Memories).
+   * - ``gondola_sdm.lef``
+     - Outline, pins, obstructions and supply pins. Every layer that the
+       block uses is obstructed over its whole area.
+   * - ``gondola_sdm_ss.lib``, ``gondola_sdm_ff.lib``
+     - Timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in
+       a session of its own corner from the routed design and its
+       extracted parasitics
+   * - ``gondola_sdm.v``
+     - The routed netlist with the scan chains, clock gates, hold
+       buffers, and the fill, decap and tap cells
+   * - ``gondola_sdm.spef``
+     - Extracted parasitics
+   * - ``gondola_sdm_func.sdc``, ``gondola_sdm_shift.sdc``
+     - The constraints of each mode for the netlist and SPEF
+   * - ``gondola_sdm_ss_func.sdc`` and the three others
+     - The constraints of each mode for the timing view of each corner
 
-The memories are the kit's models, ``fakeram7_256x256`` and
-``fakeregfile_32x46``. The kit gives them a LEF, a typical-only Liberty
-and a behavioural model, and no layout.
+There is one SPEF for each level. The platform's extraction rules hold
+a single corner, so the same parasitics serve SS, TT and FF, in the
+flow, in sign-off and in this release.
+
+The constraints of each mode are the committed SDC as sign-off reads
+it, written out by OpenSTA on the final netlist so that they need
+nothing else. The port budgets refer to one register clock pin whose
+arrival lies nearest the mean clock arrival at every corner
+(``east_llr[116]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ahb_slave.capture_buffer[238]$_DFF_P_/CLK`` for ``hclk`` in the
+``func`` mode of the top). A timing view has no registers to refer to,
+so its constraints move each budget by the mean arrival of that corner
+and leave out the exceptions on inner cells.
+
+Outline and pins
+----------------
+
+The outline and pins are those of run Top back-end, second layout
+pass, and run Tile back-end, as the hand-off LEF gives them. The top's
+floorplan is being changed (channels of at most 12 um and a narrower
+outline), so both tables will change with the next top layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Signal pins
+     - Supply pins
+     - Obstructed
+   * - ``gondola_sdm``
+     - 190.186 x 808.380 um, origin 0, 0
+     - M6 on the west and east edges, M7 on the north and south edges
+     - ``VDD`` and ``VSS`` straps on M9
+     - M1 to M9
+   * - ``sdm_tile``
+     - 88.776 x 88.776 um, origin 0, 0
+     - M4 and M6 on the west and east edges, M5 on the south edge
+     - ``VDD`` and ``VSS`` straps on M6
+     - M1 to M6
+
+.. list-table:: Pins of ``gondola_sdm``
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Direction
+     - Pins
+     - Ports
+   * - West
+     - M6
+     - in
+     - 264
+     - ``west_sym``, each lane beside its table. ``core_clk``,
+       ``core_rst_n``, ``west_valid`` and ``west_slot`` at mid-height
+   * - East
+     - M6
+     - out
+     - 353
+     - ``east_llr``, each lane beside its tile. ``east_valid`` at
+       mid-height. ``scan_out[15:0]``, two bits beside each tile
+   * - East
+     - M6
+     - in
+     - 16
+     - ``scan_in[15:0]``, two bits beside each tile
+   * - North
+     - M7
+     - in
+     - 54
+     - ``hclk``, ``hresetn`` and the AHB inputs
+   * - North
+     - M7
+     - out
+     - 34
+     - ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``
+   * - South
+     - M7
+     - in
+     - 6
+     - ``scan_en``, ``test_mode`` and ``scan_in[19:16]``
+   * - South
+     - M7
+     - out
+     - 4
+     - ``scan_out[19:16]``
+
+The positions of single pins are in the LEF.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (927.5 ps) and ``hclk`` (2.5 ns) are asynchronous to each
-other and need no phase relation. Both run at 100 MHz in scan shift.
-The port budgets count from the mean arrival of each clock at the
-block's registers, and the Liberty views carry that insertion delay in
-their arcs, so the chip times the block's ports against its clock pins.
+``core_clk`` and ``hclk`` are asynchronous to each other and need no
+phase relation. Every input, the clocks among them, was signed off
+driven by ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, setup and hold
+     - Mean arrival at the registers, SS and FF
+     - Pin capacitance, SS and FF
+   * - ``core_clk``
+     - 927.5 ps
+     - 10 ns
+     - 28 ps, 8 ps
+     - 511.2 ps, 341.5 ps
+     - 8.08 fF, 9.07 fF
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 8 ps
+     - 461.1 ps, 320.6 ps
+     - 4.39 fF, 4.88 fF
+
+The mean arrivals are measured from the clock pin in the ``func`` mode
+(run Hand-off views). The registers of both clocks are clocked from
+355 to 625 ps at SS (final stage of run Top back-end, second layout
+pass). The port
+budgets count from the mean arrival, so the chip's registers that
+launch and capture at the block's ports must be clocked at that mean.
 
 ``core_rst_n`` is asynchronous to both clocks and may be of any length.
-Even a single-cycle pulse resets the core and is seen in STATUS. The
-core needs ``core_clk`` running to leave reset, and accepts symbols from
-the cycle given in the interface document, section The first cycle
-after each reset. ``hresetn`` must be released on a rising edge of
-``hclk``, as AHB requires. Either reset may be applied alone, with the
-outcome given in the interface document, section Resets. ``scan_en`` and
+Even a single-cycle pulse resets the core and is seen in STATUS. Its
+paths are bounded to one core period with no hold check. The core needs
+``core_clk`` running to leave reset, and accepts symbols from the cycle
+given in the interface document, section The first cycle after each
+reset. ``hresetn`` must be released on a rising edge of ``hclk``, as
+AHB requires. Either reset may be applied alone, with the outcome given
+in the interface document, section Resets. ``scan_en`` and
 ``test_mode`` must be 0 in operation.
 
 Port budgets
 ------------
 
-The block is timed with the budgets, drivers and loads given in the
-specification, section Top ports. The chip's side of each path must fit
-in its budget: the register and wires of carrier recovery on the west,
-the channel and capturing register of the FEC deinterleaver on the east,
-and the AHB hub's paths. A driver weaker than ``BUFx4_ASAP7_75t_R`` or a
-load above 10 fF lies outside what was signed off.
+The chip's side of each path must fit in the budget below, counted from
+the mean clock arrival at the block's registers, with every input
+driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
+at most 10 fF. The budgets are those of the specification, section Top
+ports. The slack is the block's own part, read back on the hand-off
+netlist with its SPEF and ``func`` constraints (run Hand-off views), and
+agrees with the top's sign-off (setup +5.0 ps at SS, hold +8.0 ps at
+FF, run Top back-end, second layout pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Setup slack inside, SS
+     - Hold slack inside, FF
+   * - ``west_sym``
+     - ``core_clk``
+     - 370 ps
+     - 165.0 ps
+     - 11.2 ps
+   * - ``west_valid``
+     - ``core_clk``
+     - 370 ps
+     - 9.6 ps
+     - 17.4 ps
+   * - ``west_slot``
+     - ``core_clk``
+     - 370 ps
+     - 211.7 ps
+     - 24.8 ps
+   * - ``east_llr``, ``east_valid``
+     - ``core_clk``
+     - 465 ps
+     - 155.1 ps
+     - 42.8 ps
+   * - AHB inputs, ``hresetn``
+     - ``hclk``
+     - 1.25 ns
+     - 253.9 ps
+     - 190.0 ps
+   * - AHB outputs
+     - ``hclk``
+     - 1.25 ns
+     - 39.8 ps
+     - 253.7 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``, bit 19 ``hclk``
+     - 100 ps in ``func``, 2 ns in ``shift``
+     - 411.4 ps
+     - 9.4 ps
+
+The timing views carry no on-chip variation inside their arcs. Against
+their own constraints in a one-instance wrapper, the top's inputs read
+47 to 97 ps more setup slack and 40 to 89 ps more hold slack than the
+netlist with its SPEF, and its outputs 20 to 33 ps less setup slack.
+``core_rst_n``, which only a maximum delay bounds, reads 271 to 349 ps
+more.
+The tile's view differs by up to 36 ps in the same directions (run
+Hand-off views). The views therefore serve planning and early timing,
+and the block's ports must be signed off on the netlist and SPEF or
+with these differences as margin.
+
+Latency and throughput
+----------------------
+
+The block takes eight symbols in every core cycle and never stalls, so
+it carries 8.6 G symbols/s at 1.078 GHz and delivers 336 LLR bits per
+cycle. A symbol group taken by the west input register at edge 0 is
+taken by the east output register at edge 9, so the latency is 9 core
+cycles for every symbol (specification, section Pipeline). The
+sign-off bench measured 8 symbols per cycle and 9 cycles with no spread
+on both levels' final netlists (runs Tile back-end and Top back-end,
+second layout pass).
 
 Loading the tables
 ------------------
@@ -96,38 +293,131 @@ reset. The cell then holds its old word or the new one, never a mix, and
 the command can be repeated once STATUS shows IDLE at 1 and CORE_RESET
 at 0.
 
-Latency and throughput
-----------------------
-
-The block takes eight symbols in every core cycle and never stalls.
-Every symbol leaves after the same number of core cycles, given in the
-interface document, section Latency. The sustained workload of the
-testbench measures both the throughput and that latency.
-
-Power
------
-
-The block's power comes from the top's sign-off power report under the
-sustained workload of the testbench. That report counts each tile with
-the power of its own sign-off, each candidate table at 5 mW and the
-noise table at its Liberty's figure (specification, section Power grid
-and IR drop). The memory figures are estimates from typical-only
-models. The figures are recorded in the run records once the top's
-sign-off has run.
-
-Known limitations
+Power and IR drop
 -----------------
 
-- The memories are the kit's placeholder models with no layout. Their
-  timing and power are estimates from a typical-only view, and a real
-  memory must match their footprint, pin edge and timing.
+The block draws 94.7 mW at TT under the workload (sign-off of run Top
+back-end, second layout pass). The workload is the bench's sustained
+traffic over the standard tables: ``west_valid`` is 1 in every core
+cycle for 4,000 cycles, from 9,890.4 to 13,600.4 ns, with random
+symbols over all 32 pilot slots. The activity comes from that bench run
+without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Power at TT
+     - Source
+   * - Tiles, eight
+     - 42.7 mW, 5.34 mW each
+     - The tile's sign-off under the same workload (run Tile back-end)
+   * - Candidate tables, eight
+     - 40 mW, 5 mW each, estimate
+     - About 3.0 mW each from the typical-only Liberty at 1.078 GHz,
+       and 2.0 mW added in the sign-off configuration
+   * - Noise table
+     - About 4 mW, estimate
+     - Its typical-only Liberty (specification, section Power grid and
+       IR drop)
+   * - Top's own cells and wires
+     - About 8 mW
+     - The rest of the 94.7 mW
+
+The static IR-drop limit of 3% per rail is shared between the levels:
+1.0% for the tile from its own pins and 2.0% for the top from its feed
+points to the tile and memory pins. The tile drops 0.23% with ideal
+supplies on its M6 pins (sign-off of run Tile back-end). The top drops
+1.41% on ``VDD`` and 1.10% on ``VSS`` (sign-off of run Top back-end,
+second layout pass), with each tile at its own 5.34 mW and the
+memories at the estimates above. The top was fed at 64 points on each
+rail, on its M9 straps, in sixteen rows 50 um apart from y = 26.08 um to
+776.08 um and four columns about 50 um apart. ``VDD`` is fed at x = 14.28, 62.28,
+110.28 and 166.28 um and ``VSS`` at x = 35.08, 91.08, 139.08 and
+187.08 um. The figures hold only where the chip feeds the M9 straps at
+least this densely.
+
+Test
+----
+
+The design has full scan with 20 chains. Every flop of a chain inverts,
+so a chain of n flops delivers ``scan_in`` inverted n times. In
+``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode``
+are 1. ``test_mode`` holds every clock gate open and bypasses the
+reset synchronizers, so that the synchronized core resets follow
+``core_rst_n``. The four flops of the reset synchronizers are not
+scanned. The lengths are those of the project's scan shift check on
+the final netlists (runs Tile back-end and Top back-end), which passes
+through all 20 chains. The top's chains were stitched at placement,
+ahead of its second layout pass, and the release netlists hold the
+same 1,533 scan flops in the tile and 2,068 in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Clock
+     - Chain
+     - Flops
+     - ``scan_out`` carries
+   * - 2t (t = 0 to 7)
+     - ``core_clk``
+     - Tile t, chain 0
+     - 766
+     - ``scan_in``
+   * - 2t + 1
+     - ``core_clk``
+     - Tile t, chain 1
+     - 767
+     - ``scan_in`` inverted
+   * - 16
+     - ``core_clk``
+     - Top
+     - 487
+     - ``scan_in`` inverted
+   * - 17, 18
+     - ``core_clk``
+     - Top
+     - 488 each
+     - ``scan_in``
+   * - 19
+     - ``hclk``
+     - Top
+     - 605
+     - ``scan_in`` inverted
+
+Memories
+--------
+
+The memories are the kit's models, ``fakeram7_256x256`` and
+``fakeregfile_32x46``. The kit gives them a LEF, a typical-only Liberty
+and a behavioural model, and no layout, so their cells in the GDS are
+empty. A real memory must match their footprint, pin edge and timing,
+and its layout must be merged into the GDS.
+
+What the release leaves open
+----------------------------
+
+- The top is not signed off. Electrical is open with 4 pins over the
+  320 ps slew limit at SS (worst 418 ps at ``_8972_/A1``) and 2 at TT
+  and FF, all inputs of the read-back multiplexer, in the sign-off of
+  run Top back-end, second layout pass.
+- Flat timing across the hierarchy misses ``func`` setup at SS by
+  3.6 ps on lane 7's sample clock gate, whose enable comes from
+  ``west_valid`` (same run). Sign-off passes the path.
+- The outline and pins will change with the top's floorplan.
+- The memories' timing, power and IR-drop share are estimates, and their
+  layout is missing.
+- The timing views carry no on-chip variation inside their arcs (Port
+  budgets). They list ``VDD`` and ``VSS`` as input pins without timing,
+  as OpenSTA writes them, and the chip leaves these pins unconnected in
+  its timing netlist. The top's view leaves ``ahb_htrans[0]`` without an
+  arc, because the slave does not read it (interface, section AHB-Lite
+  slave ports).
+- There is one extraction corner.
+- DRC ran on a fifth of the top's windows, and the kit has no LVS deck,
+  so the layout's metal and vias were traced to the cells' pins only.
 - The tables can be changed only while the block is stopped (RUN = 0
   and IDLE = 1). A table command holds the AHB bus until the core has
-  answered.
-- Only aligned 32-bit AHB accesses are supported. Others end with ERROR.
-- After ``hresetn`` the first table command is held for at least 16
-  ``hclk`` cycles.
-- The chains of the ASAP7 scan flops invert at every flop. ``test_mode``
-  bypasses the reset synchronizers.
-- The noise table's share of the IR drop is pessimistic, because its
-  Liberty gives about 4 mW against the stated 1 mW.
+  answered, and after ``hresetn`` the first one is held for at least 16
+  ``hclk`` cycles. Only aligned 32-bit AHB accesses are supported.
