@@ -33,7 +33,7 @@ None of the views is committed.
    * - File (``gondola_sdm`` shown)
      - Contents
    * - ``gondola_sdm.gds``
-     - The routed layout. The top's layout places the tile's eight times.
+     - The routed layout, which places the tile's layout eight times.
        The memories are empty cells (see Memories).
    * - ``gondola_sdm.lef``
      - Outline, pins, obstructions and supply pins. Every layer that the
@@ -72,7 +72,8 @@ Outline and pins
 The outline and pins are those of run Top back-end, second layout
 pass, and run Tile back-end, as the hand-off LEF gives them. The top's
 floorplan is being changed (channels of at most 12 um and a narrower
-outline), so both tables will change with the next top layout.
+outline), so the top's outline and its pin table will change with its
+next layout.
 
 .. list-table::
    :header-rows: 1

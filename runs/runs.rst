@@ -150,3 +150,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - 16,274 own cells, 190.2 x 808.4 um, SLVT 20.7%; SIGNOFF FAIL on two stale pending rows (slack, clocks, since removed) and electrical open (4 pins over the slew limit)
+   * - Hand-off views, release 1.0
+     - 4791c0a
+     - both
+     - hand-off, read back
+     - +5.0 top, +26.3 tile
+     - 0.0
+     - +8.0 top, +7.4 tile
+     - \-
+     - \-
+     - Views of both final databases; read-back 56 passed, 0 failed
