@@ -293,7 +293,11 @@ port ends with ERROR when CORE_RESET rises. It has then written its
 cells completely or not at all, and a read has either replaced the
 whole capture word or left it unchanged.
 
-A write to NOISE is refused with ERROR while RUN is 1 or IDLE is 0.
+A write to NOISE is refused with ERROR while RUN is 1 or IDLE is 0, and
+in the 7 ``hclk`` cycles after a CTRL write, in which IDLE may still
+show the core's state from before the change of RUN. After ``hresetn`` a
+NOISE write waits like a table command, with wait states, until 16
+``hclk`` cycles have passed.
 Writes to CTRL and STAGE are always accepted.
 
 Where requests meet
@@ -313,8 +317,9 @@ Where requests meet
        held while the command runs, so RUN cannot change during it.
    * - The noise table
      - An AHB write and a symbol or noise read
-     - They cannot meet. NOISE writes are refused unless RUN is 0 and
-       IDLE is 1, and a noise read holds the bus until it is done.
+     - They cannot meet. NOISE writes are refused unless RUN is 0, IDLE
+       is 1 and 7 ``hclk`` cycles have passed since the last CTRL write,
+       and a noise read holds the bus until it is done.
    * - CTRL and a table command
      - A CTRL write followed at once by CMD
      - The command is judged in its data phase, after the CTRL write has

@@ -52,6 +52,7 @@ module sdm_ahb_slave (
   wire         command_okay;
   wire         error_first;
   wire         hold;
+  wire         noise_settling;
   wire         ready;
   wire         read_okay;
   wire         capture_load;
@@ -72,6 +73,7 @@ module sdm_ahb_slave (
   reg          answered;
   reg          refused_held;
   reg  [4:0]   settle;
+  reg  [2:0]   run_quiet;
   reg  [255:0] capture_buffer;
   reg          noise_high;
   reg  [31:0]  noise_word;
@@ -124,13 +126,14 @@ module sdm_ahb_slave (
   assign noise_phase = phase & ~phase_bad & phase_target[NOISE];
   // a command is judged in its second data-phase cycle, so that no bus output depends on ahb_hwdata
   assign refuse_command = run | ~idle | core_reset | reserved;
-  assign refuse_noise = run | ~idle;
+  assign refuse_noise = run | ~idle | (run_quiet != 3'd7);
+  assign noise_settling = noise_phase & ~settle[4];
   assign ready = settle[4] & ~acknowledge_sync;
   assign launch = command_phase & judged & ~waiting & ~refuse_command & ready;
   assign command_error = command_phase & judged & (waiting ? (core_reset | (answered & refused_held)) : refuse_command);
   assign command_okay = command_phase & waiting & ~core_reset & answered & ~refused_held;
-  assign error_first = phase & (phase_bad | command_error | (noise_phase & refuse_noise));
-  assign hold = command_phase & ~command_error & ~command_okay;
+  assign error_first = phase & (phase_bad | command_error | (noise_phase & ~noise_settling & refuse_noise));
+  assign hold = (command_phase & ~command_error & ~command_okay) | noise_settling;
   assign read_okay = phase & ~phase_bad & ~phase_write;
 
   // bus outputs, from registers only
@@ -188,6 +191,17 @@ module sdm_ahb_slave (
       run <= 1'b0;
     else if (phase & ~phase_bad & phase_write & phase_target[CTRL])
       run <= ahb_hwdata[0];
+  end
+
+  // IDLE is stale until a change of RUN has reached the core and come back, about four cycles, so a
+  // NOISE write that soon after a CTRL write is refused; after a reset it waits like a command
+  always @(posedge hclk) begin
+    if (!hresetn)
+      run_quiet <= 3'd7;
+    else if (phase & ~phase_bad & phase_write & phase_target[CTRL])
+      run_quiet <= 3'd0;
+    else if (run_quiet != 3'd7)
+      run_quiet <= run_quiet + 3'd1;
   end
 
   // first data-phase cycle of a command
@@ -248,7 +262,7 @@ module sdm_ahb_slave (
     if (!hresetn)
       noise_write <= 1'b0;
     else
-      noise_write <= noise_phase & ~refuse_noise;
+      noise_write <= noise_phase & ~noise_settling & ~refuse_noise;
   end
 
   always @(posedge hclk) begin

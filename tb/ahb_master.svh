@@ -126,6 +126,11 @@ task automatic read_reg(input bit [11:0] addr, output bit [31:0] data, input bit
   data = bus_rdata[id];
 endtask
 
+function automatic bit held_noise(input bit [11:0] id);
+  held_noise = data_request.write && data_request.addr[11:8] == 4'h4 && fabric_release_edge >= 0 &&
+               bus_start_edge[id] - fabric_release_edge <= 15;
+endfunction
+
 task automatic bus_finish(input bit [1:0] resp, input bit [31:0] rdata, input longint clock_edge);
   bit [11:0] id;
   id = data_request.id;
@@ -138,7 +143,7 @@ task automatic bus_finish(input bit [1:0] resp, input bit [31:0] rdata, input lo
   if (data_request.wanted != EITHER && resp != data_request.wanted)
     fail($sformatf("ahb %s ended %s, expected %s", request_text(data_request),
                    resp_text(resp), resp_text(data_request.wanted)));
-  if (data_request.quick && !(data_request.write && data_request.addr == CMD) &&
+  if (data_request.quick && !(data_request.write && data_request.addr == CMD) && !held_noise(id) &&
       data_cycles != (resp == ERROR ? 2 : 1))
     fail($sformatf("ahb %s took %0d cycles in its data phase, expected %0d",
                    request_text(data_request), data_cycles, resp == ERROR ? 2 : 1));
@@ -147,6 +152,11 @@ task automatic bus_finish(input bit [1:0] resp, input bit [31:0] rdata, input lo
   if (data_request.quick && data_request.write && data_request.addr == CMD && data_cycles > REFUSE_CYCLES)
     fail($sformatf("ahb %s took %0d cycles in its data phase, a refusal by the slave takes at most %0d",
                    request_text(data_request), data_cycles, REFUSE_CYCLES));
+
+  // a NOISE write, like a command, is held until 16 cycles after the release
+  if (held_noise(id) && clock_edge < fabric_release_edge + 16)
+    fail($sformatf("noise write sampled %0d cycles after hresetn rose ended at cycle %0d, before 16 had passed",
+                   bus_start_edge[id] - fabric_release_edge, clock_edge - fabric_release_edge));
 
   // a command taken in the 16 cycles after the release must be held
   if (data_request.write && data_request.addr == CMD && resp == OKAY && fabric_release_edge >= 0 &&
