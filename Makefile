@@ -41,13 +41,15 @@ files_floorplan = flow/open.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.t
 vars_floorplan = $(filter FLOORPLAN_% PIN_%,$(EXPORTED)) SITE TAP_CELL OPENROAD_VERSION
 files_pdn = flow/open.tcl flow/$(LEVEL)/pdn.tcl
 vars_pdn = $(filter PDN_%,$(EXPORTED)) OPENROAD_VERSION
-files_global_place = flow/open.tcl flow/global_place.tcl flow/stitch.tcl flow/$(LEVEL)/pins.tcl $(CONSTRAINTS)
+files_global_place = flow/open.tcl flow/global_place.tcl flow/stitch.tcl flow/$(LEVEL)/pins.tcl $(wildcard flow/$(LEVEL)/anchors.tcl) $(CONSTRAINTS)
 vars_global_place = $(filter PLACE_% SCAN_% PIN_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_place = flow/open.tcl flow/place.tcl $(CONSTRAINTS)
 vars_place = $(filter PLACE_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/cts_repair.tcl flow/early_inputs.tcl flow/macro_clocks.tcl $(CONSTRAINTS)
+files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/cts_repair.tcl flow/early_inputs.tcl flow/macro_clocks.tcl \
+	$(CTS_BALANCE) $(if $(CTS_SPREAD_CLOCK),flow/clock_spread.tcl) $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl $(CONSTRAINTS)
+files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl \
+	$(if $(GRT_SPREAD_CLOCK),flow/clock_spread.tcl) $(CONSTRAINTS)
 vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_track_usage = flow/track_usage.tcl
 vars_track_usage = $(filter USAGE_% ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
@@ -77,7 +79,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # level exports would otherwise leak into it where that level sets none of its own
 LEVEL_MAKE = env $(foreach var,$(EXPORTED),-u $(var)) $(MAKE)
 
-.PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route eco final gds views signoff handoff checks constraints check picture \
+.PHONY: bump_sources run help synth scan floorplan pdn global_place place cts global_route detail_route eco final gds views signoff handoff checks clock_spread constraints check picture \
 	ci ci-flow ci-tile ci-model ci-reset ci-top-synth ci-early clean FORCE
 
 help:
@@ -135,6 +137,7 @@ $(OUT)/placed.odb: $(OUT)/hash/place $(OUT)/global_place.odb
 # from the clock tree on, every corner is loaded
 $(OUT)/cts.odb: $(OUT)/hash/cts $(OUT)/placed.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(if $(CTS_BALANCE),$(call run,cts_balance,$(OPENROAD) $(CTS_BALANCE)))
 	$(if $(CTS_HUNG_CLOCK_PINS),$(call run,cts_repair,$(OPENROAD) flow/cts_repair.tcl))
 
 $(OUT)/global_route.odb: $(OUT)/hash/global_route $(OUT)/cts.odb
@@ -302,6 +305,15 @@ ci-reset:
 
 ci: ci-model ci-reset
 	$(MAKE) -j 3 ci-function-sdm_tile ci-function-gondola_sdm ci-early
+
+# the core clock at the registers by group, and the port registers' offset from the mean, against
+# the specification's target, on a stage's database at the slow corner
+CLOCK_STAGE ?= final
+CLOCK_TARGETS ?= CLOCK_PORT_TARGET=36.4 CLOCK_GROUP_TARGET=50 CLOCK_ALL_TARGET=80
+clock_spread: $(OUT)/$(CLOCK_STAGE).odb
+	CLOCK_ODB=$< CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(OUT)/final.spef) CLOCK_SDC=$(word 1,$(SDC_MODES)) \
+		CLOCK_REPORT=$(OUT)/reports/$(CLOCK_STAGE)_clock_spread.rpt $(CLOCK_TARGETS) \
+		openroad -exit -no_init checks/clock_spread.tcl
 
 # layout picture: flops coloured by pipeline stage, macros blue, other cells grey
 PICTURE_STAGE ?= placed

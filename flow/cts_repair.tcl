@@ -34,6 +34,10 @@ foreach corner {slow fast typical} {
   report_clock_latency -scenes $corner -digits 1 >> $out/reports/cts_clock.rpt
 }
 report_register_slack $out/reports/cts_registers.rpt
+if {$::env(CTS_SPREAD_CLOCK) ne ""} {
+  source flow/clock_spread.tcl
+  report_clock_spread $::env(CTS_SPREAD_CLOCK) $out/reports/cts_clock_spread.rpt
+}
 report_stage cts
 report_corners cts
 save_checkpoint cts

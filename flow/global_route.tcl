@@ -40,6 +40,10 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
   -fields {slew cap fanout input_pins} -digits 1 > $out/reports/global_route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/global_route_electrical.rpt
 report_register_slack $out/reports/global_route_registers.rpt
+if {$::env(GRT_SPREAD_CLOCK) ne ""} {
+  source flow/clock_spread.tcl
+  report_clock_spread $::env(GRT_SPREAD_CLOCK) $out/reports/global_route_clock_spread.rpt
+}
 report_stage global_route
 report_corners global_route
 save_checkpoint global_route

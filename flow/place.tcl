@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # electrical repair
 buffer_ports
-repair_design
+repair_design {*}$::env(PLACE_DESIGN_ARGS)
 detailed_placement
 
 # setup repair, ideal clocks; the repair threshold voltage is open here only

@@ -67,6 +67,9 @@ PLACE_ROUTABILITY = 1
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_ARGS =
+CTS_BALANCE =
+CTS_SPREAD_CLOCK =
+GRT_SPREAD_CLOCK =
 
 # macro clock pins hung on the register tree after it is built, as master/pin
 CTS_HUNG_CLOCK_PINS =
@@ -78,6 +81,7 @@ REPAIR_EARLY_INPUTS =
 # a second electrical repair after timing repair (1)
 GRT_SETUP_MARGIN = $(REPAIR_SETUP_MARGIN)
 GRT_DESIGN_ARGS =
+PLACE_DESIGN_ARGS =
 GRT_SETUP_ARGS =
 GRT_DESIGN_LAST = 0
 

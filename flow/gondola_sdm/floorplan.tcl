@@ -36,19 +36,21 @@ set table_height [um [$table_master getHeight]]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 
-# lanes are stacked at the table pitch, unless the tile and its channel need more
-set lane_pitch [expr {max($table_height, $tile_height + $::env(FLOORPLAN_TILE_CHANNEL))}]
+# every space between two hard blocks, and between the table and tile columns, is a channel of at most
+# this width; the tiles stand at the tile's height plus a channel, the tables at their own height plus one
+set channel $::env(FLOORPLAN_CHANNEL)
+set end_space $::env(FLOORPLAN_END_SPACE)
+set tile_column [expr {$lanes * $tile_height + ($lanes - 1) * $channel}]
 
-# die: table column, feeder channel, tile column, east channel, east column
+# die: table column, channel, tile column, east channel, east column
 set margin $::env(FLOORPLAN_CORE_SPACE)
-set core_width [expr {$table_width + $::env(FLOORPLAN_FEEDER_WIDTH) + $tile_width \
-  + $::env(FLOORPLAN_EAST_CHANNEL) + $::env(FLOORPLAN_EAST_COLUMN)}]
+set core_width [expr {$table_width + $channel + $tile_width + $::env(FLOORPLAN_EAST_CHANNEL) + $::env(FLOORPLAN_EAST_COLUMN)}]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(SITE)]
   if {$site ne "NULL"} break
 }
 set row_height [um [$site getHeight]]
-set core_height [expr {ceil($lanes * $lane_pitch / $row_height - 1e-6) * $row_height}]
+set core_height [expr {ceil(($tile_column + 2 * $end_space) / $row_height - 1e-6) * $row_height}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -57,25 +59,73 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set west [um [$core xMin]]
 set north [um [$core yMax]]
-set feeder_west [expr {$west + $table_width}]
-set tile_west [expr {$feeder_west + $::env(FLOORPLAN_FEEDER_WIDTH)}]
-set tile_east [expr {$tile_west + $tile_width}]
-set middle [expr {$north - $lanes / 2 * $lane_pitch}]
+set table_east [expr {$west + $table_width}]
 
-# tables flush with the west edge of the core, mirrored so that their pins face the feeder
-# channel, each tile beside its own table, lane 0 at the north
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set centre [expr {$north - ($lane + 0.5) * $lane_pitch}]
-  place_macro -macro_name [[dict get $tables $lane] getName] -orientation MY \
-    -location [list $west [expr {$centre - $table_height / 2}]]
-  place_macro -macro_name [[dict get $tiles $lane] getName] -orientation R0 \
-    -location [list $tile_west [expr {$centre - $tile_height / 2}]]
+# place_macro snaps each macro to the tracks of its pins, which can widen a channel by a fraction of a
+# track; a block that lands too far from its neighbours is stepped towards them until both channels fit
+proc place_within {inst x y orientation {east_limit ""} {north_limit ""} {south_limit ""}} {
+  for {set step 0} {$step < 40} {incr step} {
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
+    set box [$inst getBBox]
+    set fits 1
+    if {$east_limit ne "" && [ord::dbu_to_microns [$box xMin]] > $east_limit + 1e-6} {
+      set x [expr {$x - 0.048}]
+      set fits 0
+    }
+    if {$north_limit ne "" && [ord::dbu_to_microns [$box yMax]] < $north_limit - 1e-6} {
+      set y [expr {$y + 0.048}]
+      set fits 0
+    }
+    if {$south_limit ne "" && [ord::dbu_to_microns [$box yMin]] > $south_limit + 1e-6} {
+      set y [expr {$y - 0.048}]
+      set fits 0
+    }
+    if {$fits} {
+      return $box
+    }
+  }
+  error "[$inst getName]: no position within a channel of its neighbours"
 }
 
-# noise table at mid-height in the feeder channel, clear of the tables' pins, its own pins east
-set halo $::env(FLOORPLAN_HALO_X)
+# tiles from the north, lane 0 first, each a channel below the one above it
+set tile_west [expr {$table_east + $channel}]
+set top [expr {$north - $end_space}]
+set tile_boxes {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set north_limit ""
+  if {$lane > 0} {
+    set top [expr {$top - $channel}]
+    set north_limit $top
+  }
+  set box [place_within [dict get $tiles $lane] $tile_west [expr {$top - $tile_height}] R0 $tile_west $north_limit]
+  dict set tile_boxes $lane $box
+  set top [um [$box yMin]]
+}
+set tile_west [um [[dict get $tile_boxes 0] xMin]]
+set tile_east [um [[dict get $tile_boxes 0] xMax]]
+
+# tables mirrored so that their pins face the tiles, packed a channel apart in two halves about the
+# middle of the channel between the two middle tiles
+set middle [expr {([um [[dict get $tile_boxes [expr {$lanes / 2 - 1}]] yMin]] + [um [[dict get $tile_boxes [expr {$lanes / 2}]] yMax]]) / 2}]
+set north_limit [expr {$middle - $channel / 2}]
+for {set lane [expr {$lanes / 2}]} {$lane < $lanes} {incr lane} {
+  set box [place_within [dict get $tables $lane] $west [expr {$north_limit - $table_height}] MY "" $north_limit]
+  set north_limit [expr {[um [$box yMin]] - $channel}]
+}
+set south_limit [expr {$middle + $channel / 2}]
+for {set lane [expr {$lanes / 2 - 1}]} {$lane >= 0} {incr lane -1} {
+  set box [place_within [dict get $tables $lane] $west $south_limit MY "" "" $south_limit]
+  set south_limit [expr {[um [$box yMax]] + $channel}]
+}
+
+# noise table in the channel between the columns at mid-height, its pins east
+set noise_width [um [[$noise_table getMaster] getWidth]]
+set noise_height [um [[$noise_table getMaster] getHeight]]
 place_macro -macro_name [$noise_table getName] -orientation MY \
-  -location [list [expr {$feeder_west + 2 * $halo}] [expr {$middle - [um [[$noise_table getMaster] getHeight]] / 2}]]
+  -location [list [expr {($table_east + $tile_west - $noise_width) / 2}] [expr {$middle - $noise_height / 2}]]
+
+set halo $::env(FLOORPLAN_HALO_X)
 
 # rows end this far from every macro, which keeps cells off the pin edges of the tables, the
 # noise table and the tiles; the endcaps then stand at the new row ends
@@ -96,12 +146,22 @@ for {set lane 1} {$lane < $lanes} {incr lane} {
   soft_keepout $block [um [$below xMin]] [um [$below yMax]] [um [$below xMax]] [um [$above yMin]]
 }
 
+# every channel as placed
+proc gap {upper lower} {
+  ord::dbu_to_microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+}
+set spaces {}
+for {set lane 1} {$lane < $lanes} {incr lane} {
+  set above [expr {$lane - 1}]
+  lappend spaces [format "tiles %d-%d %.3f" $above $lane [gap [dict get $tiles $above] [dict get $tiles $lane]]]
+  lappend spaces [format "tables %d-%d %.3f" $above $lane [gap [dict get $tables $above] [dict get $tables $lane]]]
+}
+lappend spaces [format "columns %.3f" [expr {$tile_west - $table_east}]]
+puts "channels (um): [join $spaces {, }]"
+
 # the east channel carries the llrs to the east column
 soft_keepout $block [expr {$tile_east + $halo}] [um [$core yMin]] \
   [expr {$tile_east + $::env(FLOORPLAN_EAST_CHANNEL)}] $north
-
-puts [format "lane pitch %.3f um, tile channel %.3f um, feeder channel %.3f um, east channel %.3f um" \
-  $lane_pitch [expr {$lane_pitch - $tile_height}] $::env(FLOORPLAN_FEEDER_WIDTH) $::env(FLOORPLAN_EAST_CHANNEL)]
 
 source flow/gondola_sdm/pins.tcl
 

@@ -42,12 +42,13 @@ SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_sla
 # a synchronizer's first stage may go metastable, so it never drives a scan output
 SCAN_NOT_LAST = *_sync.stage1$$*
 
-# floorplan: widths of the columns west to east, in um, the table and tile columns by their views
+# floorplan: widths of the columns west to east, in um, the table and tile columns by their views.
+# Every space between two hard blocks is a channel of at most FLOORPLAN_CHANNEL.
 FLOORPLAN_CORE_SPACE = 1.08
-FLOORPLAN_FEEDER_WIDTH = 30
+FLOORPLAN_CHANNEL = 12
+FLOORPLAN_END_SPACE = 5.4
 FLOORPLAN_EAST_CHANNEL = 10
 FLOORPLAN_EAST_COLUMN = 26
-FLOORPLAN_TILE_CHANNEL = 12
 FLOORPLAN_HALO_X = 2.16
 FLOORPLAN_HALO_Y = 0.54
 ROUTING_LAYERS = M2-M7
@@ -58,7 +59,11 @@ PIN_LAYERS_VERTICAL = M7
 # power grid
 PDN_PIN_LAYER = M9
 
-# placement: setup repair may swap critical cells to SLVT, within the 32% share
+# placement: setup repair may swap critical cells to SLVT, within the 32% share. No signal net runs
+# unbuffered for more than 100 um: the routed top's pins over the slew limit ended nets of 111 to 273 um,
+# which the estimate on the global routes had seen inside the limit, while the read-back chain's nets
+# of about 96 um passed.
+PLACE_DESIGN_ARGS = -max_wire_length 100
 PLACE_DENSITY = 0.5
 # the routability estimate sees no tracks over the tiles and never converges, while the global
 # route of this placement shows no overflow
@@ -67,13 +72,23 @@ PLACE_REPAIR_VT = SLVT
 
 # clock tree: the memories are hung on the tree once it is built, 60 ps ahead of the registers,
 # which covers their input hold and leaves their read path more time
-CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/60 fakeregfile_32x46/rclk/60 fakeregfile_32x46/wclk/60
+CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/120 fakeregfile_32x46/rclk/120 fakeregfile_32x46/wclk/120
 CTS_HUNG_RADIUS = 50
 CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_HUNG_BUFFER_DELAY = 15
 # leaf nets of 70 to 90 um left 60 to 90 ps of slew at their registers even from BUFx12f, against
 # 60 ps at TT; at 40 um the highest estimate is 33 ps
 CTS_MAX_WIRE = 40
+
+# the tree padded to its latest leaf's arrival at SS, at the clock gates first and then at the leaves,
+# in steps of one buffer of about 16 ps, in the tree's own SLVT flavour so that the pads scale with it
+# from SS to FF; the clock's spread reported after the tree and on the global routes
+CTS_BALANCE = flow/gondola_sdm/clock_balance.tcl
+CTS_PAD_BUFFER = BUFx4f_ASAP7_75t_L
+CTS_PAD_DELAY = 21
+CTS_PAD_LIMIT = 12
+CTS_SPREAD_CLOCK = core_clk
+GRT_SPREAD_CLOCK = core_clk
 
 # timing repair from the clock tree on, margins in ps
 REPAIR_SETUP_MARGIN = 0
@@ -92,7 +107,7 @@ GRT_LAYER_ADJUSTMENT = 0.25
 # repair on the global routes: the routed wires read up to 75 ps slower than their estimate on the
 # long table write-data nets, and setup repair had removed 470 buffers of electrical repair, which
 # left 132 pins over the slew limit once routed, so electrical repair runs again last with margin
-GRT_DESIGN_ARGS = -slew_margin 20
+GRT_DESIGN_ARGS = -slew_margin 20 $(PLACE_DESIGN_ARGS)
 GRT_SETUP_MARGIN = 20
 GRT_SETUP_ARGS = -skip_buffer_removal
 GRT_DESIGN_LAST = 1

@@ -1,0 +1,193 @@
+# The tree builder balances each clock gate's branch on its own, and left the top's gate branches and
+# free leaves up to 150 ps apart at SS. The tree is therefore padded with delay buffers of about one
+# step each, first at each clock gate's clock pin, so that the gate's latest leaf comes within half a
+# step of the clock's latest leaf and the gate's enable keeps its place against its registers, then
+# at each leaf net that is still early, between its driver and its registers. The tiles count with
+# the mean of their insertion delays and the hung memories with their advance, so both keep their
+# place against the registers. All pads are worked out from one timing of the unpadded tree at the
+# slow corner; OpenSTA keeps the clock network that it found when the session began, so this runs
+# in a session of its own and the repair in the next.
+
+source flow/corners.tcl
+load_checkpoint cts_tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FLOW)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+set step $::env(CTS_PAD_DELAY)
+
+# mean of a hardened block's earliest and latest clock paths in its slow view, in ps
+proc mean_insertion_delay {master} {
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
+    set delays {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {[regexp $pattern $text -> delay]} {
+        lappend delays $delay
+      }
+    }
+    if {[llength $delays] == 2} {
+      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+    }
+  }
+  error "no clock tree paths for $master in MACRO_LIBS_SLOW"
+}
+
+# the clock gate above a net, through the tree's buffers, or ""
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# leaves of a clock: a register's clock net, or a hardened block's clock pin, each with its
+# members {iterm arrival} in ps, a tile's pin counted with its insertion and a hung memory's with
+# its advance; and the gate above each leaf
+proc collect_leaves {clock_name} {
+  set leaves {}
+  set ::leaf_gate {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set time [get_property $pin arrival_max_rise]
+    if {[$master isBlock]} {
+      set offset ""
+      foreach spec $::env(CTS_HUNG_CLOCK_PINS) {
+        lassign [split $spec /] hung_master hung_pin advance
+        if {$hung_master eq [$master getName] && $hung_pin eq [[$iterm getMTerm] getName]} {
+          set offset $advance
+        }
+      }
+      if {$offset eq "" || $offset eq "view"} {
+        set offset [mean_insertion_delay [$master getName]]
+      }
+      set key "pin [$inst getName]/[[$iterm getMTerm] getName]"
+      dict set ::leaf_gate $key ""
+      dict lappend leaves $key [list $iterm [expr {$time + $offset}]]
+    } else {
+      set key "leaf [[$iterm getNet] getName]"
+      if {![dict exists $::leaf_gate $key]} {
+        dict set ::leaf_gate $key [gate_above [$iterm getNet]]
+      }
+      dict lappend leaves $key [list $iterm $time]
+    }
+  }
+  return $leaves
+}
+
+# a chain of pad buffers in front of the given sinks, fed from their present net
+proc pad {sinks count name} {
+  set block [ord::get_db_block]
+  set source [[lindex $sinks 0] getNet]
+  lassign [[lindex $sinks 0] getAvgXY] found x y
+
+  # the tree's own delay nets and the hung memories' nets are held; they are joined and held again
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $::pad_master ${name}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    set net $output
+  }
+  foreach sink $sinks {
+    set sink_net [$sink getNet]
+    set sink_held [$sink_net isDoNotTouch]
+    $sink_net setDoNotTouch 0
+    $sink disconnect
+    $sink_net setDoNotTouch $sink_held
+    $sink connect $net
+  }
+  $source setDoNotTouch $held
+}
+
+proc steps {lag} {
+  expr {max(0, min($::env(CTS_PAD_LIMIT), int(floor($lag / $::step + 0.5))))}
+}
+
+set report [open $::env(OUT)/reports/cts_balance.rpt w]
+set buffers 0
+foreach clock_name {core_clk hclk} {
+  set leaves [collect_leaves $clock_name]
+  set means {}
+  set gate_latest {}
+  dict for {key members} $leaves {
+    set times [lmap member $members {lindex $member 1}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $key $mean
+    set gate [dict get $::leaf_gate $key]
+    if {$gate ne "" && (![dict exists $gate_latest $gate] || $mean > [dict get $gate_latest $gate])} {
+      dict set gate_latest $gate $mean
+    }
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts $report [format "%s: %d leaves below %d clock gates, latest leaf %.1f ps, one pad %.1f ps" \
+    $clock_name [dict size $means] [dict size $gate_latest] $target $step]
+
+  # clock gates first, by their latest leaf
+  set gate_pads {}
+  dict for {gate latest} $gate_latest {
+    set count [steps [expr {$target - $latest}]]
+    dict set gate_pads $gate $count
+    puts $report [format "  gate  %-48s latest leaf %7.1f ps, %2d pads" $gate $latest $count]
+    if {$count > 0} {
+      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "clock_pad_$gate"]
+      incr buffers $count
+    }
+  }
+
+  # then every leaf that is still early
+  dict for {key members} $leaves {
+    set gate [dict get $::leaf_gate $key]
+    set moved [expr {$gate eq "" ? 0 : [dict get $gate_pads $gate] * $step}]
+    set count [steps [expr {$target - [dict get $means $key] - $moved}]]
+    puts $report [format "  %-5s %-48s %7.1f ps, after its gate %7.1f ps, %2d pads" {*}$key \
+      [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]
+    if {$count > 0} {
+      set sinks [lmap member $members {lindex $member 0}]
+      pad $sinks $count [string map {. _ / _ \[ _ \] _} "clock_pad_[lindex $key 1]"]
+      incr buffers $count
+    }
+  }
+}
+close $report
+puts "clock tree padded with $buffers buffers of $::env(CTS_PAD_BUFFER)"
+
+detailed_placement
+global_connect
+save_checkpoint cts_tree
