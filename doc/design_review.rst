@@ -185,3 +185,185 @@ open.
        power check notes that each sdm_tile counts with the 5.341 mW of
        its own run, and the top's total of 94.0 mW at TT holds eight
        tiles; power and IR drop pass
+
+Review of the changes after freeze
+----------------------------------
+
+The changes after RTL freeze (specification, Changes after freeze: the
+lanes' table register sets and their own copies of RUN, the floorplan
+with 12 um channels, the clock distribution) were reviewed in the same way, by
+a reviewer who saw only the requirements and the changed sections. Two
+of its cases are answered by parts of the specification outside those
+sections and are kept with the reason. Its note that two subsections
+appeared twice concerned the extract that it was given, not the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R16
+     - CTRL writes RUN=1 and then RUN=0 in back-to-back transfers, and a
+       NOISE write follows. The core's IDLE reaches the slave about
+       9 ns after a change of RUN, so the slave still sees IDLE=1 from
+       before, takes the write, and the noise table changes while the
+       groups accepted in the short run still read it.
+     - Serious
+     - The slave refuses a NOISE write in the 7 ``hclk`` cycles
+       (17.5 ns) after a CTRL write, twice the round trip of RUN to the
+       core and of IDLE back. After ``hresetn`` a NOISE write waits 16
+       cycles with wait states, as a table command does (R14).
+     - Bench run ``noise_guard``, not yet written
+   * - R17
+     - A core reset of two cycles while a table command waits: the port
+       forgets the command and never acknowledges it, and the bus would
+       wait for good.
+     - Serious
+     - None needed. The slave sees the core reset through its own reset
+       synchronizer, which catches a single-cycle pulse, and ends a
+       waiting command with ERROR when CORE_RESET rises (interface,
+       STATUS and Table commands).
+     - Bench run ``core_reset`` (resets of 1 and 5 cycles at several
+       phases)
+   * - R18
+     - ``hresetn`` while the port works on a command, and a new command
+       at once: the port never sees the request low, and its old
+       acknowledge ends the new command.
+     - Moderate
+     - None needed beyond R14. The first command after ``hresetn`` waits
+       16 ``hclk`` cycles (40 ns) and for the acknowledge to be seen low.
+       The port's command now takes one more core cycle, so its longest
+       time from a request to its acknowledge seen low grows from about
+       17 to about 18 ns.
+     - Bench run ``fabric_reset``
+   * - R19
+     - The noise broadcast was sized for tiles 294 um from mid-height,
+       the old table pitch; at the lane pitch of 100.61 um tiles 0 and 7
+       are 352 um away and their pins up to about 400 um.
+     - Moderate
+     - The specification gives 352 um and up to about 400 um (Budgets,
+       Noise broadcast). The tile's ``west_noise`` budget stands as it
+       is and the routed top is timed flat across both levels.
+     - Sign-off slack of the top, and the flat timing of the top with
+       the tiles
+   * - R20
+     - The ``hclk`` sinks at mid-height (the noise table's write port, the
+       staging and capture registers) were outside the stated clock
+       plan, and the noise table's write inputs need 63 ps of hold.
+     - Moderate
+     - The clock plan states the ``hclk`` tree and hangs the noise table's
+       write clock 60 ps ahead of the ``hclk`` registers' mean, as the
+       tables are on the core clock (Clock distribution).
+     - Sign-off slack of the top, hold at FF
+   * - R21
+     - The doubled advance of the tables' clocks is counted from the mean
+       of all registers; a driving register d ps early leaves
+       42 - d ps of hold, and the spread target allowed d above 42.
+     - Minor
+     - Every leaf of the tree, the lanes' table registers included, is
+       padded to the latest leaf's arrival, so no driving register is far
+       from the mean, and hold repair fixes what remains (Table input
+       hold, Clock distribution).
+     - Sign-off slack of the top, hold at FF on the table inputs
+   * - R22
+     - The clock spread targets were stated but only the port target was
+       checked.
+     - Minor
+     - ``make clock_spread`` checks all three targets and fails on any.
+     - ``make clock_spread`` on the top's final database
+   * - R23
+     - Figures of the changed text did not add up: the read-back reach
+       (about 380 um, not 350), the wires across a lane boundary (about
+       560, not 256), the die height, the jog of the read wires between
+       packed tables and spaced tiles (up to 18.5 um), the trunk's tap
+       positions, and the unnamed terms of the table read budget.
+     - Minor
+     - Corrected in the specification.
+     - None needed
+   * - R24
+     - A refused read would load the slave's capture buffer with a stale
+       or unknown word.
+     - Minor
+     - None needed. The slave loads the capture buffer only when a read
+       ends with OKAY.
+     - Not yet covered by a run
+
+Review of the clock distribution
+--------------------------------
+
+The clock distribution changed again after the review above: the trunk
+gave way to padding the tree builder's tree (specification, Clock
+distribution). That section, with Table input hold and the stage budget,
+was reviewed once more in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R25
+     - Padding every leaf to the latest one raises the insertion delay,
+       and a path between two leaves that part near the root carries 5%
+       late and 5% early derate on each unshared side. With 370 ps
+       unshared, the OCV alone is the 37 ps that the stage budget gives
+       skew and OCV together.
+     - Serious
+     - The stage budget counts skew and OCV as a tenth of the unshared
+       clock path plus the residual skew between leaves. The pads sit at
+       the clock gates first, so most of a branch's padding is shared by
+       its registers, and timing repair at SS and FF works on the padded
+       tree.
+     - Setup at SS and hold at FF in sign-off, on the routed top
+   * - R26
+     - The pads are cell delay and the latest leaf's delay is partly
+       wire, so a tree balanced at SS is up to about 16 ps uneven at FF,
+       where a scan shift path between neighbouring flops on different
+       leaves has little data delay.
+     - Moderate
+     - Hold repair runs at every corner from the tree stage on, with the
+       shift paths constrained, and sign-off checks hold at FF in both
+       modes.
+     - Hold at FF in sign-off, both modes
+   * - R27
+     - The tables' 60 ps advance is set at SS against the mean of all
+       registers; at FF it shrinks to about 30 ps, and against a late
+       driving register the tables' 63 ps of input hold is not covered.
+     - Moderate
+     - Hold repair covers what the advance leaves on the table inputs,
+       as before; the number of hold buffers it takes is in the run
+       record.
+     - Hold at FF in sign-off on the table inputs
+   * - R28
+     - A tile's clock pin balanced against its latest internal clock
+       path (197 ps) puts its earliest registers 38 ps ahead of the top's.
+     - Moderate
+     - The padding counts each tile's pin with the mean of the earliest
+       and latest clock paths of its slow view.
+     - Flat timing of the top with the tiles
+   * - R29
+     - Pads on every leaf below a clock gate leave the gate's own clock
+       pin early against its registers, which costs the gate's enable
+       path the whole padding, and they multiply the buffers.
+     - Moderate
+     - Each clock gate is padded at its clock pin first, by its latest
+       leaf, and only the leaves still early get pads of their own.
+       On a trial tree of the new floorplan, padding every leaf alone
+       took 2,409 buffers of about 16 ps and padding the gates first 500
+       of about 21 ps; the rebuild took 541.
+     - The tree stage's balance report
+   * - R30
+     - The tables' hold figure of 55 ps for 50 ps in the view was read
+       as a 5% derate.
+     - Minor
+     - None needed: the tables have a typical view only, so their
+       delays take a 10% derate.
+     - None needed

@@ -194,17 +194,30 @@ Datapath
 Feeder
 ~~~~~~
 
-The feeder lies in the feeder channel, each lane's part beside its own
-candidate table. At edge 0 the lane's west input register takes the
-lane's 32 sample bits, and its valid register takes ``west_valid``
-qualified by the synchronized RUN. The slot register at mid-height takes
-``west_slot`` at the same edge. The region codes of the registered
-samples form the cell address (section Cells and the table address),
-which the table takes at edge 1 with the lane's valid as chip enable, so
-an idle table is not read. The sample delay register takes the samples
-at edge 1 as well, so that they reach the tile at edge 2 together with
-the table word. The lane's valid follows in the valid pipeline and
-becomes the tile's ``west_valid``.
+The feeder lies in the channel between the table column and the tile
+column, each lane's part beside its own candidate table. Each lane
+registers the synchronized RUN once more for itself (``running``), so
+that every enable of the lane starts from a register beside it. At
+edge 0 the lane's west input register takes the lane's 32 sample bits,
+and its valid register takes ``west_valid`` qualified by ``running``.
+The west input register is loaded at every edge while ``running`` is 1,
+and its contents count only where the valid is 1. The slot register at
+mid-height takes ``west_slot`` at the same edge. The region codes of the
+registered samples form the cell address (section Cells and the table
+address), which the table takes at edge 1 with the lane's valid as chip
+enable, so an idle table is not read. The sample delay register takes
+the samples at edge 1 as well, so that they reach the tile at edge 2
+together with the table word. The lane's valid follows in the valid
+pipeline and becomes the tile's ``west_valid``.
+
+Each lane also holds its table's register set for the table port's
+commands: a write-data register of 256 bits, an address register, the
+enable and write flags, and the read select. They stand beside the
+table's pins, so that each table input is driven over a few micrometres
+from a register of its own lane. Synthesis keeps every lane's set apart
+(``keep``) although the sets of all lanes load the same values, and the
+flow places the registers and the gates between them and the pins
+beside the pins before it places the rest.
 
 Candidate tables
 ~~~~~~~~~~~~~~~~
@@ -214,9 +227,10 @@ single-port 256x256 SRAM (``fakeram7_256x256`` behind ``sdm_cand_ram``)
 on ``core_clk``. In operation it is only read. Slots 0 to CANDIDATES-1
 of its read data go straight to the tile's ``west_cand`` with no
 register at the top, and arrive within the cycle after edge 1. While the
-table port runs a command it drives the address, chip enable and write
-enable of the tables. Its write data go to all eight tables, and the
-write enables select the tables named in MASK.
+table port runs a command, the lane's table register set drives the
+address, chip enable, write enable and write data of the table, one
+cycle after the table port's own registers. The write flags select the
+tables named in MASK.
 
 Noise table and noise register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +315,8 @@ The AHB-Lite slave lies at the north end of the east column, on
 ``hclk``. It decodes the register map of the interface document, holds
 CTRL, the staging word, the command and the read capture buffer, and
 writes the noise table directly. The table port lies at mid-height in
-the feeder channel, on ``core_clk``. It carries out every table command,
+the channel between the table column and the tile column, on
+``core_clk``. It carries out every table command,
 because only the core side can tell that the tables are free.
 
 Handshake
@@ -317,11 +332,14 @@ four-phase request and acknowledge:
    command and the staging word into its own registers. It refuses the
    command when its own synchronized RUN is 1, when its pipeline is not
    empty, or when OP is 3.
-3. A table write drives the cell address, the chip enable and the write
-   enable of every table named in MASK for one cycle, with the staging
-   word on the shared write data. A table read addresses table LANE and
-   a noise read the noise table, and the port loads the returned word
-   into its capture register in the next cycle.
+3. The port loads the staging word into its write register and sets the
+   lane enables, the write flag and the cell address. In the next cycle
+   every lane named takes them into its own table register set, which
+   drives the table for one cycle: a table write writes the staging word
+   into every table named in MASK, and a table read reads table LANE.
+   A noise read addresses the noise table in that same cycle. The port
+   loads the returned word into its capture register one cycle after
+   the table or noise table was read.
 4. The port raises the acknowledge together with a result bit that says
    whether it refused. The result and the capture register stay
    unchanged until the request falls.
@@ -345,14 +363,17 @@ over from before a core reset is never carried out.
 Read-back path
 ~~~~~~~~~~~~~~
 
-A table read selects one of eight 256-bit tables, up to about 300 um
-from the table port. An AND-OR chain through the lanes gathers the word.
-Each lane ANDs its table's read data with its select bit and ORs the
-result into the word coming from the lane beyond it. One chain runs
+A table read selects one of eight 256-bit tables, whose read pins lie
+up to about 380 um from the table port. An AND-OR chain through the lanes gathers the word.
+Each lane ANDs its table's read data with its read select, a register
+of its table register set that is 1 in the cycle after its table was
+read, and ORs the result into the word coming from the lane beyond it. One chain runs
 south from lane 0 to lane 3 and one north from lane 7 to lane 4, and
-the two meet at the table port. At most 256 wires therefore cross any
-lane boundary, where a multiplexer at the port would need 2,048 wires at
-mid-height. A noise read takes the noise table's word instead,
+the two meet at the table port. The chain therefore puts 256 wires
+across any lane boundary, where a multiplexer at the port would need
+2,048 wires at mid-height; with the write data, the noise word and the
+controls, about 560 top wires cross a lane boundary in the channel and
+over the columns. A noise read takes the noise table's word instead,
 zero-extended to 256 bits.
 
 Clocks, crossings and resets
@@ -505,6 +526,13 @@ exactly when a symbol enters it, the first symbol after a gap included,
 and holds its value otherwise. This is why ``east_llr`` holds its last
 value while ``east_valid`` is 0.
 
+The west input register is the exception. Its gate follows the lane's
+own copy of RUN, and the register is loaded in every cycle while the
+block runs. An enable from the ``west_valid`` port would cross up to
+350 um of die to a gate whose clock pin arrives about 200 ps ahead of
+its registers, and it missed setup there (run record Top back-end). The
+valid register says which contents count.
+
 .. list-table::
    :header-rows: 1
 
@@ -516,7 +544,10 @@ value while ``east_valid`` is 0.
      - The valid loaded at that edge
    * - Feeder, each lane
      - West input register
-     - ``west_valid`` qualified by the synchronized RUN
+     - The lane's own copy of the synchronized RUN (``running``)
+   * - Feeder, each lane
+     - Table register set: write data and address
+     - The lane's enable from the table port
    * - Feeder, each lane
      - Sample delay register
      - The lane's valid of edge 0
@@ -533,6 +564,58 @@ value while ``east_valid`` is 0.
 The valid pipeline is not gated, nor are the synchronizers and state
 machines. ``test_mode`` opens every gate through its test enable, so
 that every flop shifts in ``shift``.
+
+Clock distribution
+------------------
+
+The core clock enters at mid-height on the west edge. The tree builder
+grows the tree over every register and clock gate, with the tiles' clock
+pins balanced against the tiles' own insertion delay (159 to 197 ps in
+their views). Every clock gate stands at the centre of the registers
+that it clocks, so that its branch is short. The tables and the noise
+table are hung on the tree afterwards, 60 ps ahead of the registers'
+mean (section Table input hold).
+
+The tree builder balances each clock gate's branch on its own. On the
+first routed top this left the gated and free branches up to 114 ps
+apart at SS, and on the new floorplan up to 152 ps. Each leaf net of the
+tree is therefore padded after the tree is built, between its driver and
+its registers, with a chain of ``BUFx4f_ASAP7_75t_L`` of about 21 ps each
+at SS, until its registers' mean arrival is within half a buffer of the
+latest leaf of the same clock. The tiles' pins count with their
+insertion delay and the hung memories' pins with their advance, so both
+keep their place against the registers. A balanced trunk along the
+channel with one tap per lane was tried first: the tree builder put
+buffers of its own into the trunk's long wires, and the taps arrived
+361 to 481 ps after the pin, so the spread stayed at 143 ps.
+
+``hclk`` has a tree of its own, padded in the same way, which reaches
+the AHB slave's control at the north end of the east column and its
+staging and capture registers at mid-height beside the table port. The
+noise table's write clock is hung on it 60 ps ahead of the ``hclk``
+registers' mean, as the tables are on the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at SS, routed
+     - Value
+   * - Arrival of every register that a west or east port reaches,
+       from the mean arrival of all the top's ``core_clk`` registers
+     - 36.4 ps at most, 10 ps inside sign-off's 5% of the period
+   * - Spread of the top's ``core_clk`` registers within one group
+       (one clock gate's registers in all lanes, or the free registers
+       of one unit)
+     - 50 ps at most
+   * - Spread of all the top's ``core_clk`` registers
+     - 80 ps at most
+
+``flow/clock_spread.tcl`` measures all three at the slow corner, with
+the mode's constraints read after the tree, and ``make clock_spread``
+runs it on a stage's database and fails when any of them is missed. The first routed
+top had its port registers 35.5 ps before and 45.4 ps after the mean,
+and all registers within 114 ps, with the free ``east_valid`` register
+latest and the east output registers earliest.
 
 Test
 ----
@@ -564,14 +647,17 @@ Floorplan
 Top
 ~~~
 
-The lane pitch is the tile's height plus a channel of 12 um. The plan
-assumed a tile of 72 um and the tables' own pitch of 84 um, for an
-outline of about 175 by 700 um. The tile came out 88.78 um square at the
-first synthesis (run records Tile first synthesis and Tile trial
-placement), so the pitch is 100.78 um, the tables are centred in their
-lanes with 16.8 um between them, and the die is 190.19 by 808.38 um, still
-about four times as tall as wide (run record Top trial placement). From
-west to east the top has five columns.
+Every space between two hard blocks of the top, and the space between
+the table column and the tile column, is a channel of at most 12 um.
+The tiles stand in a column at the tile's height plus one channel, the
+tables in a column of their own at the table's height plus one channel,
+and the two columns are one channel apart. The plan assumed a tile of
+72 um and the tables' own pitch of 84 um, for an outline of about 175
+by 700 um. The tile came out 88.78 um square at the first synthesis (run
+records Tile first synthesis and Tile trial placement), so the lanes
+are 100.61 um apart and the tables, 96 um apart, are up to 17 um off
+their tiles' centres at the ends of the column. From west to east the
+top has five columns.
 
 .. list-table::
    :header-rows: 1
@@ -579,18 +665,19 @@ west to east the top has five columns.
    * - Column
      - Width
      - Contents
-   * - SRAM column
+   * - Table column
      - 33.25 um
      - The eight candidate tables, lane 0 at the north, mirrored so that
-       their pins face east
-   * - Feeder channel
-     - 30 um
-     - Each lane's feeder beside its table. At mid-height the noise
-       table, the slot and noise registers, the ``core_clk`` reset
-       synchronizers and the table port
+       their pins face east, packed 12 um apart in two halves about
+       mid-height
+   * - Channel
+     - 12 um
+     - Each lane's feeder and table register set beside its table. At
+       mid-height the noise table, the slot and noise registers, the
+       ``core_clk`` reset synchronizers and the table port
    * - Tile column
      - 88.78 um
-     - The eight tiles, each beside its own table at the same pitch
+     - The eight tiles, 11.83 um apart
    * - East channel
      - 10 um
      - Routes from the tiles' east pins
@@ -599,19 +686,38 @@ west to east the top has five columns.
      - Each lane's east output register beside its tile. At the north
        end the AHB slave and every other ``hclk`` register
 
-The top's own logic synthesizes to about 7,000 cells and places with
-about 13,400, so it fills only a small part of the channels and the
-east column, and the outline is set by the memories, the tiles and the
-pin edges rather than by the top's cell area. The placer takes the AHB
-slave's staging and capture registers to the table port at mid-height,
-where their 256-bit buses end, rather than to the north end.
+The die is 172.186 by 807.300 um (139,006 um\ :sup:`2`), 4.7 times as
+tall as wide. The core's height is sized for eight tiles with 12 um
+channels and 5.4 um at each end, 805.01 um, rounded up to whole rows
+(805.14 um). The tiles, 11.832 um apart, fill 793.03 um of it from 5.4 um
+below its north edge. The width is the sum of the columns, and the core
+margin is 1.08 um all round. The
+channels are 12 um or a little less, because each macro stands on the
+tracks of its pins: the tiles on a 0.192 um grid, which gives 11.832 um
+between them, the tables on a 0.048 um grid, which gives 12.000 um
+(11.952 um between tables 3 and 4), and the columns 11.99 um apart. The
+noise table (6.08 x 16.8 um) stands in the middle of the channel at
+mid-height, 2.96 um from each column, which leaves no space wider than
+12 um next to it.
+
+The top's own logic synthesizes to 11,289 cells, 4,220 of them flops. Cell rows end
+2.16 um from every macro, so the channel holds a row 7.7 um wide beside
+each table, and the 12 um between two tables holds 33 um wide rows. The
+feeder's registers of each lane, about 330, fill about a third of that
+row beside the lane's table. The table port lies at mid-height, where the two read-back chains meet
+and the write data start, and the placer brings the AHB slave's staging
+and capture registers, which are on ``hclk``, there too. The outline
+follows the memories, the tiles and the channels, not the top's cell
+area.
 
 ``fakeram7_256x256`` is 33.25 x 84.0 um and has all its pins on one
-edge, on M4. Mirrored about its vertical axis, that edge faces east, so
-the read data cross the feeder channel straight into the tile's west
-pins. The tiles stand at the lane pitch with channels of 12 um between
-them. The noise table ``fakeregfile_32x46``
-(6.08 x 16.8 um) fits in the feeder channel.
+edge, on M4: read data in the lower 37 um, write data above them and
+the address, enables and clock at the top. Mirrored about its vertical
+axis, that edge faces east, so the read data cross the channel into the
+tile's west pins. Because the tables are packed 96 um apart and the
+tiles 100.61 um apart, a table's read band starts between 13.8 um below
+and 18.5 um above its tile's south edge (lanes 0 to 7), and the read
+wires jog by up to that much along the channel.
 
 The memories block M1 to M4. Each lane's 32 sample pins lie on the west
 edge beside its table and run over it on M6. Top signals route up to M7,
@@ -736,7 +842,11 @@ wire.
      - 715
 
 This is the delay that the timer sees with the 5% late derate, about
-680 ps before it. A 16 x 10 multiply with saturation needs about 19 gate
+680 ps before it. The line for skew and OCV holds where the two
+registers share most of their clock path, as inside a tile. Between two
+leaves of the top's padded tree it is a tenth of the clock path that
+they do not share plus the residual skew of up to half a pad, which is
+more for registers that part near the root. A 16 x 10 multiply with saturation needs about 19 gate
 levels, which fits on LVT and not on RVT, so the weighted terms use LVT
 or take two stages.
 
@@ -745,9 +855,13 @@ Table read
 
 A candidate table's read takes 218 ps in its Liberty, 240 ps with the
 10% derate of a typical-only view. The word then has
-927.5 - 240 - 33 - 28 - 37 = about 590 ps to cross the feeder channel
-and reach the tile input register, which the tile's ``west_cand``
-budget divides between the levels.
+927.5 - 240 - 33 - 28 - 37 = about 590 ps (less the read, the flop's
+setup, the setup uncertainty and the clock skew and OCV of the stage
+budget) to cross the channel and reach the tile input register, which
+the tile's ``west_cand`` budget divides between the levels. The tables'
+clocks arrive 60 ps ahead of the registers' mean (section Table input
+hold), which gives the read path 60 ps more that this figure leaves
+out.
 
 Table input hold
 ~~~~~~~~~~~~~~~~
@@ -755,27 +869,42 @@ Table input hold
 The tables' inputs need 50 ps of hold at every corner, 55 ps derated,
 and 63 ps with the hold uncertainty. A register driving them directly
 gives about 45 ps at FF. Rather than a hold buffer on each of the
-about 340 nets (the 256 write-data nets from the table port to all
-eight tables, and the address, chip enable and write enable of each
-lane), each table's clock pin is taken off the clock before the tree is
+about 2,100 nets (the 256 write-data nets and the address, chip enable
+and write enable of each table, from its own lane's registers), each
+table's clock pin is taken off the clock before the tree is
 built and hung on it afterwards through a buffer of its own, from the
 nearby tree net whose arrival is closest to 60 ps ahead of the
 registers' mean. The advance covers the hold and costs the same on the
 tables' input setup, where the write data and addresses have several
 hundred picoseconds to spare, and it gives the read path the same time
-back. The arrivals reached are listed in the clock tree report of the
-top's run record, and hold repair fixes what the advance leaves. A
+back. The advance is counted from the mean of all registers, not from the
+registers that drive each table. Those are the lane's own table
+registers, whose leaves are padded to the common arrival with the rest
+(section Clock distribution), and the arrivals reached are listed in
+the clock tree report of the top's run record. Hold repair fixes what the advance leaves. A
 falling-edge launch was rejected, because it would leave only
-463.75 - 115 - 55 - 28 = about 265 ps for the up to 330 um of write
-data to tables 0 and 7.
+463.75 - 115 - 55 - 28 = about 265 ps for the table inputs.
+
+Long nets
+~~~~~~~~~
+
+No signal net of the top runs unbuffered for more than 100 um, a rule
+that the flow applies in placement and again in the repair on the global
+routes. The routed second layout pass had 4 pins over the 320 ps slew
+limit of the cells, all at the ends of nets of 111 to 273 um, which the
+repair on the global routes had seen inside the limit, while about 1,800
+read-back chain nets of about 96 um between lanes passed. The rule cuts
+every net of the first kind. The resizer gives about 158 um as the
+spacing of least delay for its repeaters, so the rule costs a little
+delay on the longest nets, which setup repair sees.
 
 Noise broadcast
 ~~~~~~~~~~~~~~~
 
 The noise register at mid-height drives its 46 bits to all eight tiles.
-Tiles 0 and 7 are centred 3.5 pitches (294 um) from mid-height, and with
-the spread of their pins and the way into the channel the word travels
-up to about 350 um in one cycle, buffered on M7.
+Tiles 0 and 7 are centred 3.5 lane pitches (352 um) from mid-height, and
+with the spread of their pins along the tile's edge and the way into
+the channel the word travels up to about 400 um in one cycle.
 
 Tile ports
 ~~~~~~~~~~
@@ -944,3 +1073,43 @@ The following are settled by the runs and recorded there: the number
 of hold buffers on the table inputs, the scan chain lengths, the shares
 of LVT and SLVT cells, and the block's power and IR drop, which come
 from the top's sign-off power and IR report.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Each change below leaves the latency and every LLR as they were and
+changes only the top. The tile's RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+   * - Each lane holds its own table register set (write data, address,
+       enable and write flags, read select) beside its table, one cycle
+       after the table port's registers, kept apart through synthesis.
+       The table port's command takes one more core cycle (state
+       ``ISSUE``), and the port's central read select is gone.
+     - Run record Top back-end, sections Routed timing and Second layout
+       pass: the one write-data register set drove all eight tables'
+       ``wd_in`` pins over about 600 um, routed parasitics read those
+       paths 75 to 96 ps worse than the global routes, and 2,116 cells
+       went to SLVT to close them.
+   * - Each lane, the noise feed and the table port register the
+       synchronized RUN once more (``running``), which qualifies
+       ``west_valid`` and enables the west input register's clock gate.
+       RUN therefore takes effect one core cycle later, and IDLE and the
+       table port's refusal follow the registered copy as well.
+     - The pending sign-off item flat timing, and run record Top back-end, section
+       Routed timing: the enable of lanes 0, 1 and 7's sample clock gates
+       came from the ``west_valid`` port at mid-height, up to 350 um
+       away, to a gate whose clock arrives about 200 ps ahead of its
+       registers, and missed setup by up to 13.4 ps in the flow and
+       3.6 ps in the flat analysis.
+   * - The AHB slave refuses a NOISE write in the 7 ``hclk`` cycles
+       after a CTRL write, and after ``hresetn`` holds it with wait
+       states for 16 cycles as it holds a table command.
+     - Design review, finding R16: after RUN was set and cleared in two
+       back-to-back transfers, a NOISE write could pass on a stale IDLE
+       while the groups of that short run still read the noise table.
+
