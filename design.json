@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=run_change",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@
       "+test=registers",
       "+test=run_change",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=test_mode"
     ],
     "instance": "dut.u_tile_0"
   },

@@ -321,6 +321,14 @@ module gondola_sdm_tb;
       fail($sformatf("group of edge %0d came out after %0d cycles, expected %0d", n, latency, LATENCY));
   endfunction
 
+  // some llr besides 0 and +-31
+  function automatic bit telling_llr(input bit [335:0] llr);
+    telling_llr = 0;
+    for (int i = 0; i < 56; i++)
+      if (llr[6*i +: 6] != 6'h00 && llr[6*i +: 6] != 6'h1f && llr[6*i +: 6] != 6'h21)
+        telling_llr = 1;
+  endfunction
+
   function automatic bit later_match(input bit [335:0] llr);
     later_match = 0;
     for (int i = 0; i < flights.size() && i < 16; i++)
@@ -329,9 +337,14 @@ module gondola_sdm_tb;
   endfunction
 
   // east monitor, just before each core edge
+  int reload_checks;
+
   initial begin : east_monitor
     bit [335:0] last_llr;
     bit have_last;
+    bit last_valid;
+    int open_cycles;
+    int shut_cycles;
     longint m;
     flight_t flight;
     int group;
@@ -339,9 +352,15 @@ module gondola_sdm_tb;
     bit matched;
 
     have_last = 0;
+    last_valid = 0;
+    open_cycles = 0;
+    shut_cycles = 0;
+    reload_checks = 0;
     forever begin
       @(core_pre);
       m = core_edges;
+      open_cycles = test_mode ? open_cycles + 1 : 0;
+      shut_cycles = test_mode ? 0 : shut_cycles + 1;
       if (!core_checks && core_in_reset && m >= reset_fall_edge[0] + 3)
         core_checks = 1;
       if (!core_checks)
@@ -386,9 +405,17 @@ module gondola_sdm_tb;
         end
         if (!matched)
           fail($sformatf("east_valid after edge %0d with no group outstanding", m));
-      end else if (have_last && east_llr != last_llr)
+      end else if (open_cycles > 12 && last_valid && telling_llr(last_llr)) begin
+        // With every gate open the idle cycle behind a group reloads each stage. Its table and noise
+        // words are unread, and simulation fills them with zeros, ones or random bits, which give 0 or
+        // +-31 in every llr or a random word, so only groups with some other llr are checked.
+        reload_checks = reload_checks + 1;
+        if (east_llr == last_llr)
+          fail($sformatf("east_llr held after edge %0d with test_mode 1, as if a clock gate were shut", m));
+      end else if (have_last && shut_cycles > 1 && east_llr != last_llr)
         fail($sformatf("east_llr changed after edge %0d while east_valid was 0", m));
       last_llr = east_llr;
+      last_valid = east_valid;
       have_last = 1;
 
       // a group still missing well past its time is lost
@@ -804,6 +831,7 @@ module gondola_sdm_tb;
       "run_change": test_run_change();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -745,7 +745,8 @@ endtask
 
 // cell and neighbours hold fully old or fully new words
 task automatic check_outcome(input bit [7:0] cell_index, input bit [7:0] mask, input bit [255:0] new_word,
-                             input bit [1:0] resp, input bit [7:0] other, input string what);
+                             input bit [1:0] resp, input bit [7:0] other, input string what,
+                             input bit never_done = 0);
   bit [255:0] word;
   bit [1:0] read_resp;
   int written;
@@ -773,6 +774,12 @@ task automatic check_outcome(input bit [7:0] cell_index, input bit [7:0] mask, i
     fail($sformatf("%s: cell 0x%02h written in %0d tables of the mask and not in %0d", what, cell_index, written, kept));
   if (resp == OKAY && written == 0)
     fail($sformatf("%s: command ended OKAY but cell 0x%02h was not written", what, cell_index));
+  if (never_done && written != 0)
+    fail($sformatf("%s: cell 0x%02h was written, but the request was still high when the table port left reset",
+                   what, cell_index));
+  if (never_done && resp != ERROR)
+    fail($sformatf("%s: ended %s, but the request was still high when the table port left reset",
+                   what, resp_text(resp)));
   if (written != 0)
     for (int lane = 0; lane < 8; lane++)
       if (mask[lane])
@@ -821,6 +828,48 @@ task automatic core_reset_during_write(input int cycles, input int into, input r
                    bus_end_edge[id] - fall_edge));
   wait_ready();
   check_outcome(cell_index, mask, word, bus_resp[id], 8'h00, what);
+endtask
+
+// a table write whose request rises after core_rst_n falls
+task automatic command_into_core_reset(input real fall_after, input int cycles, input bit [7:0] cell_index);
+  bit [7:0] mask;
+  bit [255:0] word;
+  bit [11:0] id;
+  real request_by;
+  real port_release;
+  real spacing;
+  bit held_over;
+  string side;
+  string what;
+  mask = rand32();
+  if (mask == 0)
+    mask = 8'h81;
+  word = rand256();
+  stage_word(word);
+  bus_push(1, CMD, command_word(2'd0, cell_index, mask, 3'd0), EITHER, id);
+  while (!(data_busy && data_request.id == id))
+    @(bus_sampled);
+
+  // judged in the second data-phase cycle, so the request rises by the end of it
+  request_by = $realtime + 0.1 + 2.0 * hclk_period;
+  #(0.1 + fall_after);
+  core_reset_fall();
+  repeat (cycles) @(posedge core_clk);
+  @(negedge core_clk);
+  core_reset_rise();
+
+  // the table port's reset ends with the fourth core edge after the release
+  port_release = $realtime + core_period / 2.0 + 3.0 * core_period;
+  held_over = request_by < port_release - 0.01;
+  bus_wait(id);
+  side = held_over ? "before" : "at or after";
+  spacing = held_over ? port_release - request_by : request_by - port_release;
+  if (spacing < 0.0)
+    spacing = 0.0;
+  what = $sformatf("table write, core reset of %0d cycles from %0.2f ns into its data phase, request %0.2f ns %s the port's reset ends",
+                   cycles, fall_after, spacing, side);
+  wait_ready();
+  check_outcome(cell_index, mask, word, bus_resp[id], 8'h00, what, held_over);
 endtask
 
 task automatic test_core_reset();
@@ -911,6 +960,10 @@ task automatic test_core_reset();
   core_reset_during_write(5, write_cycles / 2, 2.2, 8'h46);
   core_reset_during_write(5, write_cycles - 2, 0.6, 8'h48);
   core_reset_during_write(5, write_cycles - 1, 0.005, 8'h4a);
+
+  // table writes sent as a core reset begins, at every phase of the two clocks
+  for (int i = 0; i < 14; i++)
+    command_into_core_reset(0.1 + 0.35 * (i % 7), 1 + i / 7, 8'(8'h41 + i));
 
   // the tables as left by the resets, through the datapath
   set_run(1);
@@ -1048,5 +1101,45 @@ task automatic test_fabric_reset();
   wait_flights();
   set_run(0);
   wait_ready();
+  report_latency();
+endtask
+
+// test_mode holds every clock gate open: the same results, and idle cycles reload the pipeline
+task automatic test_test_mode();
+  bit [7:0] cells [$];
+  start_run();
+  pick_cells(24, cells);
+  load_standard(cells);
+  load_noise_default();
+  bus_drain();
+  check_cell(3'd4, cells[0]);
+  cell_pool = cells;
+  use_all_slots();
+  set_run(1);
+
+  // lone groups and short bursts, then full rate
+  @(negedge core_clk);
+  test_mode = 1;
+  wait_core(20);
+  valid_percent = 40;
+  traffic_mode = TRAFFIC_RANDOM;
+  wait_core(600);
+  traffic_mode = TRAFFIC_FULL;
+  wait_core(200);
+  traffic_mode = TRAFFIC_OFF;
+  wait_flights();
+
+  @(negedge core_clk);
+  test_mode = 0;
+  traffic_mode = TRAFFIC_RANDOM;
+  wait_core(200);
+  traffic_mode = TRAFFIC_OFF;
+  wait_flights();
+  set_run(0);
+  wait_ready();
+
+  $display("test_mode: east_llr checked in %0d idle cycles behind a group", reload_checks);
+  if (reload_checks < 50)
+    fail($sformatf("test_mode: only %0d idle cycles behind a group were checked", reload_checks));
   report_latency();
 endtask
