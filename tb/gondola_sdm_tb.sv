@@ -203,15 +203,21 @@ module gondola_sdm_tb;
   endfunction
 
   // core resets, by core edge
+  localparam int RELEASE_EDGES = 7;
+  localparam int BYPASSED_EDGES = 2;
+
   longint reset_fall_edge [$];
   longint reset_rise_edge [$];
+  int reset_ignored_edges [$];
   bit core_in_reset;
 
+  // test_mode bypasses the reset synchronizer and its two release edges
   task automatic core_reset_fall();
     core_rst_n = 0;
     core_in_reset = 1;
     reset_fall_edge.push_back(core_edges);
     reset_rise_edge.push_back(NO_EDGE);
+    reset_ignored_edges.push_back(test_mode ? RELEASE_EDGES - BYPASSED_EDGES : RELEASE_EDGES);
     idle_guard = 0;
   endtask
 
@@ -233,7 +239,7 @@ module gondola_sdm_tb;
     longint k;
     window = -1;
     for (int i = 0; i < reset_fall_edge.size(); i++) begin
-      if (n >= reset_fall_edge[i] + 1 && n <= reset_rise_edge[i] + 7)
+      if (n >= reset_fall_edge[i] + 1 && n <= reset_rise_edge[i] + reset_ignored_edges[i])
         return NEVER;
       if (n <= reset_fall_edge[i] && n + LATENCY >= reset_fall_edge[i] + 3)
         return NEVER;
@@ -782,6 +788,7 @@ module gondola_sdm_tb;
     core_in_reset = 1;
     reset_fall_edge.push_back(0);
     reset_rise_edge.push_back(NO_EDGE);
+    reset_ignored_edges.push_back(RELEASE_EDGES);
     fabric_reset_request = 6;
     scan_en = 0;
     test_mode = 0;

@@ -1126,6 +1126,21 @@ task automatic test_test_mode();
   wait_core(600);
   traffic_mode = TRAFFIC_FULL;
   wait_core(200);
+
+  // core resets that the core sees at one edge, and one of 5 cycles, without the reset synchronizers
+  repeat (3) begin
+    wait_core(rand_range(20, 40));
+    #0.3;
+    core_reset_fall();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_reset_rise();
+  end
+  wait_core(30);
+  core_reset_fall();
+  wait_core(5);
+  core_reset_rise();
+  wait_core(40);
   traffic_mode = TRAFFIC_OFF;
   wait_flights();
 
