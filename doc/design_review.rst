@@ -8,8 +8,11 @@ come from that plan review, and R13 to R15 were found afterwards by
 reading the plan. Every fix is part of the specification. A later change
 to the architecture is reviewed in the same way and adds its rows here.
 
-Runs named "not yet run" have not been made, so their findings are still
-open.
+Each row names the test or run that covers its finding and that run's
+result. Bench runs were made by sign-off's bench and gate-level checks at
+commit 81ae77c (run record Bench survivors), where PASS means the run
+passed on the RTL and on the synthesized and final netlists of both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ open.
        tables list each cell's candidates nearest first with a stated
        tie-break.
      - Bench runs ``edges`` (a valid candidate above CANDIDATES) and
-       ``random_tables`` (two seeds) at the frozen CANDIDATES
+       ``random_tables`` (two seeds) at the frozen CANDIDATES: PASS
    * - R2
      - The tile's cell count, rather than timing, chooses CANDIDATES
        within 8 to 16, so the value can move away from 12 for size
@@ -42,8 +45,8 @@ open.
        estimate and accept 8 to 16 after trial synthesis. The value is
        frozen with the reference model and the standard tables, and no
        logic is added to reach a size.
-     - Run record of the first synthesis, with the cell count at 12 and
-       at the chosen value
+     - Run record Tile first synthesis: 39,248 cells at 12 candidates
+       and 34,710 at 8, the value chosen
    * - R3
      - The host writes the noise word of slot 5 and can't read it back,
        because the noise table's only read port is on ``core_clk`` and
@@ -52,7 +55,7 @@ open.
      - The table port drives the noise table's read address while the
        block is idle and returns the word through the read capture
        register (noise read, OP 2).
-     - Bench run ``registers`` (noise words written and read back)
+     - Bench run ``registers`` (noise words written and read back): PASS
    * - R4
      - The point (+24, -72, +24, +72) has lattice index 0xE2 with XI in
        bits [1:0], but 0x8B if XI is taken as the first field of a
@@ -61,7 +64,7 @@ open.
      - The lattice index is given by bit ranges, XI in [1:0] to YQ in
        [7:6].
      - Bench run ``edges`` (a lone valid candidate whose four level codes
-       all differ)
+       all differ): PASS
    * - R5
      - With ``hresetn`` through a two-stage synchronizer, the slave is
        still in reset at the first two ``hclk`` edges after the release.
@@ -69,8 +72,8 @@ open.
      - Serious
      - ``hresetn`` resets the slave synchronously and directly, since AHB
        releases it on an ``hclk`` edge.
-     - Bench run ``fabric_reset`` (a register write and read in the first
-       ``hclk`` cycle after ``hresetn`` rises)
+     - Bench runs ``fabric_reset`` and ``registers`` (a register write
+       and read in the first ``hclk`` cycle after ``hresetn`` rises): PASS
    * - R6
      - An address register gated by its own stage's valid, or launched
        on a falling edge behind a rising-edge gate, is not clocked for
@@ -81,7 +84,7 @@ open.
        that loads them, and nothing launches on a falling edge.
      - Bench runs ``gaps`` (single symbols separated by 1 to 20 idle
        cycles, after RUN rises and after a core reset) and ``workload``
-       (one latency over all symbols)
+       (one latency over all symbols): PASS, 9 cycles for every group
    * - R7
      - A table command right after a RUN=1 write is judged while RUN
        still reads 0, and its request reaches the core after RUN does.
@@ -92,7 +95,7 @@ open.
        otherwise. The slave judges a table access only after a CTRL
        write ahead of it has taken effect.
      - Bench run ``run_change`` (RUN=1 and a command back to back, and
-       RUN=0 followed at once by a command with symbols in flight)
+       RUN=0 followed at once by a command with symbols in flight): PASS
    * - R8
      - A core reset arrives while a command waits. The core's cleared
        synchronizer still sees the request high after its reset and
@@ -105,7 +108,10 @@ open.
        waits for the request to be low, and a command ended by a core
        reset has written its cells once or not at all.
      - Bench run ``core_reset`` (core resets of 1 and 5 cycles during a
-       table write, then a read-back of the cell and its neighbours)
+       table write, then a read-back of the cell and its neighbours, and
+       table writes sent as a core reset begins, which must end with
+       ERROR and write nothing while their request is still high when
+       the table port leaves reset): PASS
    * - R9
      - A fabric reset during a command resets the command and staging
        registers at the next ``hclk`` edge while the core is taking them,
@@ -116,7 +122,7 @@ open.
        other side's signal low.
      - Bench run ``fabric_reset`` (``hresetn`` asserted in each ``hclk``
        cycle of a table write, then a read-back of every cell that the
-       command could reach)
+       command could reach): PASS
    * - R10
      - With the scan flop's clock-to-output of about 115 ps and setup of
        about 33 ps at SS, a stage has about 715 ps, not 760 ps. The
@@ -126,9 +132,11 @@ open.
      - The stage budget is 715 ps. The weighted terms and LLR forming
        may each take two stages or use LVT, and up to five stages may be
        added within the limit of 14 cycles.
-     - Run records of the first synthesis and of the trial placement,
-       with timing at SS including scan flops, clock gates, OCV and
-       uncertainty
+     - Run records Tile first synthesis and Tile trial placement, with
+       timing at SS including scan flops, clock gates, OCV and
+       uncertainty: setup +0.2 ps at 8 candidates after placement
+       (e15b925), and the tile signed off with setup +26.3 ps (run
+       record Tile back-end)
    * - R11
      - Sign-off adds the configured macro power to each memory's own
        Liberty power, about 3.0 mW for a candidate table at 1.078 GHz and
@@ -138,8 +146,11 @@ open.
      - 2.0 mW is added to each candidate table, so that each counts
        5 mW, and nothing is added to the noise table, whose share of the
        drop is then pessimistic.
-     - The top's sign-off power and IR report, each table's power read
-       from its instance line. Not yet run
+     - The top's sign-off power and IR report (run record Top back-end,
+       second layout pass, 6b84bc3): power passes at 94.7 mW at TT with
+       each candidate table counted at its Liberty power and 2.0 mW
+       added, and the static drop passes at 1.41% on VDD and 1.10% on
+       VSS
    * - R12
      - A falling-edge launch of the table write data leaves about 265 ps,
        and the data must travel up to 330 um to tables 0 and 7, so setup
@@ -149,8 +160,9 @@ open.
        clock pins are hung on the clock tree after it is built, through
        buffers of their own, about 60 ps ahead of the registers, and
        hold repair fixes what that leaves.
-     - The top's hold report at FF on the table inputs (run record Top
-       back-end)
+     - The top's sign-off hold at FF (run record Top back-end, second
+       layout pass, 6b84bc3): +8.0 ps over every endpoint, the tables'
+       inputs among them
    * - R13
      - A reset synchronizer's output falls asynchronously. Where it
        resets ordinary synchronous logic directly, some flops of a state
@@ -160,8 +172,9 @@ open.
      - Serious
      - An ``sdm_sync`` follows every ``sdm_reset_sync``, and only its
        output resets other registers.
-     - Bench run ``core_reset``, and the crossings check of sign-off.
-       The crossings check is not yet run
+     - Bench run ``core_reset``: PASS. The crossings check of sign-off
+       on the routed top: PASS, 6 of 6 (run record Top back-end, second
+       layout pass, 6b84bc3)
    * - R14
      - A fabric reset cuts a command short while the core still works on
        it. A new command sent at once reaches the core before it has seen
@@ -172,7 +185,8 @@ open.
        cycles (40 ns) have passed and the acknowledge is seen low. The
        table port's longest time from a request to its acknowledge being
        seen low is about 17 ns.
-     - Bench run ``fabric_reset``
+     - Bench run ``fabric_reset`` (a table read cut short by
+       ``hresetn``, then a read of another cell): PASS
    * - R15
      - A tile's Liberty view carries no power tables, so the top's
        IR-drop analysis sees the tiles draw nothing and passes on the

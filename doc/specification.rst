@@ -493,7 +493,11 @@ are cleared at the third. After ``core_rst_n`` rises the reset
 synchronizer releases at the second edge and the ``sdm_sync`` at the
 fourth. The RUN synchronizer, held clear until then, shows RUN after the
 sixth edge, so the first group accepted is the one sampled at the
-seventh.
+seventh. With ``test_mode`` at 1 the reset synchronizer is bypassed, so
+the ``sdm_sync`` releases at the second edge and the first group
+accepted is the one sampled at the fifth. The core then sees only the
+edges at which ``core_rst_n`` is low, and a pulse that spans no rising
+edge of ``core_clk`` has no effect.
 
 Stale acknowledge
 ~~~~~~~~~~~~~~~~~
@@ -640,6 +644,158 @@ The reset synchronizers' flops use an asynchronous clear
 (``DFFASRHQNx1_ASAP7_75t_R``) and are not scanned. ``test_mode``
 bypasses them, so in test the reset that the rest of the design sees
 comes from ``core_rst_n`` through the scanned ``sdm_sync`` flops.
+
+Test plan
+~~~~~~~~~
+
+The testbench ``gondola_sdm_tb`` drives and reads only the top's ports.
+It holds a bit-exact model of the arithmetic and a copy of every table
+and noise word that it has written. In every run it checks:
+
+- every accepted group on ``east_llr`` against the model, in order and
+  exactly 9 cycles after it was sampled, and that no group comes out
+  that must not be accepted around a RUN change or a core reset
+  (interface document, sections Where requests meet and Resets)
+- that ``east_llr`` holds its value while ``east_valid`` is 0, with
+  ``test_mode`` at 0
+- the AHB-Lite responses: zero-wait OKAY for register accesses, the
+  two-cycle ERROR, the refusals and their cycle count, ``ahb_hrdata``
+  at 0 outside the last cycle of a read, the outputs during
+  ``hresetn``, and no table command ended OKAY in the 16 cycles after
+  ``hresetn`` rises
+- that STATUS never shows IDLE before the last accepted group has left
+  ``east_llr``, and CORE_RESET within its stated cycle counts.
+
+Each run is one test name in the bench's plusargs of ``design.json``
+and of the tile's design description, which sign-off runs on the RTL
+(bench, coverage and mutants) and on the netlists (gate-level
+simulation). The runs together take 3.4 s of simulation on the RTL,
+within the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it checks
+     - Result
+   * - ``workload``
+     - All 256 cells of the standard table in every lane and the default
+       noise words, then 4,000 cycles at full rate. Gives the throughput
+       (``FIGURE symbols_per_cycle``) and one latency for every group
+       (``FIGURE latency_cycles``)
+     - PASS: 8 symbols per cycle, 9 cycles
+   * - ``random_tables``, seeds 1 and 2
+     - 40 cells of standard and random words, masked writes that leave
+       the lanes different, random noise words with every kind of
+       scale, 70% traffic with samples near the region edges, and RUN
+       stopped and restarted
+     - PASS
+   * - ``edges``
+     - The committed test vectors against the bench's model at
+       CANDIDATES and at 16 slots, the cases of review findings R1 and
+       R4, saturated and zero weights, scales 0 to 63, empty hypotheses,
+       unused slots, and boundary samples at full rate
+     - PASS
+   * - ``gaps``
+     - Single groups after 1 to 20 idle cycles: after RUN rises, after a
+       core reset with RUN at 1 (the group sampled at the sixth edge
+       after the release is ignored and the one at the seventh
+       accepted), and after RUN rises again
+     - PASS
+   * - ``registers``
+     - The access rules of every register, reserved bits, every ERROR
+       case, a CTRL write in the first cycle after the power-on
+       ``hresetn``, table writes with several masks, reserved command
+       bits, noise words by halves, and cycles that are not transfers
+     - PASS
+   * - ``run_change``
+     - RUN stopped and started in mid-traffic, RUN at 1 for one and for
+       two ``hclk`` cycles, and table commands and NOISE writes at once
+       after a RUN change, refused by the slave or by the table port. A
+       refused command changes no table and no capture word
+     - PASS
+   * - ``core_reset``
+     - ``core_rst_n`` alone in mid-traffic, for 10 cycles and for one,
+       with STATUS during and after it. Commands refused and NOISE
+       written in core reset. Core resets of 1 and 5 cycles at 12 points
+       of a table write, each leaving its cells completely written or
+       untouched. Table writes sent as a core reset begins, at 14 phases
+       of the two clocks: a write whose request is still high when the
+       table port leaves reset must end with ERROR and write nothing.
+       Then traffic over the cells written
+     - PASS
+   * - ``fabric_reset``
+     - ``hresetn`` alone in mid-traffic, with a CTRL write in the first
+       cycle after it. A table write in the first cycle after
+       ``hresetn``, held until 16 cycles have passed. ``hresetn`` in each
+       cycle of a table write, and a table read cut short followed by a
+       read of another cell (stale acknowledge)
+     - PASS
+   * - ``test_mode``
+     - ``test_mode`` at 1 and ``scan_en`` at 0 under traffic: the same
+       LLRs and latency as in the functional mode, and, since every
+       clock gate is then open, the idle cycle behind a group reloads
+       the pipeline, so ``east_llr`` no longer shows that group. Only
+       groups with some LLR other than 0 and +-31 are judged, because
+       the unread table and noise words of an idle cycle are undefined.
+       Core resets seen at one edge, three times, and one of 5 cycles,
+       after which the first group accepted is the one sampled at the
+       fifth edge (section Resets)
+     - PASS
+
+Every result is that of sign-off's bench check on the RTL and of its
+gate-level simulation on the synthesized and final netlists, at both
+levels, with the bench of commit 81ae77c (run record Bench survivors).
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+Sign-off's gate-level simulation repeats every run of the list on the
+synthesized and on the final netlist of each level, from three random
+starts and from all ones. At the top the tiles are simulated as their
+RTL, and at the tile its netlist takes the place of the tile's RTL. No
+separate list of runs is kept for it, so it always includes
+each reset alone in mid-traffic (``core_reset``, ``fabric_reset``),
+the first access after each reset (the first group accepted after
+``core_rst_n`` in ``gaps`` and ``core_reset``, the first register access
+and table command after ``hresetn`` in ``registers`` and
+``fabric_reset``), and the sustained workload with its latency and
+throughput.
+
+Mutants
+~~~~~~~
+
+Sign-off draws one-bit mutants of the RTL and requires the runs to
+catch 26 of 30 over all modules and 14 of 20 in control logic, at each
+level. A mutant that survives is answered by a test at the ports, never
+by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught
+     - Survivor
+   * - top
+     - 29 of 30, and 20 of 20 in control logic
+     - Bit 1 of the second partial-product row of ``sdm_square``,
+       inverted at the first adder
+   * - tile
+     - 30 of 30, and 3 of 3 in control logic
+     - None
+
+The survivor cannot be caught by any test. That bit is always 0, and a
+square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
+inverted bit therefore only sets bit 1 of the sum, without a carry, and
+that bit is cleared before the square leaves the module.
+
+Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
+run catches both. A stage clock gate whose test pin is inverted is
+always open in the functional mode, where its stage reloads the values
+it already holds. The second flop of the RUN synchronizer without its
+reset is cleared one edge late, which only a core reset seen at one
+edge can show.
 
 Floorplan
 ---------

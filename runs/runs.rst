@@ -160,3 +160,13 @@ estimates. A dash means the stage was not reached.
      - \-
      - \-
      - Views of both final databases; read-back 56 passed, 0 failed
+   * - Bench survivors
+     - 81ae77c (bench)
+     - both
+     - bench, mutants, gate-level simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 29 of 30 at the top and 30 of 30 at the tile; every run passes on the RTL and on the synthesized and final netlists of both levels

@@ -41,7 +41,7 @@ Closed:
 - The specification, the interface, the plan review (R1 to R15) and the integration notes, in `doc/`.
 - The reference model, the standard tables and the committed test inputs with their generator.
 - The RTL of both levels at full size, frozen (see RTL freeze).
-- The testbench, whose runs pass on the RTL of both levels and on both levels' final netlists (sign-off gate-level simulation), and the mutant bars at both levels.
+- The testbench, whose ten runs pass on the RTL of both levels and on both levels' synthesized and final netlists (sign-off gate-level simulation, bench of 81ae77c), and the mutant bars at both levels: 29 of 30 at the top and 30 of 30 at the tile (run record Bench survivors). The test plan is in the specification, section Test plan.
 - Constraints by mode for both levels, the views' constraints, and the flow from synthesis to GDS and timing views for both levels, with stitched chains, the tables' clock hung on the tree ahead of the registers, an engineering-change stage on the routed database, and every stage's database kept under `build/`.
 - The tile: routed with no violation, GDS, LEF and SS, TT and FF Liberty each written in a session of its own, and SIGNOFF PASS (run record Tile back-end).
 - The top's layout: detailed routing with no violation, GDS, LEF and timing views; in sign-off setup, hold, clock slew, DRC, LVS, static IR drop at the bumps, power with each tile at its own run's power (review finding R15), routing, grid, crossings and structure pass.
@@ -52,7 +52,7 @@ Open:
 - Flat timing across the hierarchy on the final netlists and SPEF misses setup by 3.6 ps at SS on lane 7's sample clock gate, whose enable comes from `west_valid` (signoff/pending, key flat_timing). The flattened analysis counts the tiles' registers into the mean clock arrival that the input budget starts from, so the input arrives later there than in sign-off, which passes the path. Hold passes at every corner.
 - The clock tree is the tree builder's, with the tables hung on it by script and its long wires buffered every 40 um; the top's registers spread from 355 to 625 ps at SS.
 - Routed parasitics read the tables' write data 75 to 96 ps slower than the global routes do. Synthesis merges the eight tables' equal write-data registers beside table 0, and the engineering change covers the difference with SLVT cells (top share 20.7%).
-- Three mutant survivors remain within the bars, without a test: the table port's request synchronizer with its reset stuck at 1, a tile clock gate's test pin inverted, and an inverted bit of a partial square that the sum never uses. By reasoning none can be seen at the ports; the reasoning is not a proof.
+- One mutant survivor remains within the bars at the top: an inverted bit of a partial square that is always 0 and whose effect the square's cleared bit 1 removes, so no input can show it. The two other survivors of the last sign-off runs (the RUN synchronizer's second flop without its reset, reported as the request synchronizer's, and a tile clock gate's test pin inverted) are now caught by the `test_mode` run.
 - Sizes: the tile is 29% over its estimate of 27,000 cells and 88.78 um square against the planned 72 um, so the top is 808 um tall against the planned 700 um. The top's own logic is half its estimate.
 
 Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs.
