@@ -271,7 +271,7 @@ specification.
        plan, and the noise table's write inputs need 63 ps of hold.
      - Moderate
      - The clock plan states the ``hclk`` tree and hangs the noise table's
-       write clock 60 ps ahead of the ``hclk`` registers' mean, as the
+       write clock 120 ps ahead of the ``hclk`` registers' mean, as the
        tables are on the core clock (Clock distribution).
      - Sign-off slack of the top, hold at FF
    * - R21
@@ -352,9 +352,10 @@ was reviewed once more in the same way.
        registers; at FF it shrinks to about 30 ps, and against a late
        driving register the tables' 63 ps of input hold is not covered.
      - Moderate
-     - Hold repair covers what the advance leaves on the table inputs,
-       as before; the number of hold buffers it takes is in the run
-       record.
+     - The advance is 120 ps at SS, about 65 ps at FF. With 60 ps the
+       tree stage took about 6,900 hold buffers, most on the tables'
+       write data, and with 120 ps 3,576 in all (run record Top rebuild
+       after freeze); hold repair covers what the advance leaves.
      - Hold at FF in sign-off on the table inputs
    * - R28
      - A tile's clock pin balanced against its latest internal clock

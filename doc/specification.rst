@@ -492,10 +492,11 @@ assertion after two edges, so the valid registers, and ``east_valid``,
 are cleared at the third. After ``core_rst_n`` rises the reset
 synchronizer releases at the second edge and the ``sdm_sync`` at the
 fourth. The RUN synchronizer, held clear until then, shows RUN after the
-sixth edge, so the first group accepted is the one sampled at the
-seventh. With ``test_mode`` at 1 the reset synchronizer is bypassed, so
-the ``sdm_sync`` releases at the second edge and the first group
-accepted is the one sampled at the fifth. The core then sees only the
+sixth edge and the lanes' own copies of it after the seventh, so the
+first group accepted is the one sampled at the eighth. With
+``test_mode`` at 1 the reset synchronizer is bypassed, so the
+``sdm_sync`` releases at the second edge and the first group accepted
+is the one sampled at the sixth. The core then sees only the
 edges at which ``core_rst_n`` is low, and a pulse that spans no rising
 edge of ``core_clk`` has no effect.
 
@@ -577,7 +578,7 @@ grows the tree over every register and clock gate, with the tiles' clock
 pins balanced against the tiles' own insertion delay (159 to 197 ps in
 their views). Every clock gate stands at the centre of the registers
 that it clocks, so that its branch is short. The tables and the noise
-table are hung on the tree afterwards, 60 ps ahead of the registers'
+table are hung on the tree afterwards, 120 ps ahead of the registers'
 mean (section Table input hold).
 
 The tree builder balances each clock gate's branch on its own. On the
@@ -596,7 +597,7 @@ buffers of its own into the trunk's long wires, and the taps arrived
 ``hclk`` has a tree of its own, padded in the same way, which reaches
 the AHB slave's control at the north end of the east column and its
 staging and capture registers at mid-height beside the table port. The
-noise table's write clock is hung on it 60 ps ahead of the ``hclk``
+noise table's write clock is hung on it 120 ps ahead of the ``hclk``
 registers' mean, as the tables are on the core clock.
 
 .. list-table::
@@ -699,8 +700,8 @@ within the 40 s allowed.
      - PASS
    * - ``gaps``
      - Single groups after 1 to 20 idle cycles: after RUN rises, after a
-       core reset with RUN at 1 (the group sampled at the sixth edge
-       after the release is ignored and the one at the seventh
+       core reset with RUN at 1 (the group sampled at the seventh edge
+       after the release is ignored and the one at the eighth
        accepted), and after RUN rises again
      - PASS
    * - ``registers``
@@ -741,7 +742,7 @@ within the 40 s allowed.
        the unread table and noise words of an idle cycle are undefined.
        Core resets seen at one edge, three times, and one of 5 cycles,
        after which the first group accepted is the one sampled at the
-       fifth edge (section Resets)
+       sixth edge (section Resets)
      - PASS
 
 Every result is that of sign-off's bench check on the RTL and of its
@@ -1015,8 +1016,8 @@ A candidate table's read takes 218 ps in its Liberty, 240 ps with the
 setup, the setup uncertainty and the clock skew and OCV of the stage
 budget) to cross the channel and reach the tile input register, which
 the tile's ``west_cand`` budget divides between the levels. The tables'
-clocks arrive 60 ps ahead of the registers' mean (section Table input
-hold), which gives the read path 60 ps more that this figure leaves
+clocks arrive 120 ps ahead of the registers' mean (section Table input
+hold), which gives the read path 120 ps more that this figure leaves
 out.
 
 Table input hold
@@ -1029,8 +1030,14 @@ about 2,100 nets (the 256 write-data nets and the address, chip enable
 and write enable of each table, from its own lane's registers), each
 table's clock pin is taken off the clock before the tree is
 built and hung on it afterwards through a buffer of its own, from the
-nearby tree net whose arrival is closest to 60 ps ahead of the
-registers' mean. The advance covers the hold and costs the same on the
+nearby tree net whose arrival is closest to 120 ps ahead of the
+registers' mean at SS. The tree's delays shrink to a little over half
+from SS to FF, so about 65 ps of the advance is left at FF, which covers
+the 63 ps that a register beside the pin does not. An advance of 60 ps,
+as in the earlier layouts whose write data came from mid-height over
+long wires, left about 30 ps at FF against registers beside the pins
+and took about 6,900 hold buffers (run record Top rebuild after
+freeze). The advance covers the hold and costs the same on the
 tables' input setup, where the write data and addresses have several
 hundred picoseconds to spare, and it gives the read path the same time
 back. The advance is counted from the mean of all registers, not from the

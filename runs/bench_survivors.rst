@@ -147,3 +147,10 @@ Not done or weak
   inputs hash equal to the routed builds', and their cell counts (34,710
   and 6,979) equal the recorded ones, but the files themselves were not
   compared.
+
+These runs were made on the RTL before each lane registered RUN once
+more (specification, Changes after freeze). With that register the first
+group after a core reset is the one sampled at the eighth edge, and at
+the sixth in ``test_mode``; the bench's count moved with it, and the
+mutant runs on the changed RTL are in the run record Top rebuild after
+freeze.

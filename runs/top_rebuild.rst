@@ -76,3 +76,63 @@ inputs, and the layout check's own report).
    * - Between tiles
      - 11.832 to 12.024 um
      - 11.832 um
+
+Clock tree
+----------
+
+The tree builder's own tree on the new floorplan spread the top's
+``core_clk`` registers over 151.5 ps at SS on placement estimates, with
+the port registers from 53.6 ps before to 97.9 ps after the mean
+(``make clock_spread`` on the tree stage's database). It splits every
+clock net into a tree for the clock gates and one for the free
+registers, each balanced on its own, and the gates' branches then
+differ by their sizes. Its ``-balance_levels`` option gave the same
+tree, to the picosecond. Every form below was judged on the tree
+stage's database, the first four on the placement of the netlist before
+the AHB slave's NOISE guard, the rest on the final netlist::
+
+    tree builder alone              spread 151.5 ps, port registers -53.6 / +97.9 ps
+    trunk with 8 lane taps          spread 143.2 ps, port registers -51.7 / +91.5 ps
+      (taps reached 361 to 481 ps after the pin: the tree builder
+       buffered the trunk's long wires again, differently on each path)
+    every leaf padded, 16 ps SLVT   spread  24.2 ps, port registers -11.3 / +10.0 ps, 2,409 pads
+    gates, then leaves, 21 ps LVT   spread  44.9 ps, port registers -15.6 / +18.7 ps,   500 pads
+
+Padding at the gates first keeps each gate's clock pin in step with its
+registers, so its enable does not lose the padding, and it needs a
+fifth of the buffers. The trunk was dropped.
+
+Hold at FF then decided the rest. The tree is balanced at SS, where the
+padding is worked out, and the two trees that the tree builder makes
+from the root (gates and free registers) share no buffer, so their
+delays scale apart from SS to FF: a path from a table register to its
+scan neighbour on a free leaf saw the capture clock 91 ps later than
+the launch at FF. The tables' write data, now from registers beside
+their pins, add 2,048 short paths into pins that need 63 ps of hold::
+
+    run    pads        table advance  wire rule  hold repair at the tree stage
+    2      21 ps LVT   60 ps          80 um      -90.8 ps, 3,234 endpoints, 6,947 buffers, met
+    b3     16 ps SLVT  60 ps          80 um      -81.8 ps, 3,251 endpoints, stopped at 7,118 (RSZ-0060)
+    b4     16 ps SLVT  60 ps, tiles   80 um      -72.5 ps, 3,095 endpoints, stopped at 7,089 (RSZ-0060)
+                       hung as well
+    b5     21 ps LVT   120 ps         100 um     -91.3 ps, 1,441 endpoints, 3,576 buffers, met
+
+With the tiles hung like the memories (b4), tiles 0 and 7 found no tree
+net early enough within 50 um (78.6 ps ahead where 196 ps were wanted),
+and hold did not improve. Run 2 met hold with 6,947 buffers, most of
+them on the tables' write data, and its global routing had not removed
+its overflow after 15 extra iterations (about 55 minutes), when it was
+stopped: its channel held 32,597 cells. Run b5 doubles the tables'
+advance and lets nets run 100 um before a buffer (specification, Long
+nets), which took 2,019 buffers in placement against 4,516 at 80 um.
+Its tree stage (``reports/cts.rpt``, ``cts_clock_spread.rpt``)::
+
+    slow     setup wns 2.4 ps, tns 0.0 ps, hold wns 16.5 ps, tns 0.0 ps
+    fast     setup wns 242.5 ps, tns 0.0 ps, hold wns 6.3 ps, tns 0.0 ps
+    typical  setup wns 159.2 ps, tns 0.0 ps, hold wns 9.6 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 43.9 ps at most
+    all registers: 637.9 to 681.4 ps, spread 43.5 ps
+    port registers: 610, -16.3 to +20.5 ps from the mean, worst 20.5 ps
+
+The mean arrival of the top's registers rose from about 560 ps to 660 ps
+at SS with the padding.

@@ -70,8 +70,9 @@ PLACE_DENSITY = 0.5
 PLACE_ROUTABILITY = 0
 PLACE_REPAIR_VT = SLVT
 
-# clock tree: the memories are hung on the tree once it is built, 60 ps ahead of the registers,
-# which covers their input hold and leaves their read path more time
+# clock tree: the memories are hung on the tree once it is built, 120 ps ahead of the registers at SS.
+# Their inputs need 63 ps of hold and now come from registers beside their pins; 60 ps ahead left
+# about 30 ps at FF and took 6,900 hold buffers, most on the tables' write data.
 CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/120 fakeregfile_32x46/rclk/120 fakeregfile_32x46/wclk/120
 CTS_HUNG_RADIUS = 50
 CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -81,8 +82,8 @@ CTS_HUNG_BUFFER_DELAY = 15
 CTS_MAX_WIRE = 40
 
 # the tree padded to its latest leaf's arrival at SS, at the clock gates first and then at the leaves,
-# in steps of one buffer of about 16 ps, in the tree's own SLVT flavour so that the pads scale with it
-# from SS to FF; the clock's spread reported after the tree and on the global routes
+# in steps of one LVT buffer of about 21 ps; SLVT pads of 16 ps needed as many hold buffers and would
+# count against the SLVT share. The clock's spread is reported after the tree and on the global routes.
 CTS_BALANCE = flow/gondola_sdm/clock_balance.tcl
 CTS_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 CTS_PAD_DELAY = 21
