@@ -221,6 +221,9 @@ checks:
 	python3 checks/flat_timing.py --corners slow fast typical --untimed-modes constraints/gondola_sdm/shift.sdc \
 		--out $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.rpt || status=1; \
 	cp build/sdm_tile/reports/track_usage.rpt $(CHECKS)/track_usage_tile.rpt || status=1; \
+	CLOCK_ODB=build/gondola_sdm/final.odb CLOCK_SPEF=build/gondola_sdm/final.spef CLOCK_SDC=constraints/gondola_sdm/func.sdc \
+		CLOCK_REPORT=$(CHECKS)/clock_spread_top.rpt $(CLOCK_TARGETS) SLOW_LIBS="$(TOP_SLOW_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+		openroad -exit -no_init checks/clock_spread.tcl > $(CHECKS)/clock_spread_top.log 2>&1 || status=1; \
 	exit $$status
 
 # hand-off views of both levels, from the final databases that make signoff leaves under build/:
@@ -305,6 +308,12 @@ ci-reset:
 
 ci: ci-model ci-reset
 	$(MAKE) -j 3 ci-function-sdm_tile ci-function-gondola_sdm ci-early
+
+# the top's libraries for the checks, whatever LEVEL is
+TOP_SLOW_LIBS = $(shell $(LEVEL_MAKE) -s --no-print-directory print-SLOW_LIBS LEVEL=gondola_sdm)
+TOP_MACRO_LIBS = $(shell $(LEVEL_MAKE) -s --no-print-directory print-MACRO_LIBS LEVEL=gondola_sdm)
+print-%:
+	@echo $($*)
 
 # the core clock at the registers by group, and the port registers' offset from the mean, against
 # the specification's target, on a stage's database at the slow corner

@@ -136,3 +136,32 @@ Its tree stage (``reports/cts.rpt``, ``cts_clock_spread.rpt``)::
 
 The mean arrival of the top's registers rose from about 560 ps to 660 ps
 at SS with the padding.
+
+Global routing
+--------------
+
+Global routing of b5 starts with overflow, as the second layout pass
+did, and its congestion iterations remove it slowly. A route of the
+same tree with one congestion iteration and the congestion allowed
+(``global_route -congestion_iterations 1 -allow_congestion``) shows
+where::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      1480612    113261    7.65%       7 /  2 /  8558
+    M3      1886113    411929   21.84%       2 / 10 / 68775
+    M4      1422082    106525    7.49%       6 /  2 /  2730
+    M5      1592176    385167   24.19%       2 /  9 / 48853
+    M6      1334651    118982    8.91%       3 /  1 /   697
+    M7      1131927    273442   24.16%       1 /  7 / 19350
+    Total   8847561   1409306   15.93%      21 / 31 / 148963
+
+The overflow is on the vertical layers and lies mostly west of
+x = 60 um, over the table column, the channel and the tiles' west edges,
+from lane 1 to lane 6 (a smaller part is in 63 cells of no vertical
+capacity at x = 100 to 105 um over the tiles). The channel holds most of the top: in b5's tree stage 23,552
+cells stand between x = 34.3 and 46.4 um, 5,221 of them end caps, 3,495
+flops, 5,914 other logic cells, 5,532 buffers of electrical and timing
+repair and 2,458 hold buffers, and every net among them runs along the
+channel. Its vertical tracks are M3 within its 12 um and M5 and M7 over
+it and over the tables, where the power grid's M7 straps take about a
+third of M7.

@@ -2,64 +2,62 @@
 
 GONDOLA-SDM is a four-dimensional dual-polarization soft demapper for an 800G coherent DSP, built on ASAP7 for a 1.078 GHz core clock. Every core cycle it takes eight 4D symbols (four 8-bit samples each) from carrier recovery on its west edge and returns seven 6-bit LLRs per symbol to the FEC deinterleaver on its east edge, 9 cycles later and with no stall. Each lane has a 256x256 candidate table, and a 32x46 register file holds the inverse noise variances and LLR scale of each pilot slot. A 32-bit AHB-Lite slave on the 400 MHz fabric clock loads them. The design has two levels: the top `gondola_sdm`, and the demap tile `sdm_tile`, hardened once and placed eight times.
 
-<img src="runs/top_final.png" alt="top level, routed" height="400"> <img src="runs/tile_final.png" alt="tile, routed" height="200">
+<img src="runs/top_rebuild_cts.png" alt="top level after the clock tree" height="400">
 
-Left, the routed top (`make picture LEVEL=gondola_sdm PICTURE_STAGE=final`, run Top back-end): the eight candidate tables in the west column, the eight tiles beside them, the east output registers (pink) in the east column, and the noise table, table port and AHB slave (red and purple) at mid-height in the feeder channel. Right, the routed tile (`PICTURE_STAGE=final`, run Tile back-end), its flops coloured by pipeline stage.
+The top after its clock tree, rebuilt after freeze (`flow/picture.py`, run Top rebuild after freeze, b5): the eight candidate tables packed in the west column, the eight tiles beside them 11.83 um apart, each lane's feeder and table registers (red) in the 12 um channel between, the AHB slave (purple) at mid-height, and the east output registers (pink) in the east column. The routed pictures of the previous netlist's top and of the tile are `runs/top_final.png` and `runs/tile_final.png`.
 
 ## Targets and results
 
-Figures are from the commit named in each row, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated. Sign-off figures come from `signoff run`; flow figures from the flow's own analysis of the same layout.
+The tile is signed off. The top is being rebuilt from synthesis after changes made after RTL freeze (specification, Changes after freeze): a table register set in every lane, a registered RUN in every lane, a floorplan whose every channel is 12 um or less, and a padded clock tree. The rebuild has reached the clock tree and global routing; it has not been routed, so the top's sign-off figures below still come from the second layout pass of the previous netlist (flow of 6b84bc3, RTL of 7ed1f2e). Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated; each row names its run and commit.
 
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (26 checks passed, 8 with nothing to judge) | Tile back-end, c51970e (flow), 76ab198 (bench) |
-| Sign-off, top | SIGNOFF PASS | **not signed off**: electrical open, 4 pins over the slew limit (signoff/pending); every other check passes, hold and clock slew among them. The full run ended in SIGNOFF FAIL only on the two pending rows that no longer failed (slack, clocks), since removed | Top back-end (second layout pass), 6b84bc3 (flow) |
+| Sign-off, top | SIGNOFF PASS | **not signed off**. Previous netlist: electrical open, 4 pins over the slew limit; every other check passed. Rebuild: not routed | Top back-end (second layout pass), 6b84bc3; Top rebuild after freeze |
 | Core clock, setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | Tile back-end |
-| Setup, top | 927.5 ps and 2.5 ns at SS | +5.0 ps, every mode and corner (sign-off); -75.5 ps on the routed layout before the engineering change | Top back-end, 6b84bc3 |
-| Hold | at every corner | tile +7.4 ps (sign-off, FF); top +8.0 ps at FF, +14.6 ps at TT, +27.8 ps at SS (sign-off) | Tile back-end, Top back-end (6b84bc3) |
-| Flat timing across the hierarchy | met at SS and FF | both levels' final netlists and extracted SPEF: func setup -3.6 ps at SS on a lane clock gate's enable from `west_valid` (fail), +153.3 ps at FF; hold +27.3 ps at SS, +7.4 ps at FF; shift passes at SS, TT and FF | Top back-end (6b84bc3), own check |
-| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 35.8 ps, no pin of 2,072 over (sign-off) | Tile back-end, Top back-end (6b84bc3) |
+| Setup, top | 927.5 ps and 2.5 ns at SS | previous netlist +5.0 ps (sign-off); rebuild +2.4 ps at the clock tree (flow) | Top back-end, 6b84bc3; Top rebuild after freeze, run b5 |
+| Hold | at every corner | tile +7.4 ps (sign-off, FF); top, previous netlist +8.0 ps at FF (sign-off); rebuild +6.3 ps at FF at the clock tree (flow) | Tile back-end, Top back-end, Top rebuild after freeze |
+| Flat timing across the hierarchy | met at SS and FF | previous netlist: func setup -3.6 ps at SS on a lane clock gate's enable from `west_valid` (fail; the enable now comes from a register in the lane), hold +7.4 ps at FF | Top back-end (6b84bc3), own check |
+| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top, previous netlist 35.8 ps (sign-off); rebuild 43.9 ps at the clock tree | Tile back-end, Top back-end, Top rebuild after freeze |
+| Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | previous netlist, routed: 45.4 ps, 114.3 ps, 114.3 ps (fail); rebuild at the clock tree: 20.5 ps, 28.8 ps, 43.5 ps | `make clock_spread`; Top rebuild after freeze, run b5 |
 | Throughput | 8 symbols per cycle | 8 (bench, RTL and gate level) | sign-off bench and gatesim |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.23% (ideal supplies on its M6 pins); top 1.41% on VDD and 1.10% on VSS (sign-off, static, fed at bumps on a 50 um pitch on M9, each tile at its own run's power) | Tile back-end, Top back-end (6b84bc3) |
-| Power | | tile 5.34 mW at TT under the workload; top 94.7 mW at TT, each tile at its own 5.34 mW and each candidate table at 5 mW (sign-off) | Tile back-end, Top back-end (6b84bc3) |
-| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed (33,623 without buffers and ties, sign-off) | Tile back-end |
-| Top's own size | about 14,000 cells | 6,962 at synthesis (sign-off), 16,274 logic cells routed | Top back-end (6b84bc3) |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.23%; top, previous netlist 1.41% on VDD and 1.10% on VSS (sign-off) | Tile back-end, Top back-end (6b84bc3) |
+| Power | | tile 5.34 mW at TT under the workload; top, previous netlist 94.7 mW at TT (sign-off) | Tile back-end, Top back-end (6b84bc3) |
+| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | Tile back-end |
+| Top's own size | about 14,000 cells | rebuild: 11,289 at synthesis, 22,666 logic cells at the clock tree | Top rebuild after freeze |
 | Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | Tile back-end |
-| Top outline | about 4:1 | 190.186 x 808.380 um (4.25:1) | Top back-end |
-| Channels between tiles | at most 12 um | 11.83 to 12.02 um | own layout check |
-| SLVT share | at most 32% at each level | tile 10.3%, top 20.7% (own layout check on both final databases) | Tile back-end, Top back-end (6b84bc3) |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 97.9% and 97.4% | sign-off coverage, 45b7b92 |
+| Top outline | about 4:1, at most 153,743 um2 | rebuild 172.186 x 807.300 um, 139,006 um2 (4.69:1); previous netlist 190.186 x 808.380 um | Top rebuild after freeze |
+| Channels | at most 12 um | rebuild: 28 facing pairs of hard blocks, largest 12.000 um (own layout check); previous layout 30.038 um (fail) | Top rebuild after freeze |
+| SLVT share | at most 32% at each level | tile 10.3%; top, previous netlist 20.7%; rebuild 4.6% at the clock tree | Tile back-end, Top back-end, Top rebuild after freeze |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 97.9% and 98.2% | sign-off coverage, Bench survivors |
 
 ## Status
 
-Every figure in this README names the run and the commit that made it, in the table above or beside it.
+The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass. Its synthesis reads its own RTL files only, so the top's changes leave it as it is.
 
-The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass (scan shift through both chains, the four-state reset simulation on RTL and netlist, SLVT share, size and pin sides). The top is not signed off. Its second layout pass (flow of 6b84bc3) rebuilt the clock tree with short leaf wires, repaired the global routes with margin and without buffer removal, routed with no violation and closed timing by a change of threshold flavours on the routed database. In its sign-off every check passes except electrical, where 4 pins exceed the slew limit (signoff/pending). The full run ended in `SIGNOFF FAIL`, because the pending rows for hold and clock slew no longer failed; they were removed, and a run of slack, clocks and electrical alone on the same layout then passed slack and clocks and left electrical open (`SIGNOFF PARTIAL`, since that run leaves the other checks out).
+The top is not signed off. Its second layout pass (previous netlist) passed every sign-off check but electrical, where 4 pins exceeded the slew limit, and missed flat timing by 3.6 ps. The rebuild mends those causes and the causes behind them (run record Top rebuild after freeze): no table input is driven across the die any more, no input port drives a clock-gate enable, no net runs more than 100 um unbuffered, every channel is 12 um or less, and the clock tree is padded to within 44 ps at SS. It reaches the clock tree with setup and hold met and the clock targets met, but its global routing removes its overflow only slowly, because most of the top's cells now stand in the 12 um channel and their nets run along it on the vertical layers.
 
 Closed:
-- The specification, the interface, the plan review (R1 to R15) and the integration notes, in `doc/`.
+- The specification, the interface, the plan review (R1 to R15) and two reviews of the changes after freeze (R16 to R30), and the integration notes, in `doc/`.
 - The reference model, the standard tables and the committed test inputs with their generator.
-- The RTL of both levels at full size, frozen (see RTL freeze).
-- The testbench, whose ten runs pass on the RTL of both levels and on both levels' synthesized and final netlists (sign-off gate-level simulation, bench of 81ae77c), and the mutant bars at both levels: 29 of 30 at the top and 30 of 30 at the tile (run record Bench survivors). The test plan is in the specification, section Test plan.
-- Constraints by mode for both levels, the views' constraints, and the flow from synthesis to GDS and timing views for both levels, with stitched chains, the tables' clock hung on the tree ahead of the registers, an engineering-change stage on the routed database, and every stage's database kept under `build/`.
-- The tile: routed with no violation, GDS, LEF and SS, TT and FF Liberty each written in a session of its own, and SIGNOFF PASS (run record Tile back-end).
-- The top's layout: detailed routing with no violation, GDS, LEF and timing views; in sign-off setup, hold, clock slew, DRC, LVS, static IR drop at the bumps, power with each tile at its own run's power (review finding R15), routing, grid, crossings and structure pass.
-- The project's own checks, each seen to fail on a damaged input (Flow checks on bad inputs); on the final databases scan shift (20 of 20 chains at the top), the four-state reset simulation and the layout checks pass.
+- The RTL of both levels at full size, frozen, with the changes after freeze listed with their causes.
+- The testbench, 10 runs at the top, including a run in `test_mode`, passing on the RTL; the mutant bars of both levels, with the survivors listed below.
+- The tile: routed with no violation, GDS, LEF and Liberty, SIGNOFF PASS.
+- Hand-off views and their read-back (`make handoff`, run record Hand-off views), on the last routed databases.
+- The project's own checks, each seen to fail on a damaged input, including the clock-spread check (`make clock_spread`), which fails the previous layout's tree at 45.4 ps against 36.4 ps.
 
 Open:
-- Top slew, in sign-off: 4 pins over 320 ps at SS (worst 418 ps at `_8972_/A1`) and 2 at TT and FF, read-back multiplexer inputs at the ends of long point-to-point nets whose drivers are already SLVT (signoff/pending). New buffers on these nets cost a full detailed route of the top, about 3 hours, which this pass did not run.
-- Flat timing across the hierarchy on the final netlists and SPEF misses setup by 3.6 ps at SS on lane 7's sample clock gate, whose enable comes from `west_valid` (signoff/pending, key flat_timing). The flattened analysis counts the tiles' registers into the mean clock arrival that the input budget starts from, so the input arrives later there than in sign-off, which passes the path. Hold passes at every corner.
-- The clock tree is the tree builder's, with the tables hung on it by script and its long wires buffered every 40 um; the top's registers spread from 355 to 625 ps at SS.
-- Routed parasitics read the tables' write data 75 to 96 ps slower than the global routes do. Synthesis merges the eight tables' equal write-data registers beside table 0, and the engineering change covers the difference with SLVT cells (top share 20.7%).
-- One mutant survivor remains within the bars at the top: an inverted bit of a partial square that is always 0 and whose effect the square's cleared bit 1 removes, so no input can show it. The two other survivors of the last sign-off runs (the RUN synchronizer's second flop without its reset, reported as the request synchronizer's, and a tile clock gate's test pin inverted) are now caught by the `test_mode` run.
-- Sizes: the tile is 29% over its estimate of 27,000 cells and 88.78 um square against the planned 72 um, so the top is 808 um tall against the planned 700 um. The top's own logic is half its estimate.
+- The top's rebuild: global routing without overflow, detailed routing, the engineering change, sign-off and `make checks`. Its channel carries most of the top's logic and nets; the next steps are in the run record Top rebuild after freeze.
+- Hold at FF on the padded tree: the tree is balanced at SS, and its two halves (the tree builder's tree of clock gates and its tree of free registers) scale apart towards FF, by up to about 70 ps, which took 3,576 hold buffers.
+- Mutant survivors without a test: the table port's own refusal of a command (the slave refuses first), and the NOISE guard after a CTRL write; a bench run for both is in progress. An inverted bit of a partial square that the sum never uses cannot be seen at the ports.
+- Release 1.0 has not been declared: it needs one clean `make signoff` that passes at both levels.
 
-Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs.
+Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The figures of this README come from the commits named in each row; the README itself is at the commit that changed it last.
 
 ## RTL freeze
 
-The RTL is frozen: the latency is 9 core cycles and CANDIDATES is 8 (specification, RTL freeze). Coverage runs in CI from the freeze on, and each later RTL change cites the report, review finding or failing test that needs it. No RTL was changed after the freeze.
+The RTL is frozen: the latency is 9 core cycles and CANDIDATES is 8 (specification, RTL freeze). Coverage runs in CI from the freeze on, and each later RTL change cites the report, review finding or failing test that needs it. Three changes were made after the freeze, all at the top, each with its cause (specification, Changes after freeze).
 
 ## Tools
 
