@@ -32,14 +32,14 @@ if {$strap_offset < 0} {
   set strap_offset [expr {$strap_offset + $strap_pitch}]
 }
 
-# core grid: rails on M1 and M2, straps on M5 and M6 beside the macros, M7 to M9 over everything;
-# M7 is dense because it alone feeds the tiles, whose drop adds to their own
+# core grid: rails on M1 and M2, straps on M5 and M6 beside the macros, M7 to M9 over everything,
+# M7 at a wide pitch; the tiles, whose drop adds to their own, get dense M7 of their own below
 define_pdn_grid -name core -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -68,9 +68,12 @@ add_pdn_connect -grid noise_table -layers {M5 M6}
 add_pdn_connect -grid noise_table -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid noise_table -layers {M7 M8}
 
-# tiles: their M6 straps are pins, joined from M7 above
-define_pdn_grid -name tiles -macro -cells sdm_tile -halo {0.25 0.25 0.25 0.25}
+# tiles: their M6 straps are pins, joined from M7 straps over the tiles alone at a third of the core
+# grid's M7 pitch, which leaves M7 over the channel and the tables to the channel's vertical signals
+define_pdn_grid -name tiles -macro -cells sdm_tile -grid_over_boundary -halo {0.25 0.25 0.25 0.25}
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
 
