@@ -8,11 +8,13 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-Release 1.0 is written from the final databases of two runs: the tile's
-from run Tile back-end (flow of c51970e), which is signed off, and the
-top's from run Top back-end, second layout pass (flow of 6b84bc3), which
-is not. The views were written and read back in run Hand-off views,
-release 1.0. Every figure below names the run it comes from. Figures
+Release 1.0 has not been declared. These notes describe the hand-off
+views as they were last written, from the final databases of two runs:
+the tile's from run Tile back-end (flow of c51970e), which is signed
+off, and the top's from run Top back-end, second layout pass (flow of
+6b84bc3), which is not and whose RTL has since changed (specification,
+Changes after freeze). The views were written and read back in run
+Hand-off views. Every figure below names the run it comes from. Figures
 that rest on the memories' typical-only views are estimates and are
 marked so.
 

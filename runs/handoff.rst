@@ -1,5 +1,5 @@
-Hand-off views, release 1.0
-===========================
+Hand-off views
+==============
 
 ``make handoff`` wrote and read back the hand-off views of both levels
 at commit 4791c0a (tree clean), on copies of the final databases of run

@@ -150,7 +150,7 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - 16,274 own cells, 190.2 x 808.4 um, SLVT 20.7%; SIGNOFF FAIL on two stale pending rows (slack, clocks, since removed) and electrical open (4 pins over the slew limit)
-   * - Hand-off views, release 1.0
+   * - Hand-off views
      - 4791c0a
      - both
      - hand-off, read back
@@ -170,3 +170,43 @@ estimates. A dash means the stage was not reached.
      - \-
      - \-
      - mutants 29 of 30 at the top and 30 of 30 at the tile; every run passes on the RTL and on the synthesized and final netlists of both levels
+   * - Top rebuild after freeze, run 2
+     - 42f4dd8, settings in the notes
+     - top
+     - global routing, stopped with overflow
+     - +3.4 (tree)
+     - 0.0
+     - +6.4 (tree)
+     - after 15 extra iterations
+     - \-
+     - 172.2 x 807.3 um; 31,914 logic cells at the tree, 6,947 hold buffers; tables 60 ps ahead, nets cut at 80 um
+   * - Top rebuild after freeze, b3 and b4
+     - 42f4dd8, settings in the notes
+     - top
+     - clock tree, hold repair stopped (RSZ-0060)
+     - \-
+     - \-
+     - -33.4, -33.7
+     - \-
+     - \-
+     - SLVT pads of 16 ps, tables 60 ps ahead, nets cut at 80 um (b3), and the tiles hung as well (b4)
+   * - Top rebuild after freeze, b5
+     - 42f4dd8
+     - top
+     - clock tree; global routing still removing overflow when stopped
+     - +2.4 (tree)
+     - 0.0
+     - +6.3 (tree)
+     - after 14 extra iterations
+     - \-
+     - 22,666 logic cells at the tree, 3,576 hold buffers, SLVT 4.6%; clock within 43.5 ps, port registers within 20.5 ps
+   * - Top rebuild after freeze, b6
+     - 2f765e1
+     - top
+     - clock tree; global routing started
+     - \-
+     - \-
+     - \-
+     - 18% less than b5 after one iteration
+     - \-
+     - M7 straps of the core grid at 16.2 um, the tiles' own at 5.4 um; 3,911 hold buffers at the tree

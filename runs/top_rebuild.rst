@@ -165,3 +165,52 @@ repair and 2,458 hold buffers, and every net among them runs along the
 channel. Its vertical tracks are M3 within its 12 um and M5 and M7 over
 it and over the tables, where the power grid's M7 straps take about a
 third of M7.
+
+Run b6 took one item of the plan below into the flow: the core grid's
+M7 straps at a third of their pitch (16.2 um) and the tiles' own grid
+with M7 straps at 5.4 um over the tiles alone, so that M7 over the
+table column and the channel carries signals. The same one-iteration
+route of its tree gives 16% more M7 and 18% less overflow::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      1480401    111377    7.52%       4 /  2 /  6611
+    M3      1886113    390768   20.72%       2 /  8 / 53402
+    M4      1422082    105911    7.45%       6 /  2 /  2668
+    M5      1592176    372610   23.40%       2 /  9 / 38089
+    M6      1334651    120437    9.02%       5 /  2 /   737
+    M7      1318383    312403   23.70%       1 /  6 / 21070
+
+Its static IR drop has not been judged: the tables now reach M8 through
+fewer M7 straps, and sign-off's IR check is the judge of that.
+
+Where the rebuild stands
+------------------------
+
+The rebuild was stopped in global routing, with its floorplan, tree and
+repair judged as above and no detailed route. Run b5's global routing
+was still removing overflow after 14 extra iterations (about 25
+minutes); runs 2 and b5 both show that the channel, not the die, is
+short of vertical tracks. What follows is the plan for the next pass,
+each item to be judged at global routing:
+
+- Take the table buses out of the channel's length. The write data
+  (256 bits from the table port to every lane) and the read-back chain
+  (256 bits from every lane to the table port) run the full height of
+  the channel and carry about 2,000 repeaters. Moved 32 bits at a time
+  over eight core cycles, as the AHB slave already moves them, they need
+  about 450 fewer nets along the channel. This is an RTL change after
+  freeze, whose cause is this record's congestion report.
+- Free M7 over the table column and the channel from the straps that
+  feed the tiles (run b6, in the flow, 18% less overflow; its IR drop is
+  still to be judged).
+- Place logic that needs no lane's table in the east column, which is
+  26 um wide and nearly empty.
+- Balance the tree at FF as well as at SS. The tree builder makes two
+  trees from the root, one for the clock gates and one for the free
+  registers, with no buffer in common; a scripted upper tree with the
+  same cells on every path would keep the balance at both corners and
+  save most of the 3,576 hold buffers.
+
+Not checked in this pass: detailed routing, the engineering change,
+sign-off of the rebuilt top, flat timing and the own checks on a rebuilt
+database.
