@@ -43,8 +43,10 @@ module gondola_sdm (
   wire [7:0]     port_enable;
   wire           port_write;
   wire           port_noise_read;
-  wire [255:0]   write_data;
-  wire [255:0]   read_word;
+  wire [7:0]     port_load;
+  wire [31:0]    write_slice;
+  wire           port_fetch;
+  wire [31:0]    read_word;
   wire           noise_write;
   wire [4:0]     noise_slot;
   wire [45:0]    noise_data;
@@ -53,14 +55,14 @@ module gondola_sdm (
   wire [4:0]     noise_raddr;
   wire [45:0]    noise_rdata;
   wire [45:0]    tile_noise;
-  wire [255:0]   chain_0;
-  wire [255:0]   chain_1;
-  wire [255:0]   chain_2;
-  wire [255:0]   chain_3;
-  wire [255:0]   chain_4;
-  wire [255:0]   chain_5;
-  wire [255:0]   chain_6;
-  wire [255:0]   chain_7;
+  wire [31:0]    chain_0;
+  wire [31:0]    chain_1;
+  wire [31:0]    chain_2;
+  wire [31:0]    chain_3;
+  wire [31:0]    chain_4;
+  wire [31:0]    chain_5;
+  wire [31:0]    chain_6;
+  wire [31:0]    chain_7;
   wire [255:0]   ram_rdata_0;
   wire [255:0]   ram_rdata_1;
   wire [255:0]   ram_rdata_2;
@@ -200,7 +202,9 @@ module gondola_sdm (
     .port_enable     (port_enable),
     .port_write      (port_write),
     .port_noise_read (port_noise_read),
-    .write_data      (write_data),
+    .port_load       (port_load),
+    .write_slice     (write_slice),
+    .port_fetch      (port_fetch),
     .read_word       (read_word),
     .noise_word      (noise_rdata)
   );
@@ -247,8 +251,10 @@ module gondola_sdm (
     .port_enable (port_enable[0]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
-    .read_in     (256'd0),
+    .port_load   (port_load[0]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
+    .read_in     (32'd0),
     .read_out    (chain_0),
     .ram_rdata   (ram_rdata_0),
     .ram_ce      (ram_ce_0),
@@ -303,7 +309,9 @@ module gondola_sdm (
     .port_enable (port_enable[1]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[1]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_0),
     .read_out    (chain_1),
     .ram_rdata   (ram_rdata_1),
@@ -359,7 +367,9 @@ module gondola_sdm (
     .port_enable (port_enable[2]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[2]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_1),
     .read_out    (chain_2),
     .ram_rdata   (ram_rdata_2),
@@ -415,7 +425,9 @@ module gondola_sdm (
     .port_enable (port_enable[3]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[3]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_2),
     .read_out    (chain_3),
     .ram_rdata   (ram_rdata_3),
@@ -471,7 +483,9 @@ module gondola_sdm (
     .port_enable (port_enable[4]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[4]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_5),
     .read_out    (chain_4),
     .ram_rdata   (ram_rdata_4),
@@ -527,7 +541,9 @@ module gondola_sdm (
     .port_enable (port_enable[5]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[5]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_6),
     .read_out    (chain_5),
     .ram_rdata   (ram_rdata_5),
@@ -583,7 +599,9 @@ module gondola_sdm (
     .port_enable (port_enable[6]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
+    .port_load   (port_load[6]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
     .read_in     (chain_7),
     .read_out    (chain_6),
     .ram_rdata   (ram_rdata_6),
@@ -639,8 +657,10 @@ module gondola_sdm (
     .port_enable (port_enable[7]),
     .port_write  (port_write),
     .port_addr   (port_addr),
-    .write_data  (write_data),
-    .read_in     (256'd0),
+    .port_load   (port_load[7]),
+    .write_slice (write_slice),
+    .port_fetch  (port_fetch),
+    .read_in     (32'd0),
     .read_out    (chain_7),
     .ram_rdata   (ram_rdata_7),
     .ram_ce      (ram_ce_7),

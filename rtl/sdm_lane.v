@@ -8,9 +8,11 @@ module sdm_lane (
   input  wire         port_enable,
   input  wire         port_write,
   input  wire [7:0]   port_addr,
-  input  wire [255:0] write_data,
-  input  wire [255:0] read_in,
-  output wire [255:0] read_out,
+  input  wire         port_load,
+  input  wire [31:0]  write_slice,
+  input  wire         port_fetch,
+  input  wire [31:0]  read_in,
+  output wire [31:0]  read_out,
   input  wire [255:0] ram_rdata,
   output wire         ram_ce,
   output wire         ram_we,
@@ -35,6 +37,7 @@ module sdm_lane (
   wire         sample_clk;
   wire         delay_clk;
   wire         table_clk;
+  wire         address_clk;
   wire [7:0]   cell_addr;
   reg          running;
   reg  [31:0]  sample;
@@ -44,6 +47,7 @@ module sdm_lane (
   reg          table_enable;
   reg          table_write;
   reg          table_select;
+  reg  [2:0]   slice;
   reg  [7:0]   table_addr;
   reg  [255:0] table_data;
 
@@ -88,37 +92,53 @@ module sdm_lane (
   assign cell_addr[5:4] = region(sample[23:16]);
   assign cell_addr[7:6] = region(sample[31:24]);
 
-  // table port access, one cycle after the port's own registers
+  // table port access, one cycle after the port's own registers; the read select holds while the
+  // port fetches the word 32 bits a cycle
   (* keep *)
   always @(posedge core_clk) begin
     if (!rst_n) begin
       table_enable <= 1'b0;
       table_write <= 1'b0;
       table_select <= 1'b0;
+      slice <= 3'd0;
     end else begin
       table_enable <= port_enable;
       table_write <= port_enable & port_write;
-      table_select <= table_enable & ~table_write;
+      table_select <= (table_enable & ~table_write) | (table_select & port_fetch);
+      slice <= table_select ? slice + 3'd1 : 3'd0;
     end
   end
 
+  // write data shifted in 32 bits a cycle, the first slice ending lowest
   sdm_clock_gate u_table_gate (
     .clk       (core_clk),
-    .enable    (port_enable),
+    .enable    (port_load),
     .test_mode (test_mode),
     .gated_clk (table_clk)
   );
 
   (* keep *)
   always @(posedge table_clk) begin
+    table_data <= {write_slice, table_data[255:32]};
+  end
+
+  sdm_clock_gate u_address_gate (
+    .clk       (core_clk),
+    .enable    (port_enable),
+    .test_mode (test_mode),
+    .gated_clk (address_clk)
+  );
+
+  (* keep *)
+  always @(posedge address_clk) begin
     table_addr <= port_addr;
-    table_data <= write_data;
   end
 
   // table controls, the port's access takes over while it is active
-  assign ram_addr = table_enable ? table_addr : cell_addr;
+  // a read is repeated in every cycle of the fetch, since the table's output holds for one cycle only
+  assign ram_addr = (table_enable | table_select) ? table_addr : cell_addr;
   assign ram_we = table_write;
-  assign ram_ce = valid0 | table_enable;
+  assign ram_ce = valid0 | table_enable | table_select;
   assign ram_wdata = table_data;
 
   // sample delay register
@@ -136,7 +156,7 @@ module sdm_lane (
   assign tile_valid = valid1;
   assign tile_sym = sample_delay;
 
-  // read-back chain, the lane's word only in the cycle after its table was read
-  assign read_out = read_in | (ram_rdata & {256{table_select}});
+  // read-back chain, one 32-bit slice of the lane's word a cycle while it is selected
+  assign read_out = read_in | (ram_rdata[32 * slice +: 32] & {32{table_select}});
 
 endmodule

@@ -16,17 +16,20 @@ module sdm_table_port (
   output reg  [7:0]   port_enable,
   output reg          port_write,
   output reg          port_noise_read,
-  output wire [255:0] write_data,
-  input  wire [255:0] read_word,
+  output reg  [7:0]   port_load,
+  output reg  [31:0]  write_slice,
+  output reg          port_fetch,
+  input  wire [31:0]  read_word,
   input  wire [45:0]  noise_word
 );
 
   localparam WAIT_LOW = 3'd0;
   localparam READY    = 3'd1;
-  localparam ISSUE    = 3'd2;
-  localparam ACCESS   = 3'd3;
-  localparam FETCH    = 3'd4;
-  localparam DONE     = 3'd5;
+  localparam LOAD     = 3'd2;
+  localparam ISSUE    = 3'd3;
+  localparam ACCESS   = 3'd4;
+  localparam FETCH    = 3'd5;
+  localparam DONE     = 3'd6;
 
   localparam OP_WRITE = 2'd0;
   localparam OP_READ  = 2'd1;
@@ -45,6 +48,9 @@ module sdm_table_port (
   reg  [2:0]   state;
   reg  [3:0]   quiet;
   reg  [1:0]   operation;
+  reg  [2:0]   beat;
+  reg  [2:0]   read_beat;
+  reg  [7:0]   mask;
   reg  [255:0] write_word;
   reg  [255:0] capture_data;
 
@@ -90,7 +96,7 @@ module sdm_table_port (
   // command decode
   assign take = (state == READY) & request_sync;
   assign refuse = run_sync | running | ~drained | (command[20:19] == 2'd3);
-  assign capture = state == FETCH;
+  assign capture = port_fetch;
   assign lane_select = 8'd1 << command[18:16];
 
   // command state machine
@@ -101,6 +107,10 @@ module sdm_table_port (
       port_enable <= 8'd0;
       port_write <= 1'b0;
       port_noise_read <= 1'b0;
+      port_load <= 8'd0;
+      port_fetch <= 1'b0;
+      beat <= 3'd0;
+      read_beat <= 3'd0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -112,17 +122,27 @@ module sdm_table_port (
             if (refuse) begin
               acknowledge <= 1'b1;
               state <= DONE;
+            end else if (command[20:19] == OP_WRITE) begin
+              beat <= 3'd0;
+              state <= LOAD;
             end else begin
               state <= ISSUE;
-              port_write <= command[20:19] == OP_WRITE;
-              if (command[20:19] == OP_WRITE)
-                port_enable <= command[15:8];
-              else if (command[20:19] == OP_READ)
+              if (command[20:19] == OP_READ)
                 port_enable <= lane_select;
             end
           end
         end
+        LOAD: begin
+          port_load <= mask;
+          beat <= beat + 3'd1;
+          if (beat == 3'd7) begin
+            port_enable <= mask;
+            port_write <= 1'b1;
+            state <= ISSUE;
+          end
+        end
         ISSUE: begin
+          port_load <= 8'd0;
           port_enable <= 8'd0;
           port_write <= 1'b0;
           port_noise_read <= operation == OP_NOISE;
@@ -130,16 +150,22 @@ module sdm_table_port (
         end
         ACCESS: begin
           port_noise_read <= 1'b0;
+          read_beat <= 3'd0;
           if (operation == OP_WRITE) begin
             acknowledge <= 1'b1;
             state <= DONE;
           end else begin
+            port_fetch <= 1'b1;
             state <= FETCH;
           end
         end
         FETCH: begin
-          acknowledge <= 1'b1;
-          state <= DONE;
+          read_beat <= read_beat + 3'd1;
+          if (operation == OP_NOISE || read_beat == 3'd7) begin
+            port_fetch <= 1'b0;
+            acknowledge <= 1'b1;
+            state <= DONE;
+          end
         end
         DONE: begin
           if (!request_sync) begin
@@ -159,11 +185,12 @@ module sdm_table_port (
     if (take) begin
       refused <= refuse;
       operation <= command[20:19];
+      mask <= command[15:8];
       port_addr <= command[7:0];
     end
   end
 
-  // write data, passed on to every lane's own table register in the next cycle
+  // write data, passed to the lanes named in MASK 32 bits a cycle, lowest first
   sdm_clock_gate u_write_gate (
     .clk       (core_clk),
     .enable    (take),
@@ -175,7 +202,10 @@ module sdm_table_port (
     write_word <= stage_word;
   end
 
-  assign write_data = write_word;
+  always @(posedge core_clk) begin
+    if (state == LOAD)
+      write_slice <= write_word[32 * beat +: 32];
+  end
 
   // capture register
   sdm_clock_gate u_capture_gate (
@@ -185,11 +215,12 @@ module sdm_table_port (
     .gated_clk (capture_clk)
   );
 
+  // capture register, filled from the top 32 bits down so that the first slice ends lowest
   always @(posedge capture_clk) begin
     if (operation == OP_NOISE)
       capture_data <= {210'd0, noise_word};
     else
-      capture_data <= read_word;
+      capture_data <= {read_word, capture_data[255:32]};
   end
 
   assign capture_word = capture_data;
