@@ -58,6 +58,7 @@
       "+test=gaps",
       "+test=registers",
       "+test=run_change",
+      "+test=noise_guard",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=test_mode"

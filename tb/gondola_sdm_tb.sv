@@ -839,6 +839,7 @@ module gondola_sdm_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "test_mode": test_test_mode();
+      "noise_guard": test_noise_guard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -612,6 +612,64 @@ task automatic test_registers();
   wait_ready();
 endtask
 
+// wait until a CTRL write sent now would end a given part of a core cycle before the next core edge
+task automatic align_ctrl_write(input real low, input real high, output real lead);
+  real ending;
+  bus_drain();
+  forever begin
+    @(bus_sampled);
+    ending = $realtime + 0.1 + 2.0 * hclk_period;
+    lead = core_period * $ceil(ending / core_period) - ending;
+    if (lead >= low * core_period && lead < high * core_period)
+      break;
+  end
+endtask
+
+// a table command at once after RUN is set and cleared, with symbols on west_valid
+task automatic pulse_then_command(input int phase, input bit [1:0] op, input bit [7:0] cell_index,
+                                  inout int at_port);
+  bit [11:0] id;
+  bit [255:0] word;
+  bit [255:0] previous;
+  bit [1:0] resp;
+  real lead;
+  int cycles;
+  string what;
+  wait_ready();
+  read_capture(previous);
+  capture_shadow = previous;
+  stage_word(rand256());
+  align_ctrl_write(phase / 8.0, (phase + 1) / 8.0, lead);
+  write_reg(CTRL, 32'h1);
+  write_reg(CTRL, 32'h0);
+  bus_push(1, CMD, command_word(op, cell_index, 8'hff, 3'(phase)), ERROR, id);
+  bus_wait(id);
+  cycles = int'(bus_end_edge[id] - bus_start_edge[id]);
+  if (cycles > REFUSE_CYCLES)
+    at_port = at_port + 1;
+  if (op == 2'd0)
+    what = $sformatf("table write of cell 0x%02h", cell_index);
+  else
+    what = $sformatf("table read of cell 0x%02h in table %0d", cell_index, phase);
+  what = $sformatf("%s after a RUN pulse that rose %0.3f ns before a core edge", what, lead);
+  $display("%s: %s after %0d cycles", what, resp_text(bus_resp[id]), cycles);
+
+  // traffic before any other command, which must read the cells of its own symbols
+  set_run(1);
+  wait_core(40);
+  set_run(0);
+  wait_ready();
+
+  read_capture(word);
+  if (word != previous)
+    fail($sformatf("%s: capture changed", what));
+  for (int lane = 0; lane < 8; lane++) begin
+    read_cell(lane[2:0], cell_index, word, resp);
+    if (resp == OKAY && word != table_shadow[lane][cell_index])
+      fail($sformatf("%s: table %0d changed to 0x%064h", what, lane, word));
+  end
+endtask
+
 // RUN changes with symbols in flight, and commands right after them
 task automatic test_run_change();
   bit [7:0] cells [$];
@@ -619,6 +677,7 @@ task automatic test_run_change();
   bit [255:0] word;
   bit [255:0] previous;
   bit [1:0] resp;
+  int at_port;
   start_run();
   pick_cells(24, cells);
   load_standard(cells);
@@ -650,13 +709,12 @@ task automatic test_run_change();
   bus_drain();
   wait_hclk(6);
 
-  // RUN 1 for one cycle then a command: the slave may still see IDLE, the table port must refuse
-  stage_word(rand256());
-  write_reg(CTRL, 32'h1);
-  write_reg(CTRL, 32'h0);
-  bus_push(1, CMD, command_word(2'd0, cells[3], 8'hff, 3'd0), ERROR, id);
-  bus_drain();
-  wait_hclk(6);
+  // RUN 1 for one cycle then a command, from idle at eight phases of the two clocks: the slave may
+  // still see IDLE from before the pulse, and then the table port must refuse
+  at_port = 0;
+  for (int phase = 0; phase < 8; phase++)
+    pulse_then_command(phase, (phase % 2) ? 2'd1 : 2'd0, cells[4 + phase], at_port);
+  $display("run_change: %0d of 8 commands after a RUN pulse were answered by the table port", at_port);
   set_run(1);
   wait_core(60);
 
@@ -710,7 +768,6 @@ task automatic test_run_change();
   for (int lane = 0; lane < 8; lane++) begin
     check_cell(lane[2:0], cells[0]);
     check_cell(lane[2:0], cells[2]);
-    check_cell(lane[2:0], cells[3]);
   end
   check_noise(5'd3);
   check_noise(5'd4);
@@ -1156,5 +1213,121 @@ task automatic test_test_mode();
   $display("test_mode: east_llr checked in %0d idle cycles behind a group", reload_checks);
   if (reload_checks < 50)
     fail($sformatf("test_mode: only %0d idle cycles behind a group were checked", reload_checks));
+  report_latency();
+endtask
+
+// address cycles without a transfer
+task automatic bus_gap(input int cycles);
+  bit [11:0] id;
+  repeat (cycles)
+    bus_push(0, STATUS, 32'h0, OKAY, id, 0, 3'd2, IDLE_TRANS, 1'b1, 1'b1);
+endtask
+
+// one half of a noise word, its data phase starting a given number of cycles after a CTRL write
+task automatic noise_after_ctrl(input bit pulse, input int gap, input bit [4:0] slot, input bit high,
+                                input bit [1:0] wanted);
+  bit [11:0] ctrl_id;
+  bit [11:0] id;
+  bit [31:0] data;
+  string half;
+  string what;
+  data = rand32();
+  if (pulse)
+    write_reg(CTRL, 32'h1);
+  bus_push(1, CTRL, 32'h0, OKAY, ctrl_id);
+  bus_gap(gap);
+  bus_push(1, NOISE + 12'(8 * slot + (high ? 4 : 0)), data, wanted, id);
+  bus_wait(id);
+  if (high)
+    half = "high";
+  else
+    half = "low";
+  what = $sformatf("NOISE write of slot %0d (%s half), %0d cycles after a CTRL write", slot, half,
+                   bus_start_edge[id] - bus_end_edge[ctrl_id]);
+  if (pulse)
+    what = {what, " that ended a RUN of one cycle"};
+  if (bus_start_edge[id] - bus_end_edge[ctrl_id] != gap)
+    fail($sformatf("bench: %s, expected %0d", what, gap));
+  if (bus_resp[id] == OKAY && high)
+    noise_shadow[slot][45:32] = data[13:0];
+  else if (bus_resp[id] == OKAY)
+    noise_shadow[slot][31:0] = data;
+
+  // a noise read needs IDLE, which a RUN pulse clears for a while
+  wait_ready();
+  check_noise(slot);
+  $display("%s: %s", what, resp_text(bus_resp[id]));
+endtask
+
+// NOISE writes right after CTRL writes, and in the first cycles after hresetn
+task automatic test_noise_guard();
+  bit [7:0] cells [$];
+  bit [11:0] id;
+  bit [11:0] id_high;
+  bit [45:0] noise;
+  start_run();
+  pick_cells(16, cells);
+  load_standard(cells);
+  load_noise_default();
+  bus_drain();
+  cell_pool = cells;
+  use_all_slots();
+
+  // from idle, a CTRL write that leaves RUN at 0
+  for (int gap = 0; gap < 7; gap++)
+    noise_after_ctrl(0, gap, 5'(gap), gap % 2, ERROR);
+  noise_after_ctrl(0, 7, 5'd7, 0, OKAY);
+  noise_after_ctrl(0, 7, 5'd7, 1, OKAY);
+  noise_after_ctrl(0, 12, 5'd8, 0, OKAY);
+
+  // RUN set and cleared in back-to-back transfers, IDLE still as before the pulse
+  noise_after_ctrl(1, 0, 5'd9, 0, ERROR);
+  noise_after_ctrl(1, 0, 5'd10, 1, ERROR);
+  noise_after_ctrl(1, 3, 5'd11, 0, ERROR);
+  noise_after_ctrl(1, 6, 5'd12, 1, ERROR);
+
+  // the same with symbols, whose groups in the short run must still see the old words
+  traffic_mode = TRAFFIC_FULL;
+  wait_core(20);
+  for (int i = 0; i < 6; i++)
+    noise_after_ctrl(1, i, 5'(13 + i), i % 2, ERROR);
+  traffic_mode = TRAFFIC_OFF;
+  wait_flights();
+  wait_ready();
+  noise_after_ctrl(0, 9, 5'd13, 0, OKAY);
+
+  // hresetn: held with wait states until 16 cycles have passed, then written
+  noise = random_noise();
+  wait_hclk(1);
+  fabric_reset_request = 2;
+  bus_push(1, NOISE + 12'(8 * 20), noise[31:0], OKAY, id);
+  bus_push(1, NOISE + 12'(8 * 20 + 4), {18'd0, noise[45:32]}, OKAY, id_high);
+  bus_wait(id_high);
+  if (bus_start_edge[id] != fabric_release_edge)
+    fail("NOISE write was not sampled in the first cycle after hresetn rose");
+  noise_shadow[20] = noise;
+  check_noise(5'd20);
+  noise = random_noise();
+  wait_hclk(1);
+  fabric_reset_request = 1;
+  wait_hclk(9);
+  bus_push(1, NOISE + 12'(8 * 21 + 4), {18'd0, noise[45:32]}, OKAY, id);
+  bus_wait(id);
+  if (bus_start_edge[id] - fabric_release_edge > 15)
+    fail($sformatf("bench: NOISE write sampled %0d cycles after hresetn rose, meant within 15",
+                   bus_start_edge[id] - fabric_release_edge));
+  noise_shadow[21][45:32] = noise[45:32];
+  check_noise(5'd21);
+
+  // every slot, and traffic over them
+  for (int slot = 0; slot < 32; slot++)
+    check_noise(slot[4:0]);
+  set_run(1);
+  traffic_mode = TRAFFIC_FULL;
+  wait_core(200);
+  traffic_mode = TRAFFIC_OFF;
+  wait_flights();
+  set_run(0);
+  wait_ready();
   report_latency();
 endtask
