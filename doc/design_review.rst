@@ -251,9 +251,10 @@ specification.
      - Moderate
      - None needed beyond R14. The first command after ``hresetn`` waits
        16 ``hclk`` cycles (40 ns) and for the acknowledge to be seen low.
-       The port's command now takes one more core cycle, so its longest
+       The port's command now takes nine more core cycles (one for the
+       lanes' registers and eight for the 32-bit slices), so its longest
        time from a request to its acknowledge seen low grows from about
-       17 to about 18 ns.
+       17 to about 26 ns, still inside the 40 ns.
      - Bench run ``fabric_reset``
    * - R19
      - The noise broadcast was sized for tiles 294 um from mid-height,

@@ -211,8 +211,9 @@ together with the table word. The lane's valid follows in the valid
 pipeline and becomes the tile's ``west_valid``.
 
 Each lane also holds its table's register set for the table port's
-commands: a write-data register of 256 bits, an address register, the
-enable and write flags, and the read select. They stand beside the
+commands: a write-data shift register of 256 bits, which takes the
+staging word 32 bits a cycle, an address register, the enable and write
+flags, and the read select with its slice count. They stand beside the
 table's pins, so that each table input is driven over a few micrometres
 from a register of its own lane. Synthesis keeps every lane's set apart
 (``keep``) although the sets of all lanes load the same values, and the
@@ -332,14 +333,19 @@ four-phase request and acknowledge:
    command and the staging word into its own registers. It refuses the
    command when its own synchronized RUN is 1, when its pipeline is not
    empty, or when OP is 3.
-3. The port loads the staging word into its write register and sets the
-   lane enables, the write flag and the cell address. In the next cycle
-   every lane named takes them into its own table register set, which
-   drives the table for one cycle: a table write writes the staging word
-   into every table named in MASK, and a table read reads table LANE.
-   A noise read addresses the noise table in that same cycle. The port
-   loads the returned word into its capture register one cycle after
-   the table or noise table was read.
+3. For a table write the port loads the staging word into its write
+   register and sends it to the lanes named in MASK 32 bits a cycle,
+   lowest first, over eight cycles; each of those lanes shifts the
+   slices into its write-data register. With the last slice the port
+   sets the lane enables and the write flag, the lanes take them in the
+   next cycle, and the table is written one cycle later. For a table
+   read the port sets the enable of lane LANE; the lane takes it and
+   reads its table, then repeats the read in each of the next eight
+   cycles, because the table's output holds for one cycle only, and
+   puts one 32-bit slice of the word a cycle on the read-back chain,
+   lowest first. The port shifts the slices into its capture register.
+   A noise read addresses the noise table in the cycle of the table
+   access, and the port loads its word in the next cycle.
 4. The port raises the acknowledge together with a result bit that says
    whether it refused. The result and the capture register stay
    unchanged until the request falls.
@@ -364,16 +370,18 @@ Read-back path
 ~~~~~~~~~~~~~~
 
 A table read selects one of eight 256-bit tables, whose read pins lie
-up to about 380 um from the table port. An AND-OR chain through the lanes gathers the word.
-Each lane ANDs its table's read data with its read select, a register
-of its table register set that is 1 in the cycle after its table was
-read, and ORs the result into the word coming from the lane beyond it. One chain runs
+up to about 380 um from the table port. A 32-bit AND-OR chain through
+the lanes gathers the word in eight slices. Each lane selects one slice
+of its table's read data by its own slice count, ANDs it with its read
+select, which is 1 while the port fetches from its table, and ORs the
+result into the slice coming from the lane beyond it. One chain runs
 south from lane 0 to lane 3 and one north from lane 7 to lane 4, and
-the two meet at the table port. The chain therefore puts 256 wires
-across any lane boundary, where a multiplexer at the port would need
-2,048 wires at mid-height; with the write data, the noise word and the
-controls, about 560 top wires cross a lane boundary in the channel and
-over the columns. A noise read takes the noise table's word instead,
+the two meet at the table port. The chain puts 32 wires across a lane
+boundary, and the write data another 32. Both were 256 bits wide
+until the rebuild's global routing showed the channel short of vertical
+tracks, with the two buses running its full height (run record Top
+rebuild after freeze); a command now takes eight more core cycles,
+which nothing at the bus depends on. A noise read takes the noise table's word instead,
 zero-extended to 256 bits.
 
 Clocks, crossings and resets
@@ -513,10 +521,11 @@ command until 16 ``hclk`` cycles (40 ns) have passed since the release
 and it sees the acknowledge low.
 
 The table port's longest time from a request to its acknowledge being
-seen low again is about 17 ns. It takes up to 3 core cycles to see the
-request, about 4 to carry out the command and 3 to see the request fall,
-and the slave takes 3 ``hclk`` cycles to see the acknowledge low, which
-gives 10 x 0.9275 ns + 3 x 2.5 ns. The wait covers a command whose
+seen low again is about 26 ns. It takes up to 3 core cycles to see the
+request, up to 13 to carry out the command (eight slices and the table
+access) and 3 to see the request fall, and the slave takes 3 ``hclk``
+cycles to see the acknowledge low, which gives 19 x 0.9275 ns +
+3 x 2.5 ns. The wait covers a command whose
 acknowledge has not yet risen, and the check of the acknowledge covers
 one whose acknowledge is still high.
 
@@ -551,7 +560,11 @@ valid register says which contents count.
      - West input register
      - The lane's own copy of the synchronized RUN (``running``)
    * - Feeder, each lane
-     - Table register set: write data and address
+     - Table register set: write data
+     - The lane's load enable from the table port, for the eight
+       cycles of a write
+   * - Feeder, each lane
+     - Table register set: address
      - The lane's enable from the table port
    * - Feeder, each lane
      - Sample delay register
@@ -1269,6 +1282,14 @@ changes only the top. The tile's RTL is unchanged.
        away, to a gate whose clock arrives about 200 ps ahead of its
        registers, and missed setup by up to 13.4 ps in the flow and
        3.6 ps in the flat analysis.
+   * - The table buses are 32 bits wide: a write sends the staging word
+       to the lanes in eight slices, a read fetches it in eight slices
+       over a 32-bit read-back chain, and a command takes eight more
+       core cycles.
+     - Run record Top rebuild after freeze, section Global routing: the
+       rebuild's global routing overflowed on the vertical layers along
+       the 12 um channel, where the 256-bit write bus and read-back
+       chain ran the full height of the die with about 2,000 repeaters.
    * - The AHB slave refuses a NOISE write in the 7 ``hclk`` cycles
        after a CTRL write, and after ``hresetn`` holds it with wait
        states for 16 cycles as it holds a table command.
