@@ -232,7 +232,9 @@ specification.
        (17.5 ns) after a CTRL write, twice the round trip of RUN to the
        core and of IDLE back. After ``hresetn`` a NOISE write waits 16
        cycles with wait states, as a table command does (R14).
-     - Bench run ``noise_guard``, not yet written
+     - Bench run ``noise_guard`` (NOISE writes 0 to 12 cycles after a
+       CTRL write, after a one-cycle RUN, and after ``hresetn``): PASS on
+       the RTL, bench of 6e7bca7; gate level not yet run
    * - R17
      - A core reset of two cycles while a table command waits: the port
        forgets the command and never acknowledges it, and the bus would
@@ -306,7 +308,9 @@ specification.
      - Minor
      - None needed. The slave loads the capture buffer only when a read
        ends with OKAY.
-     - Not yet covered by a run
+     - Bench run ``run_change`` (table reads refused by the table port
+       after a one-cycle RUN leave the capture word as it was): PASS on
+       the RTL, bench of 6e7bca7; gate level not yet run
 
 Review of the clock distribution
 --------------------------------

@@ -683,7 +683,7 @@ and noise word that it has written. In every run it checks:
 Each run is one test name in the bench's plusargs of ``design.json``
 and of the tile's design description, which sign-off runs on the RTL
 (bench, coverage and mutants) and on the netlists (gate-level
-simulation). The runs together take 3.4 s of simulation on the RTL,
+simulation). The runs together take 4.5 s of simulation on the RTL,
 within the 40 s allowed.
 
 .. list-table::
@@ -727,8 +727,24 @@ within the 40 s allowed.
      - RUN stopped and started in mid-traffic, RUN at 1 for one and for
        two ``hclk`` cycles, and table commands and NOISE writes at once
        after a RUN change, refused by the slave or by the table port. A
-       refused command changes no table and no capture word
-     - PASS
+       table write or read sent at once after RUN is set and cleared in
+       back-to-back transfers, from idle with symbols on ``west_valid``,
+       at eight phases of the two clocks, so that at some of them only
+       the table port can refuse it (section Mutants). A refused command
+       changes no table and no capture word, and the groups accepted
+       before the next command are demapped from their own cells
+     - PASS, the RUN-pulse commands on the RTL only
+   * - ``noise_guard``
+     - NOISE writes after a CTRL write that leaves RUN at 0, from idle:
+       ERROR when the data phase starts 0 to 6 ``hclk`` cycles after the
+       CTRL write ends, OKAY at 7 cycles and later. NOISE writes at once
+       and up to 6 cycles after RUN is set and cleared in back-to-back
+       transfers, with and without symbols, while IDLE still shows the
+       state from before: ERROR. NOISE writes in the first cycle after
+       ``hresetn`` and 8 cycles after it, held until 16 cycles have
+       passed and then written. Every word is read back with a noise
+       read (design review, finding R16)
+     - PASS on the RTL
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic, for 10 cycles and for one,
        with STATUS during and after it. Commands refused and NOISE
@@ -761,6 +777,9 @@ within the 40 s allowed.
 Every result is that of sign-off's bench check on the RTL and of its
 gate-level simulation on the synthesized and final netlists, at both
 levels, with the bench of commit 81ae77c (run record Bench survivors).
+``noise_guard`` and the RUN-pulse commands of ``run_change`` came with
+the bench of commit 6e7bca7 and have so far been run on the RTL of both
+levels only (run record Bench noise guard).
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -783,7 +802,9 @@ Mutants
 Sign-off draws one-bit mutants of the RTL and requires the runs to
 catch 26 of 30 over all modules and 14 of 20 in control logic, at each
 level. A mutant that survives is answered by a test at the ports, never
-by a change of the design.
+by a change of the design. The top's results are those of the RTL after
+the changes after freeze with the bench of commit 6e7bca7, and the
+tile's those of the bench of commit 81ae77c.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +813,8 @@ by a change of the design.
      - Caught
      - Survivor
    * - top
-     - 29 of 30, and 20 of 20 in control logic
+     - 29 of 30, and 20 of 20 in control logic, with one more set aside
+       by sign-off's rule for a table's idle pins
      - Bit 1 of the second partial-product row of ``sdm_square``,
        inverted at the first adder
    * - tile
@@ -803,6 +825,28 @@ The survivor cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
 inverted bit therefore only sets bit 1 of the sum, without a carry, and
 that bit is cleared before the square leaves the module.
+
+Three mutants of the RTL after freeze survived the earlier bench. The
+NOISE guard after a CTRL write, lost either from the refusal or from
+the restart of its count, lets a NOISE write pass at once after a CTRL
+write that leaves the block idle, and ``noise_guard`` expects ERROR
+there. The table port's refusal lost from the logic of its table
+enables writes no cell, because the write flag still follows the
+refusal, but leaves the enables of the refused command set. The tables
+it names then stay at the command's ADDR, and the next symbols read
+that cell instead of their own, which ``run_change`` sees in their LLRs.
+
+Only a command sent at once after a short RUN pulse reaches the table
+port while the port must refuse it, and only while the slave still
+sees IDLE. Let the first core edge after the ``hclk`` edge that ends the
+write of RUN=1 come d later. The port's IDLE register falls at the third
+core edge, d + 1.855 ns after that ``hclk`` edge, and the slave's
+synchronizer shows the fall when the command is judged only if the next
+``hclk`` edge, 2.5 ns later, samples it. For d above 0.645 ns (70% of a
+core cycle) the slave therefore takes the command, and the table port
+refuses it because its last symbol is fewer than 10 core cycles old.
+``run_change`` sends the command at eight phases of the two clocks,
+and three of them reach the table port.
 
 Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
 run catches both. A stage clock gate whose test pin is inverted is

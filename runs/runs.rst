@@ -210,3 +210,13 @@ estimates. A dash means the stage was not reached.
      - 18% less than b5 after one iteration
      - \-
      - M7 straps of the core grid at 16.2 um, the tiles' own at 5.4 um; 3,911 hold buffers at the tree
+   * - Bench noise guard
+     - 6e7bca7 (bench)
+     - both
+     - bench, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 29 of 30 and 20 of 20 in control logic at the top on the RTL after freeze (28 and 18 before); every run passes on the RTL of both levels
