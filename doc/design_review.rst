@@ -256,7 +256,7 @@ specification.
        The port's command now takes nine more core cycles (one for the
        lanes' registers and eight for the 32-bit slices), so its longest
        time from a request to its acknowledge seen low grows from about
-       17 to about 26 ns, still inside the 40 ns.
+       17 to about 25 ns, still inside the 40 ns.
      - Bench run ``fabric_reset``
    * - R19
      - The noise broadcast was sized for tiles 294 um from mid-height,
@@ -387,3 +387,84 @@ was reviewed once more in the same way.
      - None needed: the tables have a typical view only, so their
        delays take a 10% derate.
      - None needed
+
+Review of the 32-bit table buses
+--------------------------------
+
+The table buses were narrowed to 32 bits after the rebuild's global
+routing (specification, Changes after freeze), and the changed sections
+were reviewed once more in the same way. Two of the reviewer's cases
+are answered by parts of the specification outside those sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R31
+     - A table read runs, ``hresetn`` pulses for one cycle, and the first
+       access after the release sets RUN. RUN reaches the lanes about
+       12 to 13 ns after the read's request, while the read's repeated
+       table reads run until about 13 ns, so the first groups would read
+       the cell that the command addressed.
+     - Serious
+     - The slave holds a CTRL write after ``hresetn``, as it holds a
+       table command, until 16 ``hclk`` cycles (40 ns) have passed.
+     - The bench's bus check, which holds every CTRL and NOISE write
+       sampled in the 16 cycles after a release to that wait, in every
+       run
+   * - R32
+     - A core reset while a table command waits, or a command in the
+       first cycle after a core reset, leaves the port waiting for a
+       request to fall that the slave holds high.
+     - Serious
+     - None needed. The slave ends a waiting command with ERROR when
+       CORE_RESET rises and refuses CMD while it is 1 (R17, interface,
+       Table commands).
+     - Bench run ``core_reset``
+   * - R33
+     - The text read as nine table reads for eight slices, with the
+       slice count and the capture shifts not aligned to the reads.
+     - Moderate
+     - The handshake states the reads, the eight fetch cycles and the
+       shift direction of both registers, cycle by cycle.
+     - Every bench run that reads a table back
+   * - R34
+     - Lanes and capture register shifting the other way would store the
+       word with its slices reversed and still read it back right.
+     - Moderate
+     - Both shift towards bit 0, stated, and the bench demaps with tables
+       written over the bus, which a reversed word would fail.
+     - Bench runs ``random_tables`` (two seeds), ``edges`` and
+       ``workload``
+   * - R35
+     - The read-back path from the table's clock to the capture register
+       is one cycle through the slice multiplexer and up to 380 um of
+       chain, with no budget stated.
+     - Moderate
+     - It is timed as every register path is; the table's clock arrives
+       120 ps ahead, which gives the path that time back.
+     - Setup at SS in sign-off, on the routed top (not yet routed)
+   * - R36
+     - A core reset in the last cycles of a write would drop the
+       table's enables in mid-cycle and leave the cell undefined.
+     - Moderate
+     - None needed. The core's resets assert and release at clock edges
+       (R13), so the table's pins change only after an edge, and a
+       write is done completely or not at all (interface, Table
+       commands).
+     - Bench run ``core_reset`` (writes cut by a core reset at 14
+       phases)
+   * - R37
+     - The longest command time was given as 26 ns (it is 25.1 ns), the
+       claim that nothing at the bus depends on the longer command was
+       wrong (a CMD transfer takes about three more wait states), and
+       the text said that all lanes' register sets load the same values.
+     - Minor
+     - Corrected in the specification.
+     - None needed
+

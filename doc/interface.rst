@@ -407,12 +407,14 @@ from before the reset is never carried out.
 ``hresetn`` resets the slave synchronously. The address phase sampled
 at the first rising edge of ``hclk`` at which ``hresetn`` is 1 is taken
 as a normal transfer. A register access there completes with zero wait
-states. A table command there, or in the next 15 cycles, is held with
-``ahb_hreadyout`` at 0 until 16 cycles have passed since the release and
-the table port's acknowledge is seen low. That is longer than the table
-port's longest time from a request to its acknowledge falling again, so
-an acknowledge left from a command that the reset cut short can never
-end the new one.
+states, apart from writes to CTRL and NOISE. A table command, a CTRL
+write or a NOISE write there, or in the next 15 cycles, is held with
+``ahb_hreadyout`` at 0 until 16 cycles have passed since the release,
+and a table command also until the table port's acknowledge is seen
+low. That is longer than the table port's longest time from a request
+to its acknowledge falling again, so an acknowledge left from a command
+that the reset cut short can never end the new one, and RUN cannot
+reach the core while that command still drives the tables.
 
 Demap tile ``sdm_tile``
 -----------------------

@@ -216,8 +216,8 @@ staging word 32 bits a cycle, an address register, the enable and write
 flags, and the read select with its slice count. They stand beside the
 table's pins, so that each table input is driven over a few micrometres
 from a register of its own lane. Synthesis keeps every lane's set apart
-(``keep``) although the sets of all lanes load the same values, and the
-flow places the registers and the gates between them and the pins
+(``keep``), since the address registers of all lanes load the same
+value and would be merged otherwise, and the flow places the registers and the gates between them and the pins
 beside the pins before it places the rest.
 
 Candidate tables
@@ -336,14 +336,18 @@ four-phase request and acknowledge:
 3. For a table write the port loads the staging word into its write
    register and sends it to the lanes named in MASK 32 bits a cycle,
    lowest first, over eight cycles; each of those lanes shifts the
-   slices into its write-data register. With the last slice the port
+   slices into its write-data register from the top, towards bit 0, so
+   that the first slice ends in bits 31 to 0. With the last slice the port
    sets the lane enables and the write flag, the lanes take them in the
    next cycle, and the table is written one cycle later. For a table
-   read the port sets the enable of lane LANE; the lane takes it and
-   reads its table, then repeats the read in each of the next eight
-   cycles, because the table's output holds for one cycle only, and
-   puts one 32-bit slice of the word a cycle on the read-back chain,
-   lowest first. The port shifts the slices into its capture register.
+   read the port sets the enable of lane LANE; the lane takes it, and
+   its table reads cell ADDR at the next edge and again at each of the
+   nine edges after it, because the table's output holds for one cycle
+   only. In the eight cycles after the first read the lane puts one
+   32-bit slice of the table's output a cycle on the read-back chain,
+   lowest first, and the port shifts them into its capture register
+   from the top, so that the first slice ends in bits 31 to 0. The
+   last of the ten reads is one more than the fetch needs.
    A noise read addresses the noise table in the cycle of the table
    access, and the port loads its word in the next cycle.
 4. The port raises the acknowledge together with a result bit that says
@@ -380,8 +384,9 @@ the two meet at the table port. The chain puts 32 wires across a lane
 boundary, and the write data another 32. Both were 256 bits wide
 until the rebuild's global routing showed the channel short of vertical
 tracks, with the two buses running its full height (run record Top
-rebuild after freeze); a command now takes eight more core cycles,
-which nothing at the bus depends on. A noise read takes the noise table's word instead,
+rebuild after freeze). A command now takes eight more core cycles, and
+a CMD transfer about three more ``hclk`` wait states, which the bus
+protocol allows. A noise read takes the noise table's word instead,
 zero-extended to 256 bits.
 
 Clocks, crossings and resets
@@ -521,7 +526,7 @@ command until 16 ``hclk`` cycles (40 ns) have passed since the release
 and it sees the acknowledge low.
 
 The table port's longest time from a request to its acknowledge being
-seen low again is about 26 ns. It takes up to 3 core cycles to see the
+seen low again is about 25 ns. It takes up to 3 core cycles to see the
 request, up to 13 to carry out the command (eight slices and the table
 access) and 3 to see the request fall, and the slave takes 3 ``hclk``
 cycles to see the acknowledge low, which gives 19 x 0.9275 ns +
@@ -1334,6 +1339,13 @@ changes only the top. The tile's RTL is unchanged.
        rebuild's global routing overflowed on the vertical layers along
        the 12 um channel, where the 256-bit write bus and read-back
        chain ran the full height of the die with about 2,000 repeaters.
+   * - After ``hresetn`` the AHB slave holds a CTRL write, as it holds a
+       table command, until 16 ``hclk`` cycles have passed.
+     - Design review, finding R31: with the 32-bit buses a table read
+       cut short by a fabric reset repeats its reads until about 13 ns
+       after its request, and RUN written at once after the release
+       could reach the lanes by then, so the first groups would read the
+       tables that the command still addressed.
    * - The AHB slave refuses a NOISE write in the 7 ``hclk`` cycles
        after a CTRL write, and after ``hresetn`` holds it with wait
        states for 16 cycles as it holds a table command.

@@ -53,6 +53,7 @@ module sdm_ahb_slave (
   wire         error_first;
   wire         hold;
   wire         noise_settling;
+  wire         run_settling;
   wire         ready;
   wire         read_okay;
   wire         capture_load;
@@ -128,12 +129,13 @@ module sdm_ahb_slave (
   assign refuse_command = run | ~idle | core_reset | reserved;
   assign refuse_noise = run | ~idle | (run_quiet != 3'd7);
   assign noise_settling = noise_phase & ~settle[4];
+  assign run_settling = phase & ~phase_bad & phase_write & phase_target[CTRL] & ~settle[4];
   assign ready = settle[4] & ~acknowledge_sync;
   assign launch = command_phase & judged & ~waiting & ~refuse_command & ready;
   assign command_error = command_phase & judged & (waiting ? (core_reset | (answered & refused_held)) : refuse_command);
   assign command_okay = command_phase & waiting & ~core_reset & answered & ~refused_held;
   assign error_first = phase & (phase_bad | command_error | (noise_phase & ~noise_settling & refuse_noise));
-  assign hold = (command_phase & ~command_error & ~command_okay) | noise_settling;
+  assign hold = (command_phase & ~command_error & ~command_okay) | noise_settling | run_settling;
   assign read_okay = phase & ~phase_bad & ~phase_write;
 
   // bus outputs, from registers only
@@ -185,11 +187,12 @@ module sdm_ahb_slave (
     end
   end
 
-  // control register
+  // control register. A CTRL write in the 16 cycles after hresetn waits like a table command, so that
+  // RUN cannot reach the core while its table port may still carry out a command cut short by the reset.
   always @(posedge hclk) begin
     if (!hresetn)
       run <= 1'b0;
-    else if (phase & ~phase_bad & phase_write & phase_target[CTRL])
+    else if (phase & ~phase_bad & phase_write & phase_target[CTRL] & settle[4])
       run <= ahb_hwdata[0];
   end
 

@@ -127,8 +127,8 @@ task automatic read_reg(input bit [11:0] addr, output bit [31:0] data, input bit
 endtask
 
 function automatic bit held_noise(input bit [11:0] id);
-  held_noise = data_request.write && data_request.addr[11:8] == 4'h4 && fabric_release_edge >= 0 &&
-               bus_start_edge[id] - fabric_release_edge <= 15;
+  held_noise = data_request.write && (data_request.addr[11:8] == 4'h4 || data_request.addr == CTRL) &&
+               fabric_release_edge >= 0 && bus_start_edge[id] - fabric_release_edge <= 15;
 endfunction
 
 task automatic bus_finish(input bit [1:0] resp, input bit [31:0] rdata, input longint clock_edge);
@@ -153,7 +153,7 @@ task automatic bus_finish(input bit [1:0] resp, input bit [31:0] rdata, input lo
     fail($sformatf("ahb %s took %0d cycles in its data phase, a refusal by the slave takes at most %0d",
                    request_text(data_request), data_cycles, REFUSE_CYCLES));
 
-  // a NOISE write, like a command, is held until 16 cycles after the release
+  // a NOISE or CTRL write, like a command, is held until 16 cycles after the release
   if (held_noise(id) && clock_edge < fabric_release_edge + 16)
     fail($sformatf("noise write sampled %0d cycles after hresetn rose ended at cycle %0d, before 16 had passed",
                    bus_start_edge[id] - fabric_release_edge, clock_edge - fabric_release_edge));
