@@ -220,3 +220,13 @@ estimates. A dash means the stage was not reached.
      - \-
      - \-
      - mutants 29 of 30 and 20 of 20 in control logic at the top on the RTL after freeze (28 and 18 before); every run passes on the RTL of both levels
+   * - Top rebuild after freeze, b7
+     - cbcd230 (RTL), 2f765e1 (flow)
+     - top
+     - global routing
+     - -28.7
+     - -28.7
+     - +6.5
+     - 0, after 8 extra iterations
+     - \-
+     - 32-bit table buses; 410,288 um of wire (857,303 in b5); 22,751 logic cells, SLVT 4.4%; clock-pin slew 68.8 ps at TT (over 60); clock within 61.5 ps, port registers within 28.5 ps

@@ -183,17 +183,80 @@ route of its tree gives 16% more M7 and 18% less overflow::
 Its static IR drop has not been judged: the tables now reach M8 through
 fewer M7 straps, and sign-off's IR check is the judge of that.
 
+32-bit table buses (run b7)
+---------------------------
+
+The first item of the plan below went into the RTL (specification,
+Changes after freeze): the table write data and the read-back chain are
+32 bits wide and move a word in eight slices. Run b7 was built from
+synthesis on that RTL (commit cbcd230; the slave's CTRL hold after
+``hresetn`` came later and adds a few gates), with the power grid of b6.
+Placement cut 635 nets at 100 um with 790 buffers, against 1,850 and
+2,019 in b5, and the channel holds 19,934 cells against 23,552. Its
+tree stage (``reports/cts.rpt`` and ``cts_clock_spread.rpt``)::
+
+    slow     setup wns -1.9 ps, tns -1.9 ps, hold wns 14.9 ps, tns 0.0 ps
+    fast     setup wns 234.2 ps, tns 0.0 ps, hold wns 5.4 ps, tns 0.0 ps
+    typical  setup wns 159.3 ps, tns 0.0 ps, hold wns 9.6 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 59.2 ps at most
+    all registers: 670.5 to 704.7 ps, spread 34.2 ps
+    port registers: 610, -9.8 to +20.4 ps from the mean, worst 20.4 ps
+
+Hold repair took 2,175 buffers from -90.0 ps on 850 endpoints (3,576
+from 1,441 in b5). The clock-pin slew of 59.2 ps at TT is 0.8 ps inside
+the limit, at the leaves that the last pad of a chain drives.
+
+The same one-iteration route of b7's tree as for b5 and b6 left 2,430
+units of overflow, against 148,963 and 122,577, on half the wire::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      1479698     98901    6.68%       1 /  0 /  627
+    M3      1886113    287789   15.26%       0 /  3 /  803
+    M4      1422082     68011    4.78%       2 /  0 /  787
+    M5      1592176    145991    9.17%       0 /  2 /   24
+    M6      1334651     19836    1.49%       2 /  1 /  166
+    M7      1318383     27236    2.07%       0 /  2 /   23
+    Total wirelength: 405438 um (857303 um in b5)
+
+Its global routing stage then removed the overflow in 8 extra
+iterations (``logs/global_route.log``, 18 minutes for the whole stage)::
+
+    Total   9033103    652619    7.22%       0 /  0 /  0
+    Total wirelength: 410288 um
+
+and its repair on the global routes (``reports/global_route.rpt``,
+``global_route_clock_spread.rpt``) left::
+
+    slow     setup wns -28.7 ps, tns -28.7 ps, hold wns 21.5 ps, tns 0.0 ps
+    fast     setup wns 251.1 ps, tns 0.0 ps, hold wns 6.5 ps, tns 0.0 ps
+    typical  setup wns 158.5 ps, tns 0.0 ps, hold wns 13.2 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 68.8 ps at most
+    all registers: 694.8 to 756.3 ps, spread 61.5 ps
+    port registers: 610, -16.1 to +28.5 ps from the mean, worst 28.5 ps
+
+No pin was over a slew, capacitance or fanout limit. Two misses remain
+before detailed routing. The one setup miss is the top's scan chain 18,
+whose last flop (``capture_word[78]``) stands at mid-height while its
+``scan_out[18]`` pin is on the south edge, against the functional
+mode's 100 ps outside budget for the chain ports; the stitch must end
+each chain near its port. The clock-pin slew of 68.8 ps at TT exceeds
+the 60 ps limit at leaves that the last pad of a chain drives; the last
+pad must match the tree builder's leaf driver. The widest group spread
+is 39.9 ps (the lanes' sample registers).
+
+A detailed route of b7 was started at 10 threads for its run time and
+convergence; it had not ended when this pass was landed, and its
+result is not part of this record.
+
 Where the rebuild stands
 ------------------------
 
-The rebuild was stopped in global routing, with its floorplan, tree and
-repair judged as above and no detailed route. Run b5's global routing
-was still removing overflow after 14 extra iterations (about 25
-minutes); runs 2 and b5 both show that the channel, not the die, is
-short of vertical tracks. What follows is the plan for the next pass,
-each item to be judged at global routing:
+The rebuild reaches global routing without overflow in run b7, with
+the 32-bit table buses and the relieved M7, and two misses left before
+detailed routing: chain 18's port path and the clock-pin slew at the
+padded leaves. The plan from the congestion of b5 and b6 was:
 
-- Take the table buses out of the channel's length. The write data
+- Take the table buses out of the channel's length (done in b7). The write data
   (256 bits from the table port to every lane) and the read-back chain
   (256 bits from every lane to the table port) run the full height of
   the channel and carry about 2,000 repeaters. Moved 32 bits at a time
@@ -211,6 +274,9 @@ each item to be judged at global routing:
   same cells on every path would keep the balance at both corners and
   save most of the 3,576 hold buffers.
 
-Not checked in this pass: detailed routing, the engineering change,
-sign-off of the rebuilt top, flat timing and the own checks on a rebuilt
-database.
+Next: end each scan chain near its port, size the last pad of each
+leaf like the leaf's own driver, then detailed routing, the engineering
+change, sign-off and ``make checks``. Not checked in this pass:
+detailed routing, the engineering change, sign-off of the rebuilt top,
+its static IR drop with the relieved M7, flat timing and the own checks
+on a rebuilt database.
