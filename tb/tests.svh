@@ -401,6 +401,27 @@ task automatic check_read(input bit [11:0] addr, input bit [31:0] expected, inpu
     fail($sformatf("%s read 0x%08h, expected 0x%08h", what, value, expected));
 endtask
 
+task automatic check_capture(input bit [255:0] expected, input string what);
+  for (int i = 0; i < 8; i++)
+    check_read(CAPTURE + 12'(4 * i), expected[32*i +: 32], $sformatf("CAPTURE%0d %s", i, what));
+  capture_shadow = expected;
+endtask
+
+task automatic capture_noise(input bit [4:0] slot, input string what);
+  bit [11:0] id;
+  bit [1:0] resp;
+  run_command(command_word(2'd2, {3'd0, slot}, 8'h00, 3'd0), OKAY, 0, resp, id);
+  check_capture({210'd0, noise_shadow[slot]}, $sformatf("after a noise read of slot %0d %s", slot, what));
+endtask
+
+task automatic capture_table(input bit [2:0] lane, input bit [7:0] cell_index, input string what);
+  bit [11:0] id;
+  bit [1:0] resp;
+  run_command(command_word(2'd1, cell_index, 8'h00, lane), OKAY, 0, resp, id);
+  check_capture(table_shadow[lane][cell_index],
+                $sformatf("after a table read of table %0d cell 0x%02h %s", lane, cell_index, what));
+endtask
+
 task automatic test_registers();
   bit [11:0] id;
   bit [11:0] first;
@@ -567,6 +588,21 @@ task automatic test_registers();
   bus_drain();
   check_noise(5'd31);
   check_noise(5'd0);
+
+  // noise read and table read back to back, every capture register
+  // every slice of the table word differs, so a fetch that is a slice short or late shows in the capture
+  word = 256'hf7e6d5c4_b3a29180_6f5e4d3c_2b1a0908_e7d6c5b4_a3928170_5f4e3d2c_1b0a09f8;
+  load_cell(8'h6b, 8'h08, word);
+  noise = {6'd37, 10'h2c3, 10'h1a5, 10'h396, 10'h0f1};
+  bus_push(1, NOISE + 12'h048, noise[31:0], OKAY, id);
+  bus_push(1, NOISE + 12'h04c, 32'hffff_c000 | {18'd0, noise[45:32]}, OKAY, id);
+  noise_shadow[9] = noise;
+  noise_known[9] = 2'b11;
+  bus_drain();
+  capture_noise(5'd9, "before a table read");
+  capture_table(3'd3, 8'h6b, "right after a noise read");
+  capture_noise(5'd9, "right after a table read");
+  capture_table(3'd3, 8'h6b, "right after a noise read, second time");
 
   // cycles that are not transfers
   bus_push(1, CTRL, 32'h1, OKAY, id, 0, 3'd2, NONSEQ, 1'b0, 1'b1);
