@@ -726,7 +726,9 @@ within the 40 s allowed.
      - The access rules of every register, reserved bits, every ERROR
        case, a CTRL write in the first cycle after the power-on
        ``hresetn``, table writes with several masks, reserved command
-       bits, noise words by halves, and cycles that are not transfers
+       bits, noise words by halves, a noise read and a table read back
+       to back in both orders with every CAPTURE register checked, and
+       cycles that are not transfers
      - PASS
    * - ``run_change``
      - RUN stopped and started in mid-traffic, RUN at 1 for one and for
@@ -825,6 +827,10 @@ tile's those of the bench of commit 81ae77c.
    * - tile
      - 30 of 30, and 3 of 3 in control logic
      - None
+   * - top, 32-bit table buses
+     - Survivor 95 caught by ``registers`` with the bench of commit eebbb2e,
+       the mutant run not yet repeated
+     - None known
 
 The survivor cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
@@ -852,6 +858,13 @@ core cycle) the slave therefore takes the command, and the table port
 refuses it because its last symbol is fewer than 10 core cycles old.
 ``run_change`` sends the command at eight phases of the two clocks,
 and three of them reach the table port.
+
+Survivor 95 leaves the table port's slice count uncleared at the
+table access. A table read takes eight slices and brings the count back
+to 0, but a noise read takes one, so a table read right after it ends
+early and returns its word shifted up by the slices it missed.
+``registers`` reads a table word whose eight slices all differ right
+after a noise read.
 
 Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
 run catches both. A stage clock gate whose test pin is inverted is
