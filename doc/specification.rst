@@ -828,9 +828,10 @@ tile's those of the bench of commit 81ae77c.
      - 30 of 30, and 3 of 3 in control logic
      - None
    * - top, 32-bit table buses
-     - Survivor 95 caught by ``registers`` with the bench of commit eebbb2e,
-       the mutant run not yet repeated
-     - None known
+     - Passes the bars (mutant run on the RTL of 92c9a3a), with survivor 95
+       besides the square's bit
+     - The case match for ``ACCESS`` inverted in the logic of the table
+       port's slice count
 
 The survivor cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
@@ -859,12 +860,18 @@ refuses it because its last symbol is fewer than 10 core cycles old.
 ``run_change`` sends the command at eight phases of the two clocks,
 and three of them reach the table port.
 
-Survivor 95 leaves the table port's slice count uncleared at the
-table access. A table read takes eight slices and brings the count back
-to 0, but a noise read takes one, so a table read right after it ends
-early and returns its word shifted up by the slices it missed.
-``registers`` reads a table word whose eight slices all differ right
-after a noise read.
+Survivor 95 inverts the match of the ``ACCESS`` state in the logic of
+the table port's slice count. A count left uncleared at the table
+access would show after a noise read, which takes one slice where a
+table read takes eight and brings the count back to 0: the next table
+read would end early with its word shifted. ``registers`` reads a table
+word whose eight slices all differ right after a noise read, and a copy
+of the RTL without that clear fails it (bench of eebbb2e). The mutant
+itself survived the bench before that check was added, and the bench
+already held a noise read followed at once by a checked table read, so
+by reasoning it clears the count in the other states instead and the
+count is 0 whenever a fetch starts; the mutant run has not been
+repeated with the new check, so this is not shown.
 
 Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
 run catches both. A stage clock gate whose test pin is inverted is

@@ -50,7 +50,7 @@ Closed:
 Open:
 - The top's rebuild: the end of scan chain 18 near its port, the clock-pin slew at the padded leaves (68.8 ps against 60 ps at TT), detailed routing, the engineering change, sign-off, its static IR drop with the relieved M7, and `make checks` (run record Top rebuild after freeze).
 - Hold at FF on the padded tree: the tree is balanced at SS, and its two halves (the tree builder's tree of clock gates and its tree of free registers) scale apart towards FF, by up to about 70 ps, which took 2,175 hold buffers at the tree stage in run b7.
-- Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and, since the 32-bit buses, the table port's fetch counter not cleared at the start of a fetch (survivor 95), which only a table read right after a noise read shows.
+- Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and, since the 32-bit buses, survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in the other states instead and cannot be seen at the ports (specification, Mutants); the mutant run has not been repeated since the check for it was added.
 - Release 1.0 has not been declared: it needs one clean `make signoff` that passes at both levels.
 
 Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The figures of this README come from the commits named in each row; the README itself is at the commit that changed it last.
