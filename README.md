@@ -20,7 +20,7 @@ The tile is signed off. The top is being rebuilt from synthesis after changes ma
 | Flat timing across the hierarchy | met at SS and FF | previous netlist: func setup -3.6 ps at SS on a lane clock gate's enable from `west_valid` (fail; the enable now comes from a register in the lane), hold +7.4 ps at FF | Top back-end (6b84bc3), own check |
 | Clock slew at registers | 60 ps at TT | tile 19.8 ps; top, previous netlist 35.8 ps (sign-off); rebuild 68.8 ps on the global routes (fail, at padded leaves) | Tile back-end, Top back-end, Top rebuild after freeze, run b7 |
 | Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | previous netlist, routed: 45.4 ps, 114.3 ps, 114.3 ps (fail); rebuild on the global routes: 28.5 ps, 39.9 ps, 61.5 ps | `make clock_spread`; Top rebuild after freeze, run b7 |
-| Throughput | 8 symbols per cycle | 8 (bench, RTL and gate level) | sign-off bench and gatesim |
+| Throughput | 8 symbols per cycle | 8 (bench on the RTL, and at gate level on the previous netlists) | sign-off bench and gatesim |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.23%; top, previous netlist 1.41% on VDD and 1.10% on VSS (sign-off) | Tile back-end, Top back-end (6b84bc3) |
 | Power | | tile 5.34 mW at TT under the workload; top, previous netlist 94.7 mW at TT (sign-off) | Tile back-end, Top back-end (6b84bc3) |
@@ -42,7 +42,7 @@ Closed:
 - The specification, the interface, the plan review (R1 to R15) and three reviews of the changes after freeze (R16 to R37), and the integration notes, in `doc/`.
 - The reference model, the standard tables and the committed test inputs with their generator.
 - The RTL of both levels at full size, frozen, with the changes after freeze listed with their causes.
-- The testbench, 11 runs at the top, including a run in `test_mode` and one of the NOISE guard, passing on the RTL; the mutant bars of both levels (run records Bench survivors and Bench noise guard), with the one survivor listed below.
+- The testbench, 11 runs at the top, including a run in `test_mode` and one of the NOISE guard, passing on the RTL; the mutant bars of both levels (run records Bench survivors and Bench noise guard), with the survivors listed below.
 - The tile: routed with no violation, GDS, LEF and Liberty, SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, run record Hand-off views), on the last routed databases.
 - The project's own checks, each seen to fail on a damaged input, including the clock-spread check (`make clock_spread`), which fails the previous layout's tree at 45.4 ps against 36.4 ps.
