@@ -245,8 +245,17 @@ pad must match the tree builder's leaf driver. The widest group spread
 is 39.9 ps (the lanes' sample registers).
 
 A detailed route of b7 was started at 10 threads for its run time and
-convergence; it had not ended when this pass was landed, and its
-result is not part of this record.
+convergence, on the same database (``flow/detail_route.tcl`` run by
+hand, since the RTL had moved on). Its first pass ended with fewer
+violations than the second layout pass's first pass, on a third less
+memory::
+
+    [INFO DRT-0199]   Number of violations = 5332.
+    [INFO DRT-0267] cpu time = 05:08:20, elapsed time = 00:35:00, memory = 15866.09 (MB), peak = 17699.79 (MB)
+
+(7,003 after 52 minutes and 24.9 GB peak there). It was stopped in its
+second pass when this pass was landed, so whether it converges is not
+known.
 
 Where the rebuild stands
 ------------------------
