@@ -253,7 +253,8 @@ memory::
     [INFO DRT-0199]   Number of violations = 5332.
     [INFO DRT-0267] cpu time = 05:08:20, elapsed time = 00:35:00, memory = 15866.09 (MB), peak = 17699.79 (MB)
 
-(7,003 after 52 minutes and 24.9 GB peak there). It was stopped in its
+(the second layout pass had 7,003 after its first pass and peaked at
+24.9 GB at 8 threads). It was stopped in its
 second pass when this pass was landed, so whether it converges is not
 known.
 
