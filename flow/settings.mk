@@ -59,6 +59,7 @@ MACRO_LIBS_TYPICAL =
 
 # scan: flops that must not end a chain
 SCAN_NOT_LAST =
+SCAN_ENDS_AT_PORTS = 0
 
 # global placement driven by the routability estimate
 PLACE_ROUTABILITY = 1

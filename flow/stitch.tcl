@@ -91,6 +91,26 @@ proc prune_driver {net} {
   }
 }
 
+# index in order of the flop nearest a port, leaving out flops of the excluded patterns and the
+# last skip entries, or -1
+proc nearest_flop {order port excluded skip} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $order] - $skip} {incr index} {
+    lassign [lindex $order $index] inst flop_x flop_y
+    if {[matches_any [$inst getName] $excluded]} continue
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # the chains of a clock are of equal length and lie side by side from west to east
 foreach chain $chains {
   lassign $chain bit clock
@@ -129,6 +149,26 @@ foreach chain $chains {
     lappend order {*}[lsort -integer -index 2 {*}[expr {$column % 2 ? "-decreasing" : ""}] $cells]
   }
 
+  # with SCAN_ENDS_AT_PORTS, the chain is turned round behind the flop nearest its scan_out port
+  # and ahead of the one nearest its scan_in port, because a serpentine over flops that stop short
+  # of the south edge ends far from its port, and the port's budget is only part of a cycle
+  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$bit\]"]
+  set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
+  foreach {port name} [list $scan_in $::env(SCAN_IN) $scan_out $::env(SCAN_OUT)] {
+    if {$port eq "NULL"} {
+      error "no port $name\[$bit\]"
+    }
+  }
+  if {$::env(SCAN_ENDS_AT_PORTS)} {
+    set end [nearest_flop $order $scan_out $::env(SCAN_NOT_LAST) 0]
+    if {$end < 0} {
+      error "chain $bit: every flop is one that must not end a chain"
+    }
+    set order [concat [lrange $order 0 $end-1] [lreverse [lrange $order $end end]]]
+    set start [nearest_flop $order $scan_in {} 1]
+    set order [concat [lreverse [lrange $order 0 $start]] [lrange $order $start+1 end]]
+  }
+
   # a flop that must not drive the scan output swaps places with the last one that may
   set last [llength $order]
   while {$last > 0 && [matches_any [[lindex $order $last-1 0] getName] $::env(SCAN_NOT_LAST)]} {
@@ -142,10 +182,6 @@ foreach chain $chains {
   }
 
   # scan_in, SI to QN along the order, scan_out
-  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$bit\]"]
-  if {$scan_in eq "NULL"} {
-    error "no port $::env(SCAN_IN)\[$bit\]"
-  }
   set net [net_of $block $scan_in "$::env(SCAN_IN)\[$bit\]"]
   foreach flop $order {
     set inst [lindex $flop 0]
@@ -154,7 +190,6 @@ foreach chain $chains {
   }
 
   # the rtl ties scan_out low: its tie cell and buffers go, the last QN drives the port
-  set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {

@@ -100,18 +100,35 @@ proc collect_leaves {clock_name} {
   return $leaves
 }
 
-# a chain of pad buffers in front of the given sinks, fed from their present net
-proc pad {sinks count name} {
+# a chain of pad buffers in front of the given sinks, fed from their present net and placed at
+# their centre; with sized_last, the last buffer takes the master of the net's driver, since a pad
+# of one size left a leaf of ten registers at 69 ps of slew
+proc pad {sinks count name sized_last} {
   set block [ord::get_db_block]
   set source [[lindex $sinks 0] getNet]
-  lassign [[lindex $sinks 0] getAvgXY] found x y
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set last_master $::pad_master
+  foreach iterm [$source getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {$sized_last && [$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      set last_master $master
+    }
+  }
 
   # the tree's own delay nets and the hung memories' nets are held; they are joined and held again
   set held [$source isDoNotTouch]
   $source setDoNotTouch 0
   set net $source
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $::pad_master ${name}_$index]
+    set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $last_master : $::pad_master}] ${name}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_${index}_net]
@@ -166,7 +183,7 @@ foreach clock_name {core_clk hclk} {
     dict set gate_pads $gate $count
     puts $report [format "  gate  %-48s latest leaf %7.1f ps, %2d pads" $gate $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "clock_pad_$gate"]
+      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "clock_pad_$gate"] 0
       incr buffers $count
     }
   }
@@ -180,7 +197,7 @@ foreach clock_name {core_clk hclk} {
       [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]
     if {$count > 0} {
       set sinks [lmap member $members {lindex $member 0}]
-      pad $sinks $count [string map {. _ / _ \[ _ \] _} "clock_pad_[lindex $key 1]"]
+      pad $sinks $count [string map {. _ / _ \[ _ \] _} "clock_pad_[lindex $key 1]"] 1
       incr buffers $count
     }
   }

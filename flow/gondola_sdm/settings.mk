@@ -41,6 +41,8 @@ SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:hclk
 SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2*
 # a synchronizer's first stage may go metastable, so it never drives a scan output
 SCAN_NOT_LAST = *_sync.stage1$$*
+# each chain begins and ends at the flops nearest its ports, which lie on the south edge
+SCAN_ENDS_AT_PORTS = 1
 
 # floorplan: widths of the columns west to east, in um, the table and tile columns by their views.
 # Every space between two hard blocks is a channel of at most FLOORPLAN_CHANNEL.
