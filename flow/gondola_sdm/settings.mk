@@ -1,10 +1,10 @@
 # design
 DESIGN = gondola_sdm
 
-# the top runs beside the tile's runs, and routes on 8 threads, since the router's first pass
-# over its 190 x 808 um took 8 minutes for a tenth of the die on 4
+# the top runs beside the tile's runs, and routes on 12 threads, since the router's first pass
+# over its 190 x 808 um took 8 minutes for a tenth of the die on 4, and 35 minutes in all on 10
 THREADS = 4
-DRT_THREADS = 8
+DRT_THREADS = 12
 
 RTL_FILES = $(RTL_DIR)/gondola_sdm.v $(wildcard $(RTL_DIR)/sdm_*.v)
 VT_LIST = LVT RVT
