@@ -24,8 +24,12 @@ global_route -end_incremental -congestion_report_file $out/reports/global_route_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+# the top's setup repair ended at +9 ps and the buffers of the last electrical repair, with hold
+# repair, left its reset's long nets at -15 ps, so setup is repaired once more after them
 if {$::env(GRT_DESIGN_LAST)} {
   repair_design {*}$::env(GRT_DESIGN_ARGS)
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_ARGS)
 }
 global_route -start_incremental
 detailed_placement
