@@ -604,10 +604,13 @@ first routed top this left the gated and free branches up to 114 ps
 apart at SS, and on the new floorplan up to 152 ps. Each leaf net of the
 tree is therefore padded after the tree is built, between its driver and
 its registers, with a chain of ``BUFx4f_ASAP7_75t_L`` of about 21 ps each
-at SS, until its registers' mean arrival is within half a buffer of the
+at SS, placed at the registers' centre, until its registers' mean arrival is within half a buffer of the
 latest leaf of the same clock. The tiles' pins count with their
 insertion delay and the hung memories' pins with their advance, so both
-keep their place against the registers. A balanced trunk along the
+keep their place against the registers. The last buffer of a leaf's
+chain is the cell that the tree builder chose for the leaf's driver, so
+that the leaf keeps the slew it was built for; a ``BUFx4f`` there left a
+leaf of ten registers at 68.8 ps at TT. A balanced trunk along the
 channel with one tap per lane was tried first: the tree builder put
 buffers of its own into the trunk's long wires, and the taps arrived
 361 to 481 ps after the pin, so the spread stayed at 143 ps.
@@ -654,8 +657,13 @@ The chains are stitched by location after placement, separately for
 each clock domain. Each tile has two chains, stitched in the tile's own
 flow and brought out to the top's scan ports. The top has three
 ``core_clk`` chains and one ``hclk`` chain. Their bits on ``scan_in`` and
-``scan_out`` are given in the interface document, section Test ports. No
-chain ends on a synchronizer's first stage, so that ``scan_out`` never
+``scan_out`` are given in the interface document, section Test ports.
+Each top chain is a serpentine over columns of its flops, turned round
+so that it begins at the flop nearest its ``scan_in`` pin and ends at
+the flop nearest its ``scan_out`` pin. A serpentine alone ended chain
+18 at mid-height, 473 um from its pin on the south edge, and missed the
+functional mode's budget for the chain ports by 28.7 ps (run record
+Top rebuild after freeze). No chain ends on a synchronizer's first stage, so that ``scan_out`` never
 carries a flop that can be metastable in operation. In ``shift`` both
 clocks run at 100 MHz.
 
