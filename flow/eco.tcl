@@ -12,6 +12,7 @@
 # after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
 source flow/corners.tcl
 load_checkpoint detail_route
+source flow/plain_names.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 set block [ord::get_db_block]
