@@ -1311,6 +1311,14 @@ time, against about 8% at 12, because fewer of each cell's candidates
 are searched. Samples cluster near the constellation points in use, so
 the figure is pessimistic.
 
+The planned size is corrected accordingly. The tile has 34,710 cells at
+synthesis and 39,932 logic cells once routed (scan, the clock tree,
+timing and hold repair). The top has 14,764 of its own at synthesis and
+22,940 logic cells once routed (run record Top rebuild after freeze,
+run 3). The eight tiles and the top together place 342,396 logic cells,
+49% above the planned 230,000, because the tile's multipliers alone
+take about 23,000 cells. Both levels stay inside their cell ceilings.
+
 RTL freeze
 ----------
 

@@ -258,6 +258,123 @@ memory::
 second pass when this pass was landed, so whether it converges is not
 known.
 
+Closing build (run 3)
+---------------------
+
+Run 3 is the top's build in the project's own build folder, from
+synthesis, on the RTL with the AHB slave's NOISE guard and CTRL hold
+(commit b5580f4 to the tree stage, e1656a1 for global and detailed
+routing, c2829e3 from the change stage on). It
+takes the two misses of b7 into the flow:
+
+- Each top chain is turned round behind the flop nearest its
+  ``scan_out`` pin and ahead of the one nearest its ``scan_in`` pin
+  (``SCAN_ENDS_AT_PORTS``). Chain 18 now ends at ``tile_sym_7[13]``,
+  40 um from the south edge (b7: ``capture_word[78]`` at mid-height).
+  Chain 16's flops all lie in the table column about mid-height, so it
+  still ends 354 um from its pin; the port path passes. The tile does
+  not set the option, and its chains are stitched as before.
+- Each leaf's pad chain stands at its registers' centre (b7: at the
+  first register), and its last pad is the cell of the leaf's own
+  driver. The tree stage's clock-pin slew fell from 59.2 to 18.2 ps.
+
+The tree stage (``reports/cts.rpt``, ``cts_clock_spread.rpt``), with 526
+pads and 2,225 hold buffers::
+
+    slow     setup wns -2.0 ps, tns -2.0 ps, hold wns 11.1 ps, tns 0.0 ps
+    fast     setup wns 131.9 ps, tns 0.0 ps, hold wns 5.9 ps, tns 0.0 ps
+    typical  setup wns 89.4 ps, tns 0.0 ps, hold wns 8.9 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 18.2 ps at most
+    all registers: 689.0 to 722.4 ps, spread 33.3 ps
+    port registers: 610, -9.0 to +16.4 ps from the mean, worst 16.4 ps
+
+Global routing ended without overflow after 8 extra iterations, on
+416,901 um of wire. Its setup repair ended at +9.0 ps, but the hold
+buffers and the last electrical repair (121 buffers on 120 nets over
+100 um) that follow it left three misses at SS, all on long nets::
+
+    slow     setup wns -15.3 ps, tns -22.6 ps, hold wns 19.7 ps, tns 0.0 ps
+
+``core_reset_n`` to tile 7's reset input (-15.3 ps) and to the enable
+of lane 7's east clock gate (-4.7 ps), and a read-back slice of lane 0
+to ``capture_word`` (-2.6 ps). The global-route stage now repairs setup
+once more after the last electrical repair (``flow/global_route.tcl``,
+commit e1656a1); the rerun resized 5 cells and added one buffer, and
+left (``reports/global_route.rpt``, ``global_route_clock_spread.rpt``)::
+
+    slow     setup wns 9.1 ps, tns 0.0 ps, hold wns 19.7 ps, tns 0.0 ps
+    fast     setup wns 249.3 ps, tns 0.0 ps, hold wns 8.0 ps, tns 0.0 ps
+    typical  setup wns 172.1 ps, tns 0.0 ps, hold wns 13.2 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 20.4 ps at most
+    all registers: 704.3 to 760.2 ps, spread 55.9 ps
+    port registers: 610, -19.1 to +15.1 ps from the mean, worst 19.1 ps
+    Total wirelength: 421233 um
+
+with no pin over a slew, capacitance or fanout limit, 22,940 logic
+cells and an SLVT share of 5.0%.
+
+Detailed routing on 12 threads converged in 2 hours (7,346 s for the
+stage, 19.3 GB peak), with the violations after each pass::
+
+    5511  752  435  5  3  3  0
+
+The change stage first stopped on the routed database's parasitics
+(``STA-1670``, a syntax error in ``detail_route.spef``). The pads of the
+AHB slave's eight stage gates are named after the gates, and the
+gates' escaped names (``g_stage\[0\]``) left a backslash before an
+underscore, which OpenSTA's SPEF reader refuses. The 16 nets and
+instances concerned are renamed on the routed database before
+extraction and before the change stage (``flow/plain_names.tcl``,
+commit c2829e3), and the two stages were run again.
+
+The routed top, extracted, missed setup by far more than its global
+routes had shown (``reports/eco_change.rpt``)::
+
+    routed, before the change
+      slow     setup wns -64.8 ps, tns -716.0 ps, hold wns -5.5 ps, tns -5.5 ps
+      fast     setup wns 254.8 ps, tns 0.0 ps, hold wns -7.9 ps, tns -62.9 ps
+      typical  setup wns 182.0 ps, tns 0.0 ps, hold wns -5.7 ps, tns -10.1 ps
+      clock pins over 60 ps at typical: 0, highest 20.5 ps
+      SLVT share 5.0%
+
+Every setup miss ends on ``capture_word``, in the read-back from a
+lane's slice select through its 32-bit slice multiplexer and the read
+chain to the table port at mid-height. The worst starts at lane 7's
+``slice[0]``, at the south end, whose buffer drives 61 multiplexer
+inputs (72 ps of slew), and crosses about 350 um in weak RVT buffers,
+one of which takes 116 ps. The same paths were -2.0 ps at the tree
+stage and -2.6 ps before the last setup repair on the global routes, so
+the routed wires of these long nets are about 70 ps slower than the
+flow's estimate (signals as M2 and M3 wires), the same gap that the
+second layout pass showed on the table write data. The change stage's
+four rounds swapped 556 cells to SLVT for setup and 132 to RVT for
+hold, and left::
+
+    after the change
+      slow     setup wns 5.8 ps, tns 0.0 ps, hold wns 18.3 ps, tns 0.0 ps
+      fast     setup wns 254.8 ps, tns 0.0 ps, hold wns -2.9 ps, tns -6.5 ps
+      typical  setup wns 182.0 ps, tns 0.0 ps, hold wns 7.2 ps, tns 0.0 ps
+      clock pins over 60 ps at typical: 0, highest 20.5 ps
+      SLVT share 7.5%
+
+The four hold misses at FF are scan hops between leaves that the padded
+tree spreads at FF. The worst, ``u_lane_0.sample[18]`` to the scan
+input of ``ram_we_0``, already runs through seven ``BUFx2_ASAP7_75t_R``
+hold buffers of the slowest flavour, and its capture clock arrives
+104 ps after its launch clock at FF, so no swap can mend it.
+
+Hold buffers on the routed database were tried in a build folder of
+their own (a script run by hand, not kept): ``repair_timing -hold``
+with an 8 ps margin on the extracted parasitics found 21 endpoints and
+placed 24 buffers within 2.9 um of their pins, with every other cell
+held. The router, given the 48 nets that they split, worked over the
+whole die again and had 276 violations at a fifth of its first pass
+after 20 minutes; it was stopped. A routed-database repair of hold
+needs the router to work only round the changed nets, or the misses
+must be prevented before routing: a hold margin for the scan hops on
+the global routes, or a tree that keeps its balance at FF.
+
+
 Where the rebuild stands
 ------------------------
 
