@@ -230,3 +230,33 @@ estimates. A dash means the stage was not reached.
      - 0, after 8 extra iterations
      - \-
      - 32-bit table buses; 410,288 um of wire (857,303 in b5); 22,751 logic cells, SLVT 4.4%; clock-pin slew 68.8 ps at TT (over 60); clock within 61.5 ps, port registers within 28.5 ps
+   * - Mutants repeated on the RTL after freeze
+     - 8d37437
+     - top
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants PASS; survivor 95 (table port's read-beat count) and survivor 3 (unused partial-square bit) still survive with the registers run's back-to-back noise and table reads
+   * - Top closing build, run 3, global routing
+     - b5580f4
+     - top
+     - global routing
+     - -15.3
+     - -22.6
+     - +8.0
+     - 0, after 8 extra iterations
+     - \-
+     - scan chains end at their ports; padded leaves at 20.4 ps slew; the last electrical repair undid setup on core_reset_n's nets
+   * - Top closing build, run 3
+     - b5580f4 (to the tree), e1656a1 (global and detailed routing), c2829e3 (change stage on)
+     - top
+     - sign-off
+     - +5.8 (-64.8 before the change)
+     - 0.0
+     - -2.9
+     - 0
+     - 0 after 7 passes, 2 h on 12 threads
+     - 22,940 logic cells, SLVT 7.5% (5.0% before the change); clock within 61.2 ps, port registers within 35.3 ps; sign-off FAIL on slack (hold -2.9 ps at FF), ir (2.12% and 2.09%) and levels; flat timing -10.6 ps

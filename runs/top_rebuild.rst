@@ -375,35 +375,131 @@ must be prevented before routing: a hold margin for the scan hops on
 the global routes, or a tree that keeps its balance at FF.
 
 
+Sign-off of run 3
+-----------------
+
+``signoff run signoff/gondola_sdm.toml -j 8 --record`` at commit 341e37c
+(console in ``runs/gondola_sdm_signoff_run3.txt``, figures in
+``runs/signoff.csv``) took 57 minutes and ended::
+
+    FAIL  slack        40 of 42 items passed, 142 s
+            fail hold/func/FF: -0.002861 ns (at least 0), u_lane_0.sample[18]$_DFF_P_/QN to ram_we_0$_SDFF_PN0_/SI; 4 of 12051 endpoints miss, by 0.006539 ns in all
+    FAIL  ir           0 of 2 items passed, 1657 s
+            fail drop/VDD: 2.1244 % (at most 2), 14.9 mV at place4835 (43.875, 362.07)
+            fail drop/VSS: 2.0946 % (at most 2), 14.7 mV at clock_pad_u_tile_4_core_clk_0 (43.794, 355.86)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sdm_tile: build/signoff/sdm_tile/report.json says PASS, but changed since: rtl/sdm_lane.v, rtl/sdm_noise_feed.v, rtl/sdm_table_port.v, rtl/sdm_ahb_slave.v, rtl/gondola_sdm.v
+    SIGNOFF FAIL gondola_sdm (not signed off): 26 passed; failed: ir, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, electrical, routing, LVS, DRC (on 292 of 1,458
+windows, the tool's draw), the bench, gate-level simulation, coverage
+and the mutant bars among them. Sign-off's hold misses are the change
+stage's four, to the tenth of a picosecond. Setup is +5.8 ps at SS,
+the clock-pin slew 20.5 ps at TT, the port registers' skew 35.3 ps at
+SS and 37.5 ps at FF against 46.4 ps, and the power 97.9 mW at TT
+under the workload.
+
+The drop lies in the channel at mid-height, where the table registers
+and the feeder sit under the core grid's M7 straps at 16.2 um. Run b6
+spread those straps from 5.4 um to relieve the vertical routing over
+the channel; with the 32-bit buses M7 carries 2.9% of its tracks, so
+the relief is no longer needed. The sign-off feed points were generated
+again from the new grid (commit 3aa01a7): the narrower die holds 4 VDD
+and 3 VSS bumps a row on the 50 um pitch, where the old file put VSS
+bumps outside it. The previous layout, with dense M7, dropped 1.41% and
+1.10%.
+
+The levels check found the tile's sign-off record older than the top's
+RTL files that it lists; the tile's sign-off was run again on the
+unchanged tile (run record below) and the top's has not been rerun
+since.
+
+The project's own checks (``make checks``, ``build/checks/``) on the
+final databases of both levels::
+
+    scan shift         20 of 20 top chains and both tile chains pass
+    four-state reset   6 of 6 pass
+    layout checks      both levels pass: 28 facing pairs, largest 12.000 um, outline 172.186 x 807.300 um
+    clock spread       port registers 35.3 ps (target 36.4), widest group 38.7 ps (50), all 61.2 ps (80): pass
+    flat timing        func SS setup -10.6 ps, func FF hold -2.9 ps: fail; shift passes at every corner
+
+The flat setup miss runs from ``core_reset_n`` through tile 0's reset
+input to its stage clock gates' enables, which the flattened tile clocks
+205 ps ahead of the top's registers, through five buffers of 275 ps at
+the top and the tile's own hold buffer of 90 ps. The tile's timing view
+passes the same path in sign-off. It is the reset's long net that
+global routing found short at tile 7 before its last setup repair.
+
 Where the rebuild stands
 ------------------------
 
-The rebuild reaches global routing without overflow in run b7, with
-the 32-bit table buses and the relieved M7, and two misses left before
-detailed routing: chain 18's port path and the clock-pin slew at the
-padded leaves. The plan from the congestion of b5 and b6 was:
+Run 3 meets every class that the previous layout missed: electrical,
+the lane clock gates' enables, channels, outline, clock spread and the
+port registers' skew (35.3 ps at SS, 11.1 ps inside sign-off's limit,
+and 8.9 ps inside it at FF). It misses hold at FF by 2.9 ps, the static
+IR drop by 0.12 points, and flat timing by 10.6 ps, and its routed
+read-back paths are about 70 ps slower than their estimate, which the
+change stage covered with 556 SLVT swaps.
 
-- Take the table buses out of the channel's length (done in b7). The write data
-  (256 bits from the table port to every lane) and the read-back chain
-  (256 bits from every lane to the table port) run the full height of
-  the channel and carry about 2,000 repeaters. Moved 32 bits at a time
-  over eight core cycles, as the AHB slave already moves them, they need
-  about 450 fewer nets along the channel. This is an RTL change after
-  freeze, whose cause is this record's congestion report.
-- Free M7 over the table column and the channel from the straps that
-  feed the tiles (run b6, in the flow, 18% less overflow; its IR drop is
-  still to be judged).
-- Place logic that needs no lane's table in the east column, which is
-  26 um wide and nearly empty.
-- Balance the tree at FF as well as at SS. The tree builder makes two
-  trees from the root, one for the clock gates and one for the free
-  registers, with no buffer in common; a scripted upper tree with the
-  same cells on every path would keep the balance at both corners and
-  save most of the 3,576 hold buffers.
+.. list-table::
+   :header-rows: 1
 
-Next: end each scan chain near its port, size the last pad of each
-leaf like the leaf's own driver, then detailed routing, the engineering
-change, sign-off and ``make checks``. Not checked in this pass:
-detailed routing, the engineering change, sign-off of the rebuilt top,
-its static IR drop with the relieved M7, flat timing and the own checks
-on a rebuilt database.
+   * - Class
+     - Second layout pass (previous netlist)
+     - Run 3
+   * - Setup at SS, sign-off
+     - +5.0 ps
+     - +5.8 ps
+   * - Setup before the change stage, routed
+     - 75 to 96 ps below the global routes on the table write data
+     - -64.8 ps against +9.1 ps on the global routes, on the read-back
+   * - Hold at FF, sign-off
+     - +8.0 ps
+     - -2.9 ps (4 scan hops)
+   * - Electrical, sign-off
+     - 4 pins over the slew limit
+     - pass
+   * - Clock-pin slew at TT
+     - 35.8 ps
+     - 20.5 ps
+   * - Port registers' skew, sign-off
+     - 45.4 ps
+     - 35.3 ps at SS, 37.5 ps at FF
+   * - Clock spread, all registers (own check)
+     - 114.3 ps
+     - 61.2 ps
+   * - SLVT share
+     - 20.7%
+     - 7.5% (5.0% before the change stage)
+   * - Static IR drop, VDD and VSS
+     - 1.41% and 1.10%
+     - 2.12% and 2.09%
+   * - Flat timing, func setup at SS
+     - -3.6 ps (lane 7's sample clock gate)
+     - -10.6 ps (tile 0's stage clock gates from ``core_reset_n``)
+   * - Largest channel
+     - 30.038 um
+     - 12.000 um
+   * - Outline
+     - 190.186 x 808.380 um
+     - 172.186 x 807.300 um
+
+The next build of the top, from the power grid on, takes these in:
+
+- The core grid's M7 straps back to 5.4 um over the table column and the
+  channel, where the drop lies.
+- Hold repair on the global routes with a margin that covers the FF
+  spread of the scan hops, since the routed database cannot take new
+  buffers without the router working over the whole die again; better,
+  a tree that keeps its balance at FF.
+- ``core_reset_n`` to the tiles: a shorter path (a register beside each
+  tile's reset pin, or the reset register placed by the tiles' mean) so
+  that flat timing meets it with margin.
+- The routed read-back: an estimate of the long nets' wires that matches
+  the routed layers, so that setup repair on the global routes sees the
+  70 ps.
+
+Then sign-off of both levels (the tile's record first, for levels),
+``make checks``, and release 1.0 from one clean ``make signoff``.
+Not done in this pass: a routed database without the hold misses, and
+sign-off of the top with the tile's renewed record.
