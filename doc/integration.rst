@@ -11,12 +11,13 @@ in the interface document, and the design in the specification.
 Release 1.0 has not been declared. These notes describe the hand-off
 views as they were last written, from the final databases of two runs:
 the tile's from run Tile back-end (flow of c51970e), which is signed
-off, and the top's from run Top back-end, second layout pass (flow of
-6b84bc3), which is not and whose RTL has since changed (specification,
-Changes after freeze). The views were written and read back in run
-Hand-off views. Every figure below names the run it comes from. Figures
-that rest on the memories' typical-only views are estimates and are
-marked so.
+off, and the top's from the closing build of the top (run record Top
+rebuild after freeze, run 3), which is not: its sign-off fails on hold
+at FF by 2.9 ps on four scan hops and on static IR drop (2.12% against
+2.0%). The views were written and read back with ``make handoff`` on
+those databases. Every figure below names the run it comes from.
+Figures that rest on the memories' typical-only views are estimates and
+are marked so.
 
 Hand-off views
 --------------
@@ -71,11 +72,9 @@ and leave out the exceptions on inner cells.
 Outline and pins
 ----------------
 
-The outline and pins are those of run Top back-end, second layout
-pass, and run Tile back-end, as the hand-off LEF gives them. The top's
-floorplan is being changed (channels of at most 12 um and a narrower
-outline), so the top's outline and its pin table will change with its
-next layout.
+The outline and pins are those of run 3 of the top and of run Tile
+back-end, as the hand-off LEF gives them. The top's pin map is the one
+of its previous layout, on a narrower outline.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +85,7 @@ next layout.
      - Supply pins
      - Obstructed
    * - ``gondola_sdm``
-     - 190.186 x 808.380 um, origin 0, 0
+     - 172.186 x 807.300 um, origin 0, 0
      - M6 on the west and east edges, M7 on the north and south edges
      - ``VDD`` and ``VSS`` straps on M9
      - M1 to M9
@@ -164,21 +163,22 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 511.2 ps, 341.5 ps
-     - 8.08 fF, 9.07 fF
+     - 676.8 ps, 445.7 ps
+     - 7.96 fF, 8.95 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 461.1 ps, 320.6 ps
-     - 4.39 fF, 4.88 fF
+     - 386.6 ps, 258.2 ps
+     - 5.56 fF, 6.06 fF
 
-The mean arrivals are measured from the clock pin in the ``func`` mode
-(run Hand-off views). The registers of both clocks are clocked from
-355 to 625 ps at SS (final stage of run Top back-end, second layout
-pass). The port
-budgets count from the mean arrival, so the chip's registers that
-launch and capture at the block's ports must be clocked at that mean.
+The mean arrivals are those of the port registers, from the clock pin
+in the ``func`` mode, as sign-off measures them in run 3, and the pin
+capacitances those of the hand-off Liberty. The top's registers are
+clocked within 61.2 ps of each other at SS (``make clock_spread``,
+run 3). The port budgets count from the mean arrival, so the chip's
+registers that launch and capture at the block's ports must be clocked
+at that mean.
 
 ``core_rst_n`` is asynchronous to both clocks and may be of any length.
 Even a single-cycle pulse resets the core and is seen in STATUS. Its
@@ -198,9 +198,9 @@ the mean clock arrival at the block's registers, with every input
 driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
 ports. The slack is the block's own part, read back on the hand-off
-netlist with its SPEF and ``func`` constraints (run Hand-off views), and
-agrees with the top's sign-off (setup +5.0 ps at SS, hold +8.0 ps at
-FF, run Top back-end, second layout pass).
+netlist with its SPEF and ``func`` constraints (``make handoff`` on
+run 3), and agrees with the top's sign-off (setup +5.8 ps at SS, hold
+-2.9 ps at FF on internal scan hops, run 3).
 
 .. list-table::
    :header-rows: 1
@@ -213,45 +213,45 @@ FF, run Top back-end, second layout pass).
    * - ``west_sym``
      - ``core_clk``
      - 370 ps
-     - 165.0 ps
-     - 11.2 ps
+     - 106.4 ps
+     - 7.7 ps
    * - ``west_valid``
      - ``core_clk``
      - 370 ps
-     - 9.6 ps
-     - 17.4 ps
+     - 46.0 ps
+     - 4.9 ps
    * - ``west_slot``
      - ``core_clk``
      - 370 ps
-     - 211.7 ps
-     - 24.8 ps
+     - 189.8 ps
+     - 19.4 ps
    * - ``east_llr``, ``east_valid``
      - ``core_clk``
      - 465 ps
-     - 155.1 ps
-     - 42.8 ps
+     - 192.5 ps
+     - 46.8 ps
    * - AHB inputs, ``hresetn``
      - ``hclk``
      - 1.25 ns
-     - 253.9 ps
-     - 190.0 ps
+     - 483.2 ps
+     - 78.5 ps
    * - AHB outputs
      - ``hclk``
      - 1.25 ns
-     - 39.8 ps
-     - 253.7 ps
+     - 154.4 ps
+     - 199.8 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``, bit 19 ``hclk``
      - 100 ps in ``func``, 2 ns in ``shift``
-     - 411.4 ps
-     - 9.4 ps
+     - 200.8 ps
+     - 3.8 ps
 
 The timing views carry no on-chip variation inside their arcs. Against
 their own constraints in a one-instance wrapper, the top's inputs read
-47 to 97 ps more setup slack and 40 to 89 ps more hold slack than the
-netlist with its SPEF, and its outputs 20 to 33 ps less setup slack.
-``core_rst_n``, which only a maximum delay bounds, reads 271 to 349 ps
-more.
+66 to 101 ps more setup slack and 37 to 58 ps more hold slack than the
+netlist with its SPEF, and its outputs 23 to 42 ps less setup slack
+(run 3). ``core_rst_n``, which only a maximum delay bounds, reads 251
+to 353 ps more.
 The tile's view differs by up to 36 ps in the same directions (run
 Hand-off views). The views therefore serve planning and early timing,
 and the block's ports must be signed off on the netlist and SPEF or
@@ -266,8 +266,8 @@ cycle. A symbol group taken by the west input register at edge 0 is
 taken by the east output register at edge 9, so the latency is 9 core
 cycles for every symbol (specification, section Pipeline). The
 sign-off bench measured 8 symbols per cycle and 9 cycles with no spread
-on both levels' final netlists (runs Tile back-end and Top back-end,
-second layout pass).
+on both levels' final netlists (run Tile back-end and run 3 of the
+top).
 
 Loading the tables
 ------------------
@@ -299,10 +299,10 @@ at 0.
 Power and IR drop
 -----------------
 
-The block draws 94.7 mW at TT under the workload (sign-off of run Top
-back-end, second layout pass). The workload is the bench's sustained
-traffic over the standard tables: ``west_valid`` is 1 in every core
-cycle for 4,000 cycles, from 9,890.4 to 13,600.4 ns, with random
+The block draws 97.9 mW at TT under the workload (sign-off of run 3).
+The workload is the bench's sustained traffic over the standard tables:
+``west_valid`` is 1 in every core cycle for 4,000 cycles, from 11,820.5
+to 15,530.5 ns, with random
 symbols over all 32 pilot slots. The activity comes from that bench run
 without cell delays, so glitch power is left out.
 
@@ -324,21 +324,20 @@ without cell delays, so glitch power is left out.
      - Its typical-only Liberty (specification, section Power grid and
        IR drop)
    * - Top's own cells and wires
-     - About 8 mW
-     - The rest of the 94.7 mW
+     - About 11 mW
+     - The rest of the 97.9 mW
 
 The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
 points to the tile and memory pins. The tile drops 0.23% with ideal
 supplies on its M6 pins (sign-off of run Tile back-end). The top drops
-1.41% on ``VDD`` and 1.10% on ``VSS`` (sign-off of run Top back-end,
-second layout pass), with each tile at its own 5.34 mW and the
-memories at the estimates above. The top was fed at 64 points on each
-rail, on its M9 straps, in sixteen rows 50 um apart from y = 26.08 um to
-776.08 um and four columns about 50 um apart. ``VDD`` is fed at x = 14.28, 62.28,
-110.28 and 166.28 um and ``VSS`` at x = 35.08, 91.08, 139.08 and
-187.08 um. The figures hold only where the chip feeds the M9 straps at
-least this densely.
+2.12% on ``VDD`` and 2.09% on ``VSS`` (sign-off of run 3), over its
+2.0% share, with each tile at its own 5.34 mW and the memories at the
+estimates above. The top was fed on its M9 straps in sixteen rows 50 um
+apart from y = 26.08 um to 776.08 um, ``VDD`` at 64 points
+(x = 14.28, 62.28, 110.28 and 166.28 um) and ``VSS`` at 48 points
+(x = 35.08, 91.08 and 139.08 um). The figures hold only where the chip
+feeds the M9 straps at least this densely.
 
 Test
 ----
@@ -350,10 +349,9 @@ are 1. ``test_mode`` holds every clock gate open and bypasses the
 reset synchronizers, so that the synchronized core resets follow
 ``core_rst_n``. The four flops of the reset synchronizers are not
 scanned. The lengths are those of the project's scan shift check on
-the final netlists (runs Tile back-end and Top back-end), which passes
-through all 20 chains. The top's chains were stitched at placement,
-ahead of its second layout pass, and the release netlists hold the
-same 1,533 scan flops in the tile and 2,068 in the top.
+the final netlists (run Tile back-end and run 3 of the top), which
+passes through all 20 chains. The netlists hold 1,533 scan flops in
+the tile and 4,299 in the top.
 
 .. list-table::
    :header-rows: 1
@@ -373,21 +371,21 @@ same 1,533 scan flops in the tile and 2,068 in the top.
      - Tile t, chain 1
      - 767
      - ``scan_in`` inverted
-   * - 16
+   * - 16, 17
      - ``core_clk``
      - Top
-     - 487
-     - ``scan_in`` inverted
-   * - 17, 18
-     - ``core_clk``
-     - Top
-     - 488 each
+     - 1,230 each
      - ``scan_in``
+   * - 18
+     - ``core_clk``
+     - Top
+     - 1,231
+     - ``scan_in`` inverted
    * - 19
      - ``hclk``
      - Top
-     - 605
-     - ``scan_in`` inverted
+     - 608
+     - ``scan_in``
 
 Memories
 --------
@@ -401,14 +399,13 @@ and its layout must be merged into the GDS.
 What the release leaves open
 ----------------------------
 
-- The top is not signed off. Electrical is open with 4 pins over the
-  320 ps slew limit at SS (worst 418 ps at ``_8972_/A1``) and 2 at TT
-  and FF, all inputs of the read-back multiplexer, in the sign-off of
-  run Top back-end, second layout pass.
+- The top is not signed off. Hold misses at FF by 2.9 ps on four scan
+  hops between leaves that the padded clock tree spreads at FF, and the
+  static IR drop is 2.12% on VDD and 2.09% on VSS against the top's
+  2.0%, in the channel at mid-height (run 3).
 - Flat timing across the hierarchy misses ``func`` setup at SS by
-  3.6 ps on lane 7's sample clock gate, whose enable comes from
-  ``west_valid`` (same run). Sign-off passes the path.
-- The outline and pins will change with the top's floorplan.
+  10.6 ps from ``core_reset_n`` into tile 0's stage clock gates, which
+  the tile's timing view passes in sign-off (run 3).
 - The memories' timing, power and IR-drop share are estimates, and their
   layout is missing.
 - The timing views carry no on-chip variation inside their arcs (Port

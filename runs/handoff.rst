@@ -198,6 +198,21 @@ their first lines::
 
 The script now joins continued lines before it filters them.
 
+Views of run 3
+--------------
+
+``make handoff`` ran again on the final databases of the tile and of
+the top's closing build (run record Top rebuild after freeze, run 3),
+at commit 8a362fe with only the design review and the integration notes
+changed in the tree. The read-back ended in ``handoff readback: 56
+passed, 0 failed``. The top's netlist with its SPEF reads setup +5.8 ps
+at SS and hold -2.9 ps at FF in ``func``, as sign-off does, and the
+views read 66 to 101 ps more setup slack and 37 to 58 ps more hold
+slack than the netlist at the top's inputs, and 23 to 42 ps less setup
+slack at its outputs. The integration notes take their port slacks,
+clock arrivals and pin capacitances from this run. The top is not signed
+off, so these views are not a release.
+
 Not checked or weak
 -------------------
 
