@@ -12,8 +12,8 @@ The tile is signed off. The top is not: its closing build (run 3, rebuilt from s
 
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (26 checks passed, 8 with nothing to judge) | Tile back-end, c51970e (flow), 76ab198 (bench) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL gondola_sdm**: slack (hold at FF) and ir fail, and levels, since the tile's sign-off record predates the top's RTL changes; 26 checks pass, DRC among them | Top rebuild after freeze, run 3 |
+| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (27 checks passed, 7 with nothing to judge), on the routed tile of Tile back-end | sign-off rerun at 956a666 (`runs/sdm_tile_signoff_2.txt`); Tile back-end, c51970e (flow) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL gondola_sdm**: slack (hold at FF) and ir fail; levels failed because the tile's sign-off record predated the top's RTL changes, and passes since the tile's sign-off was rerun (`--only levels` at 956a666); 26 checks pass, DRC among them | Top rebuild after freeze, run 3 |
 | Setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | Tile back-end |
 | Setup, top | 927.5 ps and 2.5 ns at SS | +5.8 ps at SS (sign-off); -64.8 ps routed before the change stage, +9.1 ps on the global routes (flow) | Top rebuild after freeze, run 3 |
 | Hold | at every corner | tile +7.4 ps at FF; top -2.9 ps at FF on 4 of 12,051 endpoints (sign-off, fail) | Tile back-end; Top rebuild after freeze, run 3 |
@@ -23,7 +23,7 @@ The tile is signed off. The top is not: its closing build (run 3, rebuilt from s
 | Throughput | 8 symbols per cycle | 8, on the RTL and at gate level on the final netlists | sign-off bench and gatesim, run 3 |
 | Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.23%; top 2.12% on VDD and 2.09% on VSS (fail) | Tile back-end; Top rebuild after freeze, run 3 |
-| Power | | tile 5.34 mW at TT under the workload; top 97.9 mW at TT under the workload, the tiles counted at 5.34 mW each (sign-off) | Tile back-end; Top rebuild after freeze, run 3 |
+| Power | | tile 4.73 mW at TT under the workload (5.34 mW in its first sign-off, whose bench started the workload 1.9 us earlier); top 97.9 mW at TT under the workload, the tiles counted at 5.34 mW each (sign-off) | Tile back-end; Top rebuild after freeze, run 3 |
 | Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | Tile back-end |
 | Top's own size | about 14,000 cells | 14,764 at synthesis, 22,940 logic cells routed | Top rebuild after freeze, run 3 |
 | Placed cells in all | about 230,000 | 342,396 logic cells (8 x 39,932 + 22,940), 49% over, because the tile's 16 weighted-term multipliers alone take about 23,000 cells at any candidate count (specification, Sizes) | Tile back-end; Top rebuild after freeze, run 3 |
@@ -35,7 +35,7 @@ The tile is signed off. The top is not: its closing build (run 3, rebuilt from s
 
 ## Status
 
-The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, and its own checks pass. A rebuild of the tile from an empty build folder gave the same netlist, DEF, LEF and Liberty byte for byte, and a GDS and SPEF that differ only in their dates (run record Top rebuild after freeze, run 3).
+The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, last at commit 956a666, and its own checks pass. That rerun recorded a lower power under the workload (4.73 mW against 5.34 mW); the workload now starts 1.9 us later in the bench, and the cause of the difference has not been looked into. A rebuild of the tile from an empty build folder gave the same netlist, DEF, LEF and Liberty byte for byte, and a GDS and SPEF that differ only in their dates (run record Top rebuild after freeze, run 3).
 
 The top is not signed off. Its closing build (run 3) takes each cause of the previous layout's misses out at its source: no table input is driven across the die, no input port drives a clock-gate enable, no net runs more than 100 um unbuffered, every channel is 12 um or less, the table buses are 32 bits wide, the clock tree is padded and its port registers lie within 35.3 ps of the mean, and every scan chain ends at the flop nearest its port. It routed without a violation in 2 hours, and sign-off passes electrical, setup, clocks, routing, LVS, the bench, gate-level simulation and the mutant bars on it. Three misses remain, each with its cause in the run record and in `signoff/pending`:
 - Hold at FF, -2.9 ps on four scan hops whose capture leaf the padded tree clocks 104 ps after the launch leaf at FF. The tree is balanced at SS, and its two halves (the tree builder's tree of clock gates and its tree of free registers) scale apart towards FF, which took 2,225 hold buffers at the tree stage.
