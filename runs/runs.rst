@@ -260,3 +260,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0 after 7 passes, 2 h on 12 threads
      - 22,940 logic cells, SLVT 7.5% (5.0% before the change); clock within 61.2 ps, port registers within 35.3 ps; sign-off FAIL on slack (hold -2.9 ps at FF), ir (2.12% and 2.09%) and levels; flat timing -10.6 ps
+   * - Tile sign-off rerun
+     - 956a666
+     - tile
+     - sign-off
+     - +26.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - SIGNOFF PASS sdm_tile, 27 checks; power 4.73 mW at TT under the moved workload (5.34 mW before); the first rerun at 8a362fe failed only the record check
