@@ -38,9 +38,11 @@ The tile is signed off. The top is not: its closing build (run 3, rebuilt from s
 The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, last at commit 956a666, and its own checks pass. That rerun recorded a lower power under the workload (4.73 mW against 5.34 mW); the workload now starts 1.9 us later in the bench, and the cause of the difference has not been looked into. A rebuild of the tile from an empty build folder gave the same netlist, DEF, LEF and Liberty byte for byte, and a GDS and SPEF that differ only in their dates (run record Top rebuild after freeze, run 3).
 
 The top is not signed off. Its closing build (run 3) takes each cause of the previous layout's misses out at its source: no table input is driven across the die, no input port drives a clock-gate enable, no net runs more than 100 um unbuffered, every channel is 12 um or less, the table buses are 32 bits wide, the clock tree is padded and its port registers lie within 35.3 ps of the mean, and every scan chain ends at the flop nearest its port. It routed without a violation in 2 hours, and sign-off passes electrical, setup, clocks, routing, LVS, the bench, gate-level simulation and the mutant bars on it. Three misses remain, each with its cause in the run record and in `signoff/pending`:
+
 - Hold at FF, -2.9 ps on four scan hops whose capture leaf the padded tree clocks 104 ps after the launch leaf at FF. The tree is balanced at SS, and its two halves (the tree builder's tree of clock gates and its tree of free registers) scale apart towards FF, which took 2,225 hold buffers at the tree stage.
 - Static IR drop, 2.12% and 2.09% against 2.0%, in the channel at mid-height under the M7 straps that were spread for a routing congestion that is gone.
 - Flat timing, -10.6 ps at SS from `core_reset_n` into tile 0's stage clock gates, a path that the tile's timing view passes.
+
 The routed read-back paths to `capture_word` were also 70 ps slower than their global-route estimate, which the change stage covered with SLVT swaps (5.0% to 7.5%).
 
 Closed:
