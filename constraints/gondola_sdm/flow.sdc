@@ -13,3 +13,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+
+# implementation only: the tiles' views time the reset's path inside a tile without the 5% derate
+# and at a sharp input slew, so flat timing read it about 45 ps worse than the top's own timing did
+# (-10.6 ps into tile 0's stage clock gates). The top's part, from the register's clock to the tile
+# pin, is held to 300 ps, about 30 ps under that layout's: the bound is the tiles' setup arc of
+# 236 ps at SS plus 300. This only tightens a path that sign-off times by its clocks.
+set_max_delay -ignore_clock_latency 536 -from [get_cells {core_reset_n$*}] -to [get_pins {u_tile_*/core_rst_n}]

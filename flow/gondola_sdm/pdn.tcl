@@ -33,11 +33,14 @@ if {$strap_offset < 0} {
 }
 
 # core grid: rails on M1 and M2, straps on M5 and M6 beside the macros, M7 to M9 over everything,
-# M7 at a wide pitch; the tiles, whose drop adds to their own, get dense M7 of their own below
+# M7 at a wide pitch; the tiles, whose drop adds to their own, get dense M7 of their own below.
+# The worst drop lay on the rails in the channel beside the tiles' clock pins, where the tree's
+# trunk and pads draw about twice the die's mean power density: M5 at 2.7 um in place of 5.4 took
+# it from 2.23% to 1.59% on run 3's placement, where M7 at 5.4 um in place of 16.2 took it to 2.00%.
 define_pdn_grid -name core -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0

@@ -93,9 +93,10 @@ CTS_PAD_LIMIT = 12
 CTS_SPREAD_CLOCK = core_clk
 GRT_SPREAD_CLOCK = core_clk
 
-# timing repair from the clock tree on, margins in ps
+# timing repair from the clock tree on, margins in ps. Routed hold at FF came out 11 ps under its
+# global-route figure on scan hops whose capture clock is 104 ps late, with a margin of 8.
 REPAIR_SETUP_MARGIN = 0
-REPAIR_HOLD_MARGIN = 8
+REPAIR_HOLD_MARGIN = 20
 
 # with every corner in one session, the flow read hold from the west inputs about 10 ps better
 # at FF and 12 ps at TT than sign-off, which loads one corner at a time
