@@ -7,7 +7,10 @@
 #   ECO_SLVT_SHARE percent;
 # - hold misses at any corner, with ECO_HOLD_MARGIN ps: in each round, the cell of each failing
 #   path with the most setup slack, at least ECO_SETUP_RESERVE ps, becomes RVT, the slowest
-#   flavour.
+#   flavour;
+# - hold misses that no data cell can mend any longer: the driver of the launch register's clock
+#   net becomes one flavour slower, and stays so only if the hold misses shrink and setup at the
+#   slow corner still meets ECO_SETUP_MARGIN ps or is no worse than before.
 # A round is repeated while it mends something, at most ECO_ROUNDS times. The figures before and
 # after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
 source flow/corners.tcl
@@ -214,6 +217,55 @@ proc repair_hold_by_flavour {} {
   return $count
 }
 
+# how far the hold checks fall short of ECO_HOLD_MARGIN, summed over the failing endpoints
+proc hold_shortfall {} {
+  set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr {$total + $margin - [get_property $path_end slack]}]
+  }
+  return $total
+}
+
+proc setup_floor {} {
+  set worst [sta::worst_slack_scene [sta::find_scene slow] max]
+  return [expr {min($worst, [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)])}]
+}
+
+proc repair_hold_by_launch_clock {} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set start [sta::sta_to_db_inst [[get_property $path_end startpoint] instance]]
+    if {$start eq "NULL"} continue
+    set clock_pin [$start findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> flavour]} continue
+    set floor [setup_floor]
+    set before [hold_shortfall]
+    if {![swap_flavour $inst [dict get {SL L L R} $flavour] "hold, launch clock later"]} continue
+    read_routed_parasitics
+    set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    if {[hold_shortfall] < $before && $worst_setup >= $floor} {
+      incr count
+    } else {
+      swap_flavour $inst $flavour "hold, undone"
+      read_routed_parasitics
+    }
+  }
+  return $count
+}
+
 # a swap takes the cell's pins out of the timer and back, and with them the parasitics of its
 # nets, so the routed parasitics are read again after each kind of swap
 proc read_routed_parasitics {} {
@@ -254,6 +306,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts $file "round $round: $clock clock drivers, $setup cells for setup, $hold cells for hold swapped"
   close $file
   if {$clock + $setup + $hold == 0} break
+}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set launch [repair_hold_by_launch_clock]
+  set file [open $out/reports/eco_change.rpt a]
+  puts $file "launch clock round $round: $launch clock drivers kept slower"
+  close $file
+  if {$launch == 0} break
 }
 eco_report "after the change"
 

@@ -93,10 +93,11 @@ CTS_PAD_LIMIT = 12
 CTS_SPREAD_CLOCK = core_clk
 GRT_SPREAD_CLOCK = core_clk
 
-# timing repair from the clock tree on, margins in ps. Routed hold at FF came out 11 ps under its
-# global-route figure on scan hops whose capture clock is 104 ps late, with a margin of 8.
+# timing repair from the clock tree on, margins in ps. A hold margin of 20 stopped the tree's repair
+# at its buffer limit (6,588 buffers, against 2,225 at 8), so the routed misses of a few scan hops
+# are left to the change stage.
 REPAIR_SETUP_MARGIN = 0
-REPAIR_HOLD_MARGIN = 20
+REPAIR_HOLD_MARGIN = 10
 
 # with every corner in one session, the flow read hold from the west inputs about 10 ps better
 # at FF and 12 ps at TT than sign-off, which loads one corner at a time
