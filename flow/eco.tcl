@@ -8,9 +8,9 @@
 # - hold misses at any corner, with ECO_HOLD_MARGIN ps: in each round, the cell of each failing
 #   path with the most setup slack, at least ECO_SETUP_RESERVE ps, becomes RVT, the slowest
 #   flavour;
-# - hold misses that no data cell can mend any longer: the driver of the launch register's clock
-#   net becomes one flavour slower, and stays so only if the hold misses shrink and setup at the
-#   slow corner still meets ECO_SETUP_MARGIN ps or is no worse than before.
+# - hold slack under 1 ps left after those rounds: the driver of the launch register's clock net
+#   becomes one flavour slower, and stays so only if the hold shortfall shrinks and the setup
+#   slack through the registers on that net still meets ECO_SETUP_MARGIN ps or is no worse.
 # A round is repeated while it mends something, at most ECO_ROUNDS times. The figures before and
 # after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
 source flow/corners.tcl
@@ -228,35 +228,47 @@ proc hold_shortfall {} {
   return $total
 }
 
-proc setup_floor {} {
-  set worst [sta::worst_slack_scene [sta::find_scene slow] max]
-  return [expr {min($worst, [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)])}]
+# worst setup slack through the registers on a clock net, their clock pins aside
+proc sink_setup_slack {net} {
+  set worst 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$pin getMTerm] getName] eq [[$iterm getMTerm] getName]} continue
+      set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
 }
 
 proc repair_hold_by_launch_clock {} {
   set drivers {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
-      -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 1 -group_path_count 20 -endpoint_path_count 1] {
     set start [sta::sta_to_db_inst [[get_property $path_end startpoint] instance]]
     if {$start eq "NULL"} continue
     set clock_pin [$start findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     foreach iterm [[$clock_pin getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] 1
+        dict set drivers [[$iterm getInst] getName] [[$clock_pin getNet] getName]
       }
     }
   }
   set count 0
-  foreach name [dict keys $drivers] {
+  dict for {name net_name} $drivers {
     set inst [[ord::get_db_block] findInst $name]
+    set net [[ord::get_db_block] findNet $net_name]
     if {![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> flavour]} continue
-    set floor [setup_floor]
+    set floor [expr {min([sink_setup_slack $net], $::env(ECO_SETUP_MARGIN))}]
     set before [hold_shortfall]
     if {![swap_flavour $inst [dict get {SL L L R} $flavour] "hold, launch clock later"]} continue
     read_routed_parasitics
-    set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
-    if {[hold_shortfall] < $before && $worst_setup >= $floor} {
+    if {[hold_shortfall] < $before && [sink_setup_slack $net] >= $floor} {
       incr count
     } else {
       swap_flavour $inst $flavour "hold, undone"

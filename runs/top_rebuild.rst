@@ -508,3 +508,89 @@ Then sign-off of both levels (the tile's record first, for levels),
 ``make checks``, and release 1.0 from one clean ``make signoff``.
 Not done in this pass: a routed database without the hold misses, and
 sign-off of the top with the tile's renewed record.
+
+Run 4: power grid, hold margin and the reset into the tiles
+-----------------------------------------------------------
+
+Run 4 starts again from the power grid, with three changes made from
+run 3's reports. The netlist, the floorplan and the tile are those of
+run 3.
+
+The static drop was measured on run 3's global-route placement for
+four grids, each built with pdngen on that placement and solved by the
+script that sign-off wrote for run 3 (its instance powers and feed
+points). The 16.2 um grid reads 0.1 point above sign-off's figure on
+the routed layout. The worst drop sits on the rails in the channel
+beside the tiles' clock pins, where the tree's trunk, its delay
+buffers and the tiles' clock pads draw about 1.6 W/mm2, twice the
+die's mean. Between the bumps and that spot the drop is about 1%, so
+the local straps bind rather than M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core grid
+     - VDD drop
+     - VSS drop
+   * - M5 5.4 um, M7 16.2 um (run 3)
+     - 2.23%
+     - 2.26%
+   * - M5 5.4 um, M7 8.1 um
+     - 2.04%
+     - 2.08%
+   * - M5 5.4 um, M7 5.4 um
+     - 2.00%
+     - 2.02%
+   * - M5 5.4 um, M7 5.4 um, M6 at twice the density
+     - 1.73%
+     - 1.77%
+   * - M5 2.7 um, M7 5.4 um
+     - 1.50%
+     - 1.23%
+   * - M5 2.7 um, M7 16.2 um (run 4)
+     - 1.59%
+     - 1.27%
+
+Run 4 takes M5 at 2.7 um and keeps M7 at 16.2 um for the channel's
+vertical signals. The core grid's M5 lies only outside the tiles and
+the tables, which have grids of their own, and the feed points are
+unchanged (``make bump_sources`` wrote the same file).
+
+Run 3's routed hold at FF fell 16 ps below its global-route figure
+after extraction (+8.0 to -7.9 ps before the change stage), on scan
+hops from the lane sample registers to the table write registers. The
+cause is the clock: on the hop from ``u_lane_0.sample[18]`` to
+``ram_we_0``, the extracted launch branch arrives 35 ps earlier than
+its estimate and the capture branch 12 ps earlier, so the skew grew
+from 81 to 104 ps, while the data path changed by 4.5 ps. The estimate
+reads the trunk's nets 30 to 40% heavier than extraction, and the launch
+branch runs through more trunk. A hold margin of 20 ps stopped the
+tree's repair at its buffer limit::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6588 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Run 4 repairs hold with a margin of 10 ps (2,492 buffers on the tree,
+against 2,225 at 8), and the change stage gains a step for the misses
+that no data cell can mend: the driver of the launch registers' clock
+net becomes one flavour slower, and stays so only where the summed
+shortfall below the hold margin shrinks and setup at SS still meets
+its margin or is no worse.
+
+The flat miss on ``core_reset_n`` comes from the tiles' view: it times
+the path inside the tile without the 5% derate and at a sharp input
+slew, while the flat analysis sees 304 ps inside tile 0 behind a 47.7 ps
+slew at its pin, and reads the path 45 ps worse than sign-off does
+(+34.6 ps there, -10.6 ps flat). The flow's own constraints now bound
+the top's part, from the register's clock to each tile's pin, to 300 ps
+(``set_max_delay -ignore_clock_latency 536``, the tiles' setup arc of
+236 ps at SS plus 300), about 30 ps under run 3's 332 ps. Sign-off
+still times the path by its clocks.
+
+Run 3's routed setup miss before the change stage (-64.8 ps against
++24.1 ps on the global routes for the same path, from lane 7's slice
+select to ``capture_word[249]``) was traced on both databases. The
+extracted clock tree is faster than its estimate, the long branch to
+the capture clock gate more so (88 ps against 46 ps at the launch), and
+the data path is 47 ps slower. Run 4 leaves this to the change stage.
