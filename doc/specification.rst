@@ -1061,6 +1061,13 @@ IR-drop analysis, and the top's total is checked to include eight
 tiles. The memory figures rest on the kit's typical-only models and are
 estimates.
 
+The top's densest load is the clock trunk in the channel at mid-height,
+where the tree's buffers and the tiles' clock pads draw about twice the
+die's mean power density. The drop there is set by the straps nearest
+the rails, not by M7, so the core grid carries M5 straps every 2.7 um
+and M7 straps every 16.2 um, which leaves M7 over the channel to its
+vertical signals. The tiles have M7 straps of their own every 5.4 um.
+
 Budgets
 -------
 

@@ -270,3 +270,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - SIGNOFF PASS sdm_tile, 27 checks; power 4.73 mW at TT under the moved workload (5.34 mW before); the first rerun at 8a362fe failed only the record check
+   * - Top, run 4, from the power grid
+     - 5519f7b
+     - top
+     - global routing
+     - -20.8 (the flow's own 300 ps bound on ``core_reset_n`` into tile 7), -19.8 and -6.9 on the asynchronous reset input, whose bound counts its reference register's clock, read 86 ps late on run 3's global routes; every other path met
+     - -47.5
+     - +7.5
+     - 0
+     - \-
+     - core M5 straps at 2.7 um; hold margin 10 ps (2,492 + 126 hold buffers); 23,413 logic cells, SLVT 5.1%; an earlier attempt at a 20 ps margin stopped at the tree's buffer limit (RSZ-0060, 6,588 buffers)
