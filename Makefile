@@ -220,6 +220,7 @@ checks:
 	python3 checks/layout_checks.py --out $(CHECKS)/layout build/sdm_tile/final.odb build/gondola_sdm/final.odb || status=1; \
 	python3 checks/flat_timing.py --corners slow fast typical --untimed-modes constraints/gondola_sdm/shift.sdc \
 		--out $(CHECKS)/flat_timing --report $(CHECKS)/flat_timing.rpt || status=1; \
+	$(LEVEL_MAKE) global_route LEVEL=sdm_tile || status=1; \
 	cp build/sdm_tile/reports/track_usage.rpt $(CHECKS)/track_usage_tile.rpt || status=1; \
 	CLOCK_ODB=build/gondola_sdm/final.odb CLOCK_SPEF=build/gondola_sdm/final.spef CLOCK_SDC=constraints/gondola_sdm/func.sdc \
 		CLOCK_REPORT=$(CHECKS)/clock_spread_top.rpt $(CLOCK_TARGETS) SLOW_LIBS="$(TOP_SLOW_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \

@@ -280,3 +280,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - \-
      - core M5 straps at 2.7 um; hold margin 10 ps (2,492 + 126 hold buffers); 23,413 logic cells, SLVT 5.1%; an earlier attempt at a 20 ps margin stopped at the tree's buffer limit (RSZ-0060, 6,588 buffers)
+   * - Top, run 4, rebuilt from an empty build folder
+     - b5a0daf (flow of 907836c)
+     - top
+     - sign-off
+     - +6.6 (-57.8 routed before the change stage, -13.1 on the global routes)
+     - 0.0
+     - -2.55
+     - 0
+     - 0 after 5 passes, 40 min on 12 threads, 19.7 GB peak
+     - on a new machine, tile and top from an empty folder (the tile's figures equal its earlier build's); 23,505 logic cells, SLVT 7.3% (5.2% before the change stage); IR 1.58% VDD, 1.39% VSS; port-register skew 21.5 ps against 46.4; power 93.3 mW at TT; SIGNOFF FAIL on record (power figure of run 3), slack open (hold at FF, 2 endpoints); tile SIGNOFF PASS; make checks: flat hold -2.6 ps at FF, all else passes

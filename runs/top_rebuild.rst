@@ -594,3 +594,94 @@ select to ``capture_word[249]``) was traced on both databases. The
 extracted clock tree is faster than its estimate, the long branch to
 the capture clock gate more so (88 ps against 46 ps at the launch), and
 the data path is 47 ps slower. Run 4 leaves this to the change stage.
+
+Run 4 results
+~~~~~~~~~~~~~
+
+Run 4 was built on a new machine from an empty build folder at commit
+b5a0daf (flow of 907836c): the tile first, then the top, each by
+``make views gds``, then ``signoff run`` on each level and ``make
+checks``. The tile's build gave the same figures as its earlier build
+(setup +26.3 ps at SS, hold +7.4 ps at FF, 34,710 cells at synthesis,
+power 4.733 mW), and its sign-off ends in ``SIGNOFF PASS sdm_tile``.
+The top's global route on this machine differs from the run-4 global
+route of the earlier machine (23,505 logic cells against 23,413): the
+tree stage placed the same 2,492 hold buffers, and the two part at
+global routing. Only this machine's build is judged below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 3 (sign-off)
+     - Run 4 (sign-off, or the flow where stated)
+   * - Setup at SS
+     - +5.8 ps
+     - +6.6 ps (flow: -13.1 ps on the global routes, on ``core_rst_n``;
+       -57.8 ps routed before the change stage, -6.0 ps after, on the
+       flow's own 300 ps bound into tile 7, which sign-off does not hold)
+   * - Hold at FF
+     - -2.9 ps, 4 endpoints
+     - -2.55 ps, 2 of 12,051 endpoints, 3.7 ps in all (flow: -11.8 ps
+       routed before the change stage, -2.8 ps after)
+   * - Electrical
+     - pass
+     - pass
+   * - Static IR drop
+     - 2.12% VDD, 2.09% VSS (fail)
+     - 1.58% VDD, 1.39% VSS (pass)
+   * - Port-register skew at SS
+     - 35.3 ps against 46.4 ps
+     - 21.5 ps against 46.4 ps
+   * - Clock spread of the top's registers (``make checks``)
+     - 61.2 ps, widest group 38.7 ps
+     - 47.8 ps, widest group 38.2 ps
+   * - SLVT share
+     - 7.5% (5.0% before the change stage)
+     - 7.3% (5.2% before the change stage)
+   * - Detailed routing
+     - 0 violations, 2 h on the earlier machine
+     - 0 violations after 5 passes (6,215, 1,049, 558, 12, 0), 40 min,
+       19.7 GB peak
+   * - Flat timing (``make checks``)
+     - setup -10.6 ps at SS, hold -2.9 ps at FF
+     - setup +6.6 ps at SS, hold -2.6 ps at FF; shift passes
+   * - Power at TT under the workload
+     - 97.9 mW
+     - 93.3 mW
+
+Sign-off's own lines (``runs/gondola_sdm_signoff_run4.txt``)::
+
+    OPEN  slack        40 of 42 items passed, 65 s
+    PASS  ir           2 of 2 items passed, 499 s
+    FAIL  record       19 of 20 items passed, 0 s
+    SIGNOFF FAIL gondola_sdm (not signed off): 28 passed; failed: record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+and the failing items::
+
+    hold/func/FF  -0.00255 ns (at least 0), capture_word[245]$_SDFF_PP0_/QN to u_lane_5.running$_DFF_P_/SI; 2 of 12051 endpoints miss, by 0.003703 ns in all
+    power_mw      93.284, recorded as 97.867 (within 1.96)
+
+The record check compares the run's figures with ``runs/signoff.csv``,
+whose power is run 3's; the layout has changed, and the figure is
+renewed by the next full run with ``--record``, which was not made in
+this session. It stands in ``signoff/pending`` until then.
+
+The hold misses are scan hops from the capture registers, clocked
+behind the table port's capture clock gate, to lane registers on the
+free tree. The launch leaf (``clkbuf_leaf_1_u_table_port.capture_clk``)
+is already the slowest flavour after the change stage's launch-clock
+step, and the data path holds five hold buffers. The chains are
+stitched by location, which joins a gated branch to a free one on
+these hops. Not tried in this run: a capture-side step in the change
+stage (the capture leaf one flavour faster where setup allows), and a
+stitching order that keeps each clock gate's registers together.
+
+``make checks`` found one fault of its own: the tile's track-usage
+report, which the checks copy, is written by the tile's global-route
+target and not by ``make views gds``, so a build from an empty folder
+lacked it. The checks target now makes it first. Every other part of
+the checks ran: scan shift 20 of 20 chains at the top and 2 of 2 in the
+tile, the four-state reset 6 of 6, the layout checks of both levels
+(channels, outline, SLVT share, pin sides, orientation) and the clock
+spread pass; flat timing fails func at FF on the two hops above.
