@@ -10,7 +10,9 @@
 #   flavour;
 # - hold slack under 1 ps left after those rounds: the driver of the launch register's clock net
 #   becomes one flavour slower, and stays so only if the hold shortfall shrinks and the setup
-#   slack through the registers on that net still meets ECO_SETUP_MARGIN ps or is no worse.
+#   slack through the registers on that net still meets ECO_SETUP_MARGIN ps or is no worse;
+# - hold slack under 1 ps left after that: the driver of the capture register's clock net becomes
+#   one flavour faster, under the same two conditions.
 # A round is repeated while it mends something, at most ECO_ROUNDS times. The figures before and
 # after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
 source flow/corners.tcl
@@ -246,12 +248,15 @@ proc sink_setup_slack {net} {
   return $worst
 }
 
-proc repair_hold_by_launch_clock {} {
+# the clock net drivers of the registers at one side of each hold check left under 1 ps: the
+# launch side's, to be made later, or the capture side's, to be made earlier
+proc hold_clock_drivers {side} {
   set drivers {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 1 -group_path_count 20 -endpoint_path_count 1] {
-    set start [sta::sta_to_db_inst [[get_property $path_end startpoint] instance]]
-    if {$start eq "NULL"} continue
-    set clock_pin [$start findITerm CLK]
+    set pin [get_property $path_end [dict get {launch startpoint capture endpoint} $side]]
+    set register [sta::sta_to_db_inst [$pin instance]]
+    if {$register eq "NULL"} continue
+    set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     foreach iterm [[$clock_pin getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -259,14 +264,23 @@ proc repair_hold_by_launch_clock {} {
       }
     }
   }
+  return $drivers
+}
+
+# one flavour step of each such driver, slower at the launch side and faster at the capture side;
+# a step stays only if the hold shortfall shrinks and the setup slack through the registers on
+# that net still meets ECO_SETUP_MARGIN ps or is no worse
+proc repair_hold_by_clock {side} {
+  set steps [dict get {launch {SL L L R} capture {R L L SL}} $side]
   set count 0
-  dict for {name net_name} $drivers {
+  dict for {name net_name} [hold_clock_drivers $side] {
     set inst [[ord::get_db_block] findInst $name]
     set net [[ord::get_db_block] findNet $net_name]
-    if {![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {![dict exists $steps $flavour]} continue
     set floor [expr {min([sink_setup_slack $net], $::env(ECO_SETUP_MARGIN))}]
     set before [hold_shortfall]
-    if {![swap_flavour $inst [dict get {SL L L R} $flavour] "hold, launch clock later"]} continue
+    if {![swap_flavour $inst [dict get $steps $flavour] "hold, $side clock [dict get {launch later capture earlier} $side]"]} continue
     read_routed_parasitics
     if {[hold_shortfall] < $before && [sink_setup_slack $net] >= $floor} {
       incr count
@@ -319,12 +333,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   close $file
   if {$clock + $setup + $hold == 0} break
 }
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set launch [repair_hold_by_launch_clock]
-  set file [open $out/reports/eco_change.rpt a]
-  puts $file "launch clock round $round: $launch clock drivers kept slower"
-  close $file
-  if {$launch == 0} break
+foreach side {launch capture} {
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set kept [repair_hold_by_clock $side]
+    set file [open $out/reports/eco_change.rpt a]
+    puts $file "$side clock round $round: $kept clock drivers kept [dict get {launch slower capture faster} $side]"
+    close $file
+    if {$kept == 0} break
+  }
 }
 eco_report "after the change"
 
