@@ -8,11 +8,12 @@
 # - hold misses at any corner, with ECO_HOLD_MARGIN ps: in each round, the cell of each failing
 #   path with the most setup slack, at least ECO_SETUP_RESERVE ps, becomes RVT, the slowest
 #   flavour;
-# - hold slack under 1 ps left after those rounds: the driver of the launch register's clock net
-#   becomes one flavour slower, and stays so only if the hold shortfall shrinks and the setup
-#   slack through the registers on that net still meets ECO_SETUP_MARGIN ps or is no worse;
-# - hold slack under 1 ps left after that: the driver of the capture register's clock net becomes
-#   one flavour faster, under the same two conditions.
+# - hold slack under 1 ps left after those rounds: each cell of the launch register's clock path,
+#   leaf first and up to ECO_CLOCK_DEPTH cells, becomes one flavour slower, and stays so only if
+#   the hold shortfall shrinks and the setup shortfall at the slow corner does not grow;
+# - hold slack under 1 ps left after that: the capture register takes either other flavour, whose
+#   hold time differs, and each cell of its clock path becomes one flavour faster, under the same
+#   two conditions.
 # A round is repeated while it mends something, at most ECO_ROUNDS times. The figures before and
 # after go to reports/eco_change.rpt, each swap to reports/eco_swaps.rpt.
 source flow/corners.tcl
@@ -230,62 +231,81 @@ proc hold_shortfall {} {
   return $total
 }
 
-# worst setup slack through the registers on a clock net, their clock pins aside
-proc sink_setup_slack {net} {
-  set worst 1e30
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
-      if {[[$pin getMTerm] getName] eq [[$iterm getMTerm] getName]} continue
-      set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
-      if {[string is double -strict $slack]} {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
+# how far setup falls short of ECO_SETUP_MARGIN at the slow corner, summed over the endpoints
+proc setup_shortfall {} {
+  set margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr {$total + $margin - [get_property $path_end slack]}]
   }
-  return $worst
+  return $total
 }
 
-# the clock net drivers of the registers at one side of each hold check left under 1 ps: the
-# launch side's, to be made later, or the capture side's, to be made earlier
-proc hold_clock_drivers {side} {
-  set drivers {}
+# the cells of a register's clock path, leaf first, up to ECO_CLOCK_DEPTH cells towards the root
+proc clock_path_cells {register} {
+  set cells {}
+  set pin [$register findITerm CLK]
+  while {$pin ne "NULL" && [llength $cells] < $::env(ECO_CLOCK_DEPTH)} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend cells $driver
+    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+# the cells at one side of each hold check left under 1 ps, each with the flavours to try: the
+# launch register's clock path, one flavour slower; the capture register itself, in either other
+# flavour, since its hold time differs between them; and its clock path, one flavour faster
+proc hold_side_cells {side} {
+  set cells {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 1 -group_path_count 20 -endpoint_path_count 1] {
     set pin [get_property $path_end [dict get {launch startpoint capture endpoint} $side]]
     set register [sta::sta_to_db_inst [$pin instance]]
-    if {$register eq "NULL"} continue
-    set clock_pin [$register findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] [[$clock_pin getNet] getName]
+    if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
+    set candidates {}
+    if {$side eq "capture" && [regexp {_ASAP7_75t_(SL|L|R)$} [[$register getMaster] getName] -> flavour]} {
+      lappend candidates [$register getName] [lsearch -all -inline -not -exact {L SL R} $flavour]
+    }
+    foreach cell [clock_path_cells $register] {
+      if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$cell getMaster] getName] -> flavour]} {
+        set step [dict get {launch {SL L L R R {}} capture {R L L SL SL {}}} $side $flavour]
+        lappend candidates [$cell getName] $step
+      }
+    }
+    foreach {name flavours} $candidates {
+      if {$flavours ne "" && ![dict exists $cells $name]} {
+        dict set cells $name $flavours
       }
     }
   }
-  return $drivers
+  return $cells
 }
 
-# one flavour step of each such driver, slower at the launch side and faster at the capture side;
-# a step stays only if the hold shortfall shrinks and the setup slack through the registers on
-# that net still meets ECO_SETUP_MARGIN ps or is no worse
-proc repair_hold_by_clock {side} {
-  set steps [dict get {launch {SL L L R} capture {R L L SL}} $side]
+# a flavour stays only if the hold shortfall shrinks and the setup shortfall does not grow
+proc repair_hold_by_side {side} {
   set count 0
-  dict for {name net_name} [hold_clock_drivers $side] {
+  dict for {name flavours} [hold_side_cells $side] {
     set inst [[ord::get_db_block] findInst $name]
-    set net [[ord::get_db_block] findNet $net_name]
-    if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} continue
-    if {![dict exists $steps $flavour]} continue
-    set floor [expr {min([sink_setup_slack $net], $::env(ECO_SETUP_MARGIN))}]
-    set before [hold_shortfall]
-    if {![swap_flavour $inst [dict get $steps $flavour] "hold, $side clock [dict get {launch later capture earlier} $side]"]} continue
-    read_routed_parasitics
-    if {[hold_shortfall] < $before && [sink_setup_slack $net] >= $floor} {
-      incr count
-    } else {
-      swap_flavour $inst $flavour "hold, undone"
+    set from [regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
+    foreach flavour $flavours {
+      set hold_before [hold_shortfall]
+      set setup_before [setup_shortfall]
+      if {![swap_flavour $inst $flavour "hold, $side side"]} continue
+      read_routed_parasitics
+      if {[hold_shortfall] < $hold_before && [setup_shortfall] <= $setup_before} {
+        incr count
+        break
+      }
+      swap_flavour $inst $from "hold, undone"
       read_routed_parasitics
     }
   }
@@ -335,9 +355,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 foreach side {launch capture} {
   for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    set kept [repair_hold_by_clock $side]
+    set kept [repair_hold_by_side $side]
     set file [open $out/reports/eco_change.rpt a]
-    puts $file "$side clock round $round: $kept clock drivers kept [dict get {launch slower capture faster} $side]"
+    puts $file "$side side round $round: $kept cells kept in another flavour"
     close $file
     if {$kept == 0} break
   }

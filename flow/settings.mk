@@ -11,14 +11,16 @@ DRT_KEEP_VIOLATIONS = 0
 # engineering change on the routed database (flow/eco.tcl), where a level sets ECO_ROUNDS: cells are
 # swapped for their twins of another threshold flavour, which keep every wire. Clock pins over
 # ECO_CLOCK_SLEW ps at the typical corner, setup and hold with these margins in ps, a setup reserve
-# kept where a cell is slowed for hold, and a ceiling on the SLVT share in percent. The final stage
-# then starts from FINAL_FROM.
+# kept where a cell is slowed for hold, a ceiling on the SLVT share in percent, and how many cells of
+# a register's clock path, from the leaf up, a hold step may swap. The final stage then starts from
+# FINAL_FROM.
 ECO_ROUNDS = 0
 ECO_CLOCK_SLEW = 50
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 8
 ECO_SETUP_RESERVE = 20
 ECO_SLVT_SHARE = 25
+ECO_CLOCK_DEPTH = 6
 FINAL_FROM = $(if $(filter 0,$(ECO_ROUNDS)),detail_route,eco)
 
 # libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages
