@@ -290,3 +290,23 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0 after 5 passes, 40 min on 12 threads, 19.7 GB peak
      - on a new machine, tile and top from an empty folder (the tile's figures equal its earlier build's); 23,505 logic cells, SLVT 7.3% (5.2% before the change stage); IR 1.58% VDD, 1.39% VSS; port-register skew 21.5 ps against 46.4; power 93.3 mW at TT; SIGNOFF FAIL on record (power figure of run 3), slack open (hold at FF, 2 endpoints); tile SIGNOFF PASS; make checks: flat hold -2.6 ps at FF, all else passes
+   * - Top, run 5, from an empty build folder
+     - 87ae547
+     - top
+     - sign-off
+     - +7.8 (-52.2 routed before the change stage, -8.5 on the global routes)
+     - 0.0
+     - -1.55
+     - 0
+     - 0 after 5 passes, 42 min on 12 threads, 19.6 GB peak
+     - by ``make signoff`` with the tile (SIGNOFF PASS sdm_tile, same figures); 23,367 logic cells, SLVT 7.6%; power 93.2 mW; SIGNOFF FAIL on hold at FF (4 scan hops); make checks: flat hold -1.5 ps at FF, all else passes
+   * - Top, run 5, change stage of b943748
+     - b943748
+     - top
+     - sign-off
+     - +7.8
+     - 0.0
+     - +0.4
+     - 0
+     - 0
+     - the clock-path steps on run 5's routed database: 26 launch-side and 16 capture-side swaps, SLVT 7.5%; IR 1.58% VDD, 1.36% VSS; port-register skew 24.8 ps against 46.4; power 93.2 mW; SIGNOFF PASS gondola_sdm, 29 checks

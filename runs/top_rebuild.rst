@@ -685,3 +685,117 @@ the checks ran: scan shift 20 of 20 chains at the top and 2 of 2 in the
 tile, the four-state reset 6 of 6, the layout checks of both levels
 (channels, outline, SLVT share, pin sides, orientation) and the clock
 spread pass; flat timing fails func at FF on the two hops above.
+
+Run 5 and the clock-path steps
+------------------------------
+
+Run 5 was built on a new machine from an empty build folder at commit
+87ae547, by ``make signoff``: the tile, its sign-off, the top, its
+sign-off and ``make checks``. The tile gave the same figures again and
+``SIGNOFF PASS sdm_tile``. The top's global route differs once more
+from the earlier machines' (23,367 logic cells, setup -8.5 ps on
+``core_rst_n`` in the flow, hold +7.6 ps at FF, no overflow). Detailed
+routing ended with no violation after five passes (6,090, 1,112, 629,
+10, 0) in 42 minutes on 12 threads, at 19.6 GB peak.
+
+The change stage of 87ae547 stepped only the driver of each leaf net.
+It took the routed top from -52.2 ps setup and -11.0 ps hold at FF to
+-13.7 ps (the flow's own bound on ``core_rst_n``) and -2.0 ps, and its
+new capture step found every capture leaf already in SLVT. Sign-off
+failed on hold alone::
+
+    FAIL  slack        40 of 42 items passed, 57 s
+            fail hold/func/FF: -0.001549 ns (at least 0), u_lane_0.sample[19]$_DFF_P_/QN to ram_we_0$_SDFF_PN0_/SI; 4 of 12051 endpoints miss, by 0.003975 ns in all
+    SIGNOFF FAIL gondola_sdm (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four misses are scan hops again. On the worst, the launch leaf was
+already RVT, five RVT hold buffers sat on the data path, and the
+capture register hung from an SLVT pad 85 ps after the launch. Trying
+single swaps on that path showed where the time was: one of the three
+LVT pads ahead of lane 0's sample gate in RVT gave +0.3 ps, and the
+capture register in LVT gave +0.4 ps, because its scan input's hold
+time is 1.6 ps below the RVT flop's. The change stage had turned the
+pads back, since the west inputs' hold paths into the same registers
+sit inside the 8 ps repair margin, and had never tried the capture
+register's own flavour.
+
+Commit b943748 walks each miss's clock paths up to six cells from the
+leaf: the launch path one flavour slower, the capture register in
+either other flavour and its clock path one flavour faster. A swap
+stays only if the hold shortfall shrinks and the setup shortfall at SS
+does not grow, which replaces the guard on the leaf's own registers.
+Run on run 5's routed database (``make views gds``, then ``signoff
+run --record``), it kept 26 swaps on launch paths and 16 on the capture
+side, and sign-off passed::
+
+    PASS  slack        42 of 42 items passed, 61 s
+    SIGNOFF PASS gondola_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 4
+     - Run 5, change stage of 87ae547
+     - Run 5, change stage of b943748
+   * - Setup at SS (sign-off)
+     - +6.6 ps
+     - +7.8 ps
+     - +7.8 ps
+   * - Hold at FF (sign-off)
+     - -2.55 ps, 2 endpoints
+     - -1.55 ps, 4 endpoints
+     - +0.4 ps
+   * - Hold at FF (flow, after the change stage)
+     - -2.8 ps
+     - -2.0 ps
+     - +0.4 ps
+   * - SLVT share after the change stage
+     - 7.3%
+     - 7.6%
+     - 7.5%
+   * - Port-register skew, ``core_clk``, worst corner, against 46.4 ps
+     - 22.1 ps
+     - 24.8 ps
+     - 24.8 ps (23.5 ps at SS)
+   * - Static IR drop, VDD and VSS
+     - 1.58%, 1.39%
+     - 1.58% (the worst rail)
+     - 1.58%, 1.36%
+   * - Power at TT under the workload
+     - 93.3 mW
+     - 93.2 mW
+     - 93.2 mW
+   * - Clock-pin slew at TT, and electrical
+     - pass, pass (slew figure not kept)
+     - 25.1 ps, pass
+     - 25.1 ps, pass
+   * - Clock spread of the top's registers (``make checks``): all, widest group, port registers
+     - 47.8, 38.2, 21.5 ps
+     - 42.6, 39.0, 23.7 ps
+     - 42.7, 39.0, 23.5 ps
+   * - Channels between hard blocks (``make checks``)
+     - largest 12.000 um
+     - largest 12.000 um
+     - largest 12.000 um, 28 pairs
+   * - Outline
+     - 172.186 x 807.300 um
+     - unchanged
+     - unchanged
+   * - Flat timing (``make checks``)
+     - hold -2.6 ps at FF
+     - hold -1.5 ps at FF
+     - passes: func setup +7.8 ps SS, hold +0.4 ps FF; shift hold +0.6 ps FF
+
+``make checks`` on the first change stage's database passed everything
+but flat timing, which missed ``func`` hold at FF by 1.5 ps on the same
+hops. On the second it passed in full: scan shift through 20 of 20 chains
+at the top and 2 of 2 in the tile, the four-state reset 6 of 6, the
+layout checks of both levels (SLVT 7.53% at the top, 10.30% in the
+tile) and the clock spread. The flow's view of hold includes paths
+from ``scan_en``, which
+both sign-off modes hold constant, so some of the capture-side swaps
+(lane 7's sample registers and gate) mend paths that sign-off never
+times. They are guarded like the rest and were left in. The hold margin
+at FF is thin (0.4 ps), and the change stage cannot add a buffer
+without routing.
