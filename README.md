@@ -2,60 +2,52 @@
 
 GONDOLA-SDM is a four-dimensional dual-polarization soft demapper for an 800G coherent DSP, built on ASAP7 for a 1.078 GHz core clock. Every core cycle it takes eight 4D symbols (four 8-bit samples each) from carrier recovery on its west edge and returns seven 6-bit LLRs per symbol to the FEC deinterleaver on its east edge, 9 cycles later and with no stall. Each lane has a 256x256 candidate table, and a 32x46 register file holds the inverse noise variances and LLR scale of each pilot slot. A 32-bit AHB-Lite slave on the 400 MHz fabric clock loads them. The design has two levels: the top `gondola_sdm`, and the demap tile `sdm_tile`, hardened once and placed eight times.
 
-<img src="runs/top_rebuild_final.png" alt="routed top level" height="400">
+<img src="runs/top_run5_final.png" alt="routed top level" height="400">
 
-The routed top of the closing build (`flow/picture.py`, run record Top rebuild after freeze, run 3): the eight candidate tables packed in the west column, the eight tiles beside them 11.83 um apart, each lane's feeder and table registers (red) in the 12 um channel between, and in the east column the AHB slave (purple) at mid-height and the east output registers (pink). The tile's routed picture is `runs/tile_final.png`.
+The routed top of run 5 (`flow/picture.py`, run record Top rebuild after freeze, Run 5 and the clock-path steps): the eight candidate tables packed in the west column, the eight tiles beside them 11.83 um apart, each lane's feeder and table registers (red) in the 12 um channel between, and in the east column the AHB slave (purple) at mid-height and the east output registers (pink). The tile's routed picture is `runs/tile_final.png`.
 
 ## Targets and results
 
-The tile is signed off. The top is not: its closing build (run 4, built from an empty build folder) routes without violations and passes every sign-off check but two, hold at FF on two scan hops (2.55 ps) and the record of its power figure, which is still run 3's. Release 1.0 has not been declared. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated. The top's figures come from run 4, built and judged by sign-off at commit b5a0daf (flow of 907836c); the tile's come from its own run, rebuilt at the same commit with the same figures.
+Both levels are signed off. The tile and the top were built from an empty build folder at commit 87ae547 (run 5), and the top's change stage, final stage, views and GDS were rebuilt by make at commit b943748, whose flow differs from 87ae547 only in that stage. On those databases `signoff run` gives `SIGNOFF PASS sdm_tile` and `SIGNOFF PASS gondola_sdm`, and `make checks` passes on both levels. Release 1.0 has not been declared yet: it needs one clean `make signoff` of its commit from an empty build folder. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated, and come from run 5 with the change stage of b943748.
 
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (28 checks passed), on the tile rebuilt from an empty build folder | sign-off at b5a0daf; Tile back-end, c51970e (flow) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL gondola_sdm**: 28 checks pass (DRC, LVS, IR, electrical, clocks, gatesim, mutants, levels among them); slack open (hold at FF, pending); record fails on the power figure recorded from run 3 (now pending) | Top rebuild after freeze, run 4, `runs/gondola_sdm_signoff_run4.txt` |
-| Setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | Tile back-end |
-| Setup, top | 927.5 ps and 2.5 ns at SS | +6.6 ps at SS (sign-off); -57.8 ps routed before the change stage, -13.1 ps on the global routes (flow) | Top rebuild after freeze, run 4 |
-| Hold | at every corner | tile +7.4 ps at FF; top -2.55 ps at FF on 2 of 12,051 endpoints (sign-off, open) | Tile back-end; Top rebuild after freeze, run 4 |
-| Flat timing across the hierarchy | met at SS and FF | top with tiles flattened: func setup +6.6 ps at SS, hold -2.6 ps at FF on the same two scan hops (fail); shift passes | Top rebuild after freeze, run 4, own check |
-| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 20.5 ps (sign-off) | Tile back-end; Top rebuild after freeze, run 3 |
-| Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | 21.5 ps, 38.2 ps, 47.8 ps on the routed top; sign-off's port-register skew 21.5 ps at SS and 22.1 ps at FF against 46.4 ps | `make checks`; Top rebuild after freeze, run 4 |
-| Throughput | 8 symbols per cycle | 8, on the RTL and at gate level on the final netlists | sign-off bench and gatesim, run 3 |
-| Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.23%; top 1.58% on VDD and 1.39% on VSS (sign-off, pass) | Tile back-end; Top rebuild after freeze, run 4 |
-| Power | | tile 4.73 mW at TT under the workload; top 93.3 mW at TT under the workload (sign-off) | Tile back-end; Top rebuild after freeze, run 4 |
-| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | Tile back-end |
-| Top's own size | about 14,000 cells | 14,764 at synthesis, 23,505 logic cells routed | Top rebuild after freeze, run 4 |
-| Placed cells in all | about 230,000 | 342,961 logic cells (8 x 39,932 + 23,505), 49% over, because the tile's 16 weighted-term multipliers alone take about 23,000 cells at any candidate count (specification, Sizes) | Tile back-end; Top rebuild after freeze, run 4 |
-| Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | Tile back-end |
-| Top outline | about 4:1, at most 153,743 um2 | 172.186 x 807.300 um, 139,006 um2 (4.69:1) | Top rebuild after freeze |
-| Channels | at most 12 um | 28 facing pairs of hard blocks, largest 12.000 um (own layout check, routed top) | Top rebuild after freeze, run 3 |
-| SLVT share | at most 32% at each level | tile 10.3%; top 7.3% (5.2% before the change stage) | Tile back-end; Top rebuild after freeze, run 4 |
+| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (27 checks passed, record written) | run 5, 87ae547; `runs/sdm_tile_signoff_run5.txt` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS gondola_sdm** (29 checks passed, record written) | run 5, change stage of b943748; `runs/gondola_sdm_signoff_run5b.txt` |
+| Setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | run 5 |
+| Setup, top | 927.5 ps and 2.5 ns at SS | +7.8 ps at SS (sign-off); -52.2 ps routed before the change stage, -8.5 ps on the global routes (flow) | run 5, b943748 |
+| Hold | at every corner | tile +7.4 ps at FF; top +0.4 ps at FF (sign-off) | run 5, b943748 |
+| Flat timing across the hierarchy | met at SS and FF | top with tiles flattened: func setup +7.8 ps at SS, hold +0.4 ps at FF; shift hold +0.6 ps at FF; every mode and corner passes | run 5, b943748, `make checks` |
+| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 25.1 ps (sign-off) | run 5, b943748 |
+| Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | 23.5 ps, 39.0 ps, 42.7 ps on the routed top; sign-off's port-register skew 23.5 ps at SS and 24.8 ps at FF against 46.4 ps | run 5, b943748, `make checks` |
+| Throughput | 8 symbols per cycle | 8, on the RTL and at gate level on the final netlists | sign-off bench and gatesim, run 5 |
+| Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench, run 5 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.20%; top 1.58% on VDD and 1.36% on VSS (sign-off) | run 5, b943748 |
+| Power | | tile 4.73 mW at TT under the workload; top 93.2 mW at TT under the workload (sign-off) | run 5, b943748 |
+| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | run 5 |
+| Top's own size | about 14,000 cells | 14,764 at synthesis, 23,367 logic cells routed | run 5 |
+| Placed cells in all | about 230,000 | 342,823 logic cells (8 x 39,932 + 23,367), 49% over, because the tile's 16 weighted-term multipliers alone take about 23,000 cells at any candidate count (specification, Sizes) | run 5 |
+| Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | run 5 |
+| Top outline | about 4:1, at most 153,743 um2 | 172.186 x 807.300 um, 139,006 um2 (4.69:1) | run 5 |
+| Channels | at most 12 um | 28 facing pairs of hard blocks, largest 12.000 um (own layout check, routed top) | run 5, b943748, `make checks` |
+| SLVT share | at most 32% at each level | tile 10.30%; top 7.53% (5.1% before the change stage) | run 5, b943748, `make checks` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 97.9% and 98.2% | sign-off coverage |
 
 ## Status
-
-The tile is signed off: `signoff run signoff/sdm_tile.toml` ends in `SIGNOFF PASS sdm_tile` on its routed layout, last at commit b5a0daf on a tile rebuilt from an empty build folder, whose figures equal its earlier build's, and its own checks pass.
-
-The top is not signed off. Its closing build (run 4, from an empty build folder at b5a0daf) takes each cause of run 3's misses out: the core's M5 straps at 2.7 um bring the static drop to 1.58% and 1.39%, the flow bounds the reset's path into the tiles so that flat setup passes, and the change stage's launch-clock step took FF hold from -11.8 to -2.8 ps in the flow. It routed without a violation in 40 minutes, and sign-off passes 28 checks on it, DRC, LVS, IR, electrical, clocks, setup, the bench, gate-level simulation and the mutant bars among them. Two items remain open, each with its cause in the run record and in `signoff/pending`:
-
-- Hold at FF, -2.55 ps on two scan hops from the capture registers behind the table port's capture clock gate to lane registers on the free tree (3.7 ps in all); flat timing fails on the same two hops (-2.6 ps). The launch leaf is already the slowest flavour and the data path holds five hold buffers.
-- The record check: the power figure in `runs/signoff.csv` is run 3's (97.9 mW), and run 4 reads 93.3 mW; the record is renewed by the next full sign-off run with `--record`.
 
 Closed:
 - The specification, the interface, the plan review (R1 to R15) and three reviews of the changes after freeze (R16 to R37), and the integration notes, in `doc/`.
 - The reference model, the standard tables and the committed test inputs with their generator.
 - The RTL of both levels at full size, frozen, with the changes after freeze listed with their causes.
 - The testbench, 11 runs at the top, including a run in `test_mode` and one of the NOISE guard, passing on the RTL and at gate level on the final netlists; the mutant bars of both levels, with the survivors listed below.
-- The tile: routed with no violation, GDS, LEF and Liberty, SIGNOFF PASS.
-- The top's layout checks (channels, outline, SLVT share, pin sides, table orientation), scan shift through all 20 chains, the four-state reset simulation and the clock-spread targets, on the routed top of run 4.
-- The top's static IR drop (1.58% and 1.39% against 2.0%) and the flat setup into the tiles, run 4.
+- Both levels signed off (run 5, with the change stage of b943748): routed with no violation, GDS, LEF and Liberty, `SIGNOFF PASS` at each level, and the project's own checks on both: scan shift through all 20 chains of the top and both of the tile, the four-state reset simulation, the layout checks (channels, outline, SLVT share, pin sides, table orientation), the clock-spread targets and flat timing in every mode and corner.
 - The project's own checks, each seen to fail on a damaged input.
 
 Open:
-- The top's two open items above. The next step is a capture-side step in the change stage (the capture leaf one flavour faster where setup allows) or a stitching order that keeps each clock gate's registers together, then a full sign-off run with `--record` and `make checks`.
+- Release 1.0 has not been declared. A clean `make signoff` of b943748 from an empty build folder was started for it; its result and `make handoff` on its databases decide the release.
+- The top's hold margin at FF is 0.4 ps. The change stage swaps threshold flavours only and adds no buffer, so the next margin must come from the tree or the scan stitching (run record Top rebuild after freeze, Run 5 and the clock-path steps).
 - Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports (specification, Mutants). Both survived a repeated mutant run at commit 8d37437.
-- Release 1.0 has not been declared: it needs one clean `make signoff` that passes at both levels, and `make handoff` on its databases.
+- The flow scripts have not had a pass for the comment style; a comment change reruns every stage whose script it touches, so it waits for the next rebuild.
 
 Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The README is at the commit that changed it last.
 
