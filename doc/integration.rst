@@ -9,15 +9,13 @@ verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
 Release 1.0 has not been declared. These notes describe the hand-off
-views as they were last written, from the final databases of two runs:
-the tile's from run Tile back-end (flow of c51970e), which is signed
-off, and the top's from the closing build of the top (run record Top
-rebuild after freeze, run 3), which is not: its sign-off fails on hold
-at FF by 2.9 ps on four scan hops and on static IR drop (2.12% against
-2.0%). The views were written and read back with ``make handoff`` on
-those databases. Every figure below names the run it comes from.
-Figures that rest on the memories' typical-only views are estimates and
-are marked so.
+views written and read back by ``make handoff`` at commit b943748 on
+the final databases of run 5 (run record Top rebuild after freeze, Run
+5 and the clock-path steps), on which both levels are signed off:
+``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``. Every
+figure below comes from run 5 unless it names another run. Figures
+that rest on the memories' typical-only views are estimates and are
+marked so.
 
 Hand-off views
 --------------
@@ -63,18 +61,16 @@ The constraints of each mode are the committed SDC as sign-off reads
 it, written out by OpenSTA on the final netlist so that they need
 nothing else. The port budgets refer to one register clock pin whose
 arrival lies nearest the mean clock arrival at every corner
-(``east_llr[116]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_ahb_slave.capture_buffer[238]$_DFF_P_/CLK`` for ``hclk`` in the
-``func`` mode of the top). A timing view has no registers to refer to,
+(``east_llr[12]$_DFF_P_/CLK`` for ``core_clk`` and
+``run$_SDFFE_PN0P_/CLK`` for ``hclk`` in the ``func`` mode of the top). A timing view has no registers to refer to,
 so its constraints move each budget by the mean arrival of that corner
 and leave out the exceptions on inner cells.
 
 Outline and pins
 ----------------
 
-The outline and pins are those of run 3 of the top and of run Tile
-back-end, as the hand-off LEF gives them. The top's pin map is the one
-of its previous layout, on a narrower outline.
+The outline and pins are those of run 5 of both levels, as the
+hand-off LEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -163,20 +159,19 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 676.8 ps, 445.7 ps
-     - 7.96 fF, 8.95 fF
+     - 690.0 ps, 455.2 ps
+     - 8.05 fF, 9.04 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 386.6 ps, 258.2 ps
-     - 5.56 fF, 6.06 fF
+     - 385.3 ps, 257.1 ps
+     - 5.60 fF, 6.09 fF
 
 The mean arrivals are those of the port registers, from the clock pin
-in the ``func`` mode, as sign-off measures them in run 3, and the pin
+in the ``func`` mode, as sign-off measures them in run 5, and the pin
 capacitances those of the hand-off Liberty. The top's registers are
-clocked within 61.2 ps of each other at SS (``make clock_spread``,
-run 3). The port budgets count from the mean arrival, so the chip's
+clocked within 42.7 ps of each other at SS (``make checks``, run 5). The port budgets count from the mean arrival, so the chip's
 registers that launch and capture at the block's ports must be clocked
 at that mean.
 
@@ -199,8 +194,8 @@ driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
 ports. The slack is the block's own part, read back on the hand-off
 netlist with its SPEF and ``func`` constraints (``make handoff`` on
-run 3), and agrees with the top's sign-off (setup +5.8 ps at SS, hold
--2.9 ps at FF on internal scan hops, run 3).
+run 5), and agrees with the top's sign-off (setup +7.8 ps at SS, hold
++0.4 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -213,45 +208,45 @@ run 3), and agrees with the top's sign-off (setup +5.8 ps at SS, hold
    * - ``west_sym``
      - ``core_clk``
      - 370 ps
-     - 106.4 ps
-     - 7.7 ps
+     - 91.6 ps
+     - 11.1 ps
    * - ``west_valid``
      - ``core_clk``
      - 370 ps
-     - 46.0 ps
-     - 4.9 ps
+     - 62.4 ps
+     - 18.0 ps
    * - ``west_slot``
      - ``core_clk``
      - 370 ps
-     - 189.8 ps
-     - 19.4 ps
+     - 166.0 ps
+     - 21.8 ps
    * - ``east_llr``, ``east_valid``
      - ``core_clk``
      - 465 ps
-     - 192.5 ps
-     - 46.8 ps
+     - 150.1 ps
+     - 56.6 ps
    * - AHB inputs, ``hresetn``
      - ``hclk``
      - 1.25 ns
-     - 483.2 ps
-     - 78.5 ps
+     - 504.4 ps
+     - 76.8 ps
    * - AHB outputs
      - ``hclk``
      - 1.25 ns
-     - 154.4 ps
-     - 199.8 ps
+     - 101.4 ps
+     - 195.4 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``, bit 19 ``hclk``
      - 100 ps in ``func``, 2 ns in ``shift``
-     - 200.8 ps
-     - 3.8 ps
+     - 228.0 ps
+     - 7.8 ps
 
 The timing views carry no on-chip variation inside their arcs. Against
 their own constraints in a one-instance wrapper, the top's inputs read
-66 to 101 ps more setup slack and 37 to 58 ps more hold slack than the
-netlist with its SPEF, and its outputs 23 to 42 ps less setup slack
-(run 3). ``core_rst_n``, which only a maximum delay bounds, reads 251
-to 353 ps more.
+63 to 105 ps more setup slack at SS and 35 to 63 ps more hold slack at
+FF than the netlist with its SPEF, and its outputs 20 to 44 ps less
+setup slack at SS. ``core_rst_n``, which only a maximum delay bounds,
+reads 266 to 385 ps more.
 The tile's view differs by up to 36 ps in the same directions (run
 Hand-off views). The views therefore serve planning and early timing,
 and the block's ports must be signed off on the netlist and SPEF or
@@ -266,8 +261,7 @@ cycle. A symbol group taken by the west input register at edge 0 is
 taken by the east output register at edge 9, so the latency is 9 core
 cycles for every symbol (specification, section Pipeline). The
 sign-off bench measured 8 symbols per cycle and 9 cycles with no spread
-on both levels' final netlists (run Tile back-end and run 3 of the
-top).
+on both levels' final netlists.
 
 Loading the tables
 ------------------
@@ -299,7 +293,7 @@ at 0.
 Power and IR drop
 -----------------
 
-The block draws 97.9 mW at TT under the workload (sign-off of run 3).
+The block draws 93.2 mW at TT under the workload (sign-off).
 The workload is the bench's sustained traffic over the standard tables:
 ``west_valid`` is 1 in every core cycle for 4,000 cycles, from 11,820.5
 to 15,530.5 ns, with random
@@ -313,8 +307,8 @@ without cell delays, so glitch power is left out.
      - Power at TT
      - Source
    * - Tiles, eight
-     - 42.7 mW, 5.34 mW each
-     - The tile's sign-off under the same workload (run Tile back-end)
+     - 37.9 mW, 4.73 mW each
+     - The tile's sign-off under the same workload
    * - Candidate tables, eight
      - 40 mW, 5 mW each, estimate
      - About 3.0 mW each from the typical-only Liberty at 1.078 GHz,
@@ -324,16 +318,15 @@ without cell delays, so glitch power is left out.
      - Its typical-only Liberty (specification, section Power grid and
        IR drop)
    * - Top's own cells and wires
-     - About 11 mW
-     - The rest of the 97.9 mW
+     - 10.6 mW
+     - The rest of the 93.2 mW, of which 7.0 mW is the clock network
 
 The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
-points to the tile and memory pins. The tile drops 0.23% with ideal
-supplies on its M6 pins (sign-off of run Tile back-end). The top drops
-2.12% on ``VDD`` and 2.09% on ``VSS`` (sign-off of run 3), over its
-2.0% share, with each tile at its own 5.34 mW and the memories at the
-estimates above. The top was fed on its M9 straps in sixteen rows 50 um
+points to the tile and memory pins. The tile drops 0.20% with ideal
+supplies on its M6 pins. The top drops 1.58% on
+``VDD`` and 1.36% on ``VSS`` in sign-off, within its 2.0% share, with
+each tile at its own 4.73 mW and the memories at the estimates above. The top was fed on its M9 straps in sixteen rows 50 um
 apart from y = 26.08 um to 776.08 um, ``VDD`` at 64 points
 (x = 14.28, 62.28, 110.28 and 166.28 um) and ``VSS`` at 48 points
 (x = 35.08, 91.08 and 139.08 um). The figures hold only where the chip
@@ -349,8 +342,7 @@ are 1. ``test_mode`` holds every clock gate open and bypasses the
 reset synchronizers, so that the synchronized core resets follow
 ``core_rst_n``. The four flops of the reset synchronizers are not
 scanned. The lengths are those of the project's scan shift check on
-the final netlists (run Tile back-end and run 3 of the top), which
-passes through all 20 chains. The netlists hold 1,533 scan flops in
+the final netlists, which passes through all 20 chains. The netlists hold 1,533 scan flops in
 the tile and 4,299 in the top.
 
 .. list-table::
@@ -399,13 +391,11 @@ and its layout must be merged into the GDS.
 What the release leaves open
 ----------------------------
 
-- The top is not signed off. Hold misses at FF by 2.9 ps on four scan
-  hops between leaves that the padded clock tree spreads at FF, and the
-  static IR drop is 2.12% on VDD and 2.09% on VSS against the top's
-  2.0%, in the channel at mid-height (run 3).
-- Flat timing across the hierarchy misses ``func`` setup at SS by
-  10.6 ps from ``core_reset_n`` into tile 0's stage clock gates, which
-  the tile's timing view passes in sign-off (run 3).
+- Release 1.0 waits for one clean ``make signoff`` of its commit from
+  an empty build folder.
+- The top's hold slack at FF is 0.4 ps, on scan hops between clock
+  branches, and its setup slack at SS 7.8 ps. A port's own margin is
+  in the table under Port budgets.
 - The memories' timing, power and IR-drop share are estimates, and their
   layout is missing.
 - The timing views carry no on-chip variation inside their arcs (Port
@@ -415,7 +405,7 @@ What the release leaves open
   arc, because the slave does not read it (interface, section AHB-Lite
   slave ports).
 - There is one extraction corner.
-- DRC ran on a fifth of the top's windows, and the kit has no LVS deck,
+- DRC ran on 292 of the top's 1,458 windows, and the kit has no LVS deck,
   so the layout's metal and vias were traced to the cells' pins only.
 - The tables can be changed only while the block is stopped (RUN = 0
   and IDLE = 1). A table command holds the AHB bus until the core has
