@@ -232,3 +232,24 @@ Not checked or weak
   over the three corners, where sign-off chooses one at each corner.
 - The power and IR-drop figures of the integration notes are taken from
   the sign-off records and were not run again.
+
+Views of run 5
+--------------
+
+``make handoff`` ran again at commit b943748 (tree clean) on the final
+databases of run 5, on which both levels pass sign-off. It took about
+nine minutes and ended in ``handoff readback: 56 passed, 0 failed``::
+
+    info  manifest: commit b943748f3559, tree clean
+    ok    gondola_sdm LEF: CLASS BLOCK, SIZE 172.186 x 807.300 um, ORIGIN 0.000 0.000
+    ok    gondola_sdm GDS: cell gondola_sdm outline 172.186 x 807.300 um from (0.000, 0.000), LEF SIZE 172.186 x 807.300
+    info  gondola_sdm netlist, SPEF and func SDC at SS: setup 7.8 ps, hold 21.7 ps, 0 unconstrained endpoints, 231 drivers without parasitics
+    info  gondola_sdm netlist, SPEF and func SDC at FF: setup 258.7 ps, hold 0.4 ps, 0 unconstrained endpoints, 231 drivers without parasitics
+
+The netlists with their SPEF read sign-off's slack again: the tile
++26.3 ps setup at SS and +7.4 ps hold at FF, the top +7.8 ps and
++0.4 ps. The mean arrivals that the top's views move the budgets by
+are 690.0 ps (``core_clk``) and 385.3 ps (``hclk``) at SS in ``func``,
+and 455.2 ps and 257.1 ps at FF. The views' slack by port is in the
+integration notes, section Port budgets. The damaged-view case was not
+repeated on these views.
