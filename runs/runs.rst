@@ -310,3 +310,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - the clock-path steps on run 5's routed database: 26 launch-side and 16 capture-side swaps, SLVT 7.5%; IR 1.58% VDD, 1.36% VSS; port-register skew 24.8 ps against 46.4; power 93.2 mW; SIGNOFF PASS gondola_sdm, 29 checks
+   * - Top, release run
+     - b943748
+     - top
+     - change stage, killed
+     - \- (-90.4 routed before the change stage, -7.4 on the global routes)
+     - \-
+     - -14.5 before the change stage
+     - 0
+     - 0 after 9 passes, 46 min on 12 threads, 19.8 GB peak
+     - ``make signoff`` from an empty folder: tile SIGNOFF PASS (same figures); top global route differs from run 5's (23,343 logic cells) from identical tree-stage reports; the change stage was killed by the kernel at 49 GB after two capture-side rounds, since each tried swap reads the routed SPEF again; no sign-off verdict of the top

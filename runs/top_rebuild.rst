@@ -799,3 +799,33 @@ both sign-off modes hold constant, so some of the capture-side swaps
 times. They are guarded like the rest and were left in. The hold margin
 at FF is thin (0.4 ps), and the change stage cannot add a buffer
 without routing.
+
+Release run at b943748
+----------------------
+
+``make signoff`` was started from a clean clone of b943748 with an
+empty build folder, as the release run. The tile passed sign-off again
+with the same figures. The top's reports equal run 5's up to the tree
+stage, but its global route came out different (23,343 logic cells,
+setup -7.4 ps in the flow, against 23,367 and -8.5 ps), so the global
+routing stage does not repeat on one machine at a fixed thread count.
+Detailed routing ended with no violation after nine passes (6,333 to
+0) in 46 minutes, at 19.8 GB peak. The routed top read -90.4 ps setup
+at SS and -14.5 ps hold at FF before the change stage, and -7.4 ps
+hold at SS.
+
+The change stage ran its data rounds, one launch-side round (11
+swaps kept) and two capture-side rounds (24 and 19 kept), and was then
+killed by the kernel::
+
+    Out of memory: Killed process 436 (openroad.bin) total-vm:49430536kB, anon-rss:48964644kB
+
+Every swap that the clock-path steps try reads the routed SPEF again at
+three corners, and the memory of the earlier reads is not returned.
+Run 5's change stage tried fewer swaps and finished. Without an
+``eco.odb`` the run went on to the top's sign-off, which stopped on
+the missing final database, and the run was ended there. The release
+run therefore failed in the flow, and no sign-off verdict of the top
+exists for it. The clock-path steps need parasitics that are kept
+across a swap, or a bound on the swaps tried, before the release run
+is repeated.

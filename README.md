@@ -44,7 +44,8 @@ Closed:
 - The project's own checks, each seen to fail on a damaged input.
 
 Open:
-- Release 1.0 has not been declared. A clean `make signoff` of b943748 from an empty build folder was started for it; its result and `make handoff` on its databases decide the release.
+- Release 1.0 has not been declared. Its clean run, `make signoff` of b943748 from an empty build folder, failed in the flow: the tile passed sign-off again, but the top's global route came out different from run 5's, and the change stage was killed by the kernel at 49 GB after two capture-side rounds, because each swap that the clock-path steps try reads the routed SPEF again and the memory is not returned (run record Top rebuild after freeze, Release run at b943748). The stage needs parasitics kept across a swap, or a bound on the swaps tried, before the release run is repeated.
+- The top's global-route stage does not repeat on one machine at a fixed thread count (run 5 and the release run agree up to the tree stage and part at global routing), so a rebuild of the top is a new sample of its timing, not a replay of run 5.
 - The top's hold margin at FF is 0.4 ps. The change stage swaps threshold flavours only and adds no buffer, so the next margin must come from the tree or the scan stitching (run record Top rebuild after freeze, Run 5 and the clock-path steps).
 - Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports (specification, Mutants). Both survived a repeated mutant run at commit 8d37437.
 - The flow scripts have not had a pass for the comment style; a comment change reruns every stage whose script it touches, so it waits for the next rebuild.
