@@ -8,7 +8,7 @@ The routed top of run 5 (`flow/picture.py`, run record Top rebuild after freeze,
 
 ## Targets and results
 
-Both levels are signed off. The tile and the top were built from an empty build folder at commit 87ae547 (run 5), and the top's change stage, final stage, views and GDS were rebuilt by make at commit b943748, whose flow differs from 87ae547 only in that stage. On those databases `signoff run` gives `SIGNOFF PASS sdm_tile` and `SIGNOFF PASS gondola_sdm`, and `make checks` passes on both levels. Release 1.0 has not been declared: its clean `make signoff` from an empty build folder failed in the top's change stage (see Status). The figures in this README are from commit 730dcc4's records. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated, and come from run 5 with the change stage of b943748.
+Both levels are signed off. The tile and the top were built from an empty build folder at commit 87ae547 (run 5), and the top's change stage, final stage, views and GDS were rebuilt by make at commit b943748, whose flow differs from 87ae547 only in that stage. On those databases `signoff run` gives `SIGNOFF PASS sdm_tile` and `SIGNOFF PASS gondola_sdm`, and `make checks` passes on both levels. Release 1.0 has not been declared: its clean `make signoff` from an empty build folder failed in the top's change stage (see Status). Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated, and come from run 5 with the change stage of b943748.
 
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
