@@ -1,10 +1,7 @@
-# The tree builder puts every macro and every clock gate on a macro tree of its own, balanced
-# against the blocks' insertion delays, which left the top's gated and free registers 250 ps
-# apart. The macros' clock pins are therefore taken off the clock nets before the tree is built,
-# so that it holds registers and clock gates alone, and hung on it afterwards, each through a
-# buffer of its own from the nearby net of the tree that arrives closest to the wanted advance
-# ahead of the registers' mean. CTS_HUNG_CLOCK_PINS gives master/pin/advance in ps, or "view" for a
-# hardened block's insertion delay as its slow-corner view gives it.
+# the tree builder puts macros and clock gates on macro trees of their own, which left gated and
+# free registers 250 ps apart, so the macros' clock pins come off the clock nets before the tree
+# and are hung on it afterwards by a buffer each (CTS_HUNG_CLOCK_PINS: master/pin/advance in ps,
+# or "view" for a block's slow-corner insertion delay)
 
 proc hung_clock_pins {} {
   set pins {}

@@ -1,7 +1,5 @@
-# The top's clock pads are named after the clock gates above them, whose escaped names
-# (g_stage\[0\]) left a backslash before a plain character (g_stage\_0\_). OpenSTA's SPEF reader
-# refuses such a name, so the backslash is dropped from every net and instance name that has one,
-# on the routed database, before extraction and before the change stage reads the parasitics.
+# the SPEF reader refuses an escaped name with a backslash before a plain character
+# (g_stage\_0\_ on the clock pads), so the backslash is dropped before extraction
 set block [ord::get_db_block]
 set renamed 0
 foreach object [concat [$block getNets] [$block getInsts]] {

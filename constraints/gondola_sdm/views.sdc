@@ -4,5 +4,4 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_groups -asynchronous -group core_clk -group hclk
 set_propagated_clock [all_clocks]
 
-# No driving cell, load, uncertainty or derate, as in the tile's views. Neither mode is set, so
-# that the views hold the functional and the scan arcs.
+# no driving cell, load, uncertainty, derate or mode, as in the tile's views

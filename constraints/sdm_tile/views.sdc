@@ -2,6 +2,5 @@
 create_clock -name core_clk -period 927.5 [get_ports core_clk]
 set_propagated_clock [get_clocks core_clk]
 
-# No driving cell, load, uncertainty or derate: write_timing_model would count a driving cell
-# into every arc, and the top applies its own uncertainty and derates to the views. Neither
-# mode is set, so that the views hold the functional and the scan arcs.
+# no driving cell, since write_timing_model counts it into every arc, and no uncertainty,
+# derate or mode, which the top applies to the views

@@ -1,12 +1,6 @@
-# The tree builder balances each clock gate's branch on its own, and left the top's gate branches and
-# free leaves up to 150 ps apart at SS. The tree is therefore padded with delay buffers of about one
-# step each, first at each clock gate's clock pin, so that the gate's latest leaf comes within half a
-# step of the clock's latest leaf and the gate's enable keeps its place against its registers, then
-# at each leaf net that is still early, between its driver and its registers. The tiles count with
-# the mean of their insertion delays and the hung memories with their advance, so both keep their
-# place against the registers. All pads are worked out from one timing of the unpadded tree at the
-# slow corner; OpenSTA keeps the clock network that it found when the session began, so this runs
-# in a session of its own and the repair in the next.
+# the tree builder balances each gate's branch on its own, which left gate branches and free leaves
+# up to 150 ps apart at SS, so delay buffers pad each gate's clock pin and then each early leaf net.
+# OpenSTA keeps the clock network of the session's start, so the repair runs in the next session.
 
 source flow/corners.tcl
 load_checkpoint cts_tree

@@ -33,10 +33,9 @@ if {$strap_offset < 0} {
 }
 
 # core grid: rails on M1 and M2, straps on M5 and M6 beside the macros, M7 to M9 over everything,
-# M7 at a wide pitch; the tiles, whose drop adds to their own, get dense M7 of their own below.
-# The worst drop lay on the rails in the channel beside the tiles' clock pins, where the tree's
-# trunk and pads draw about twice the die's mean power density: M5 at 2.7 um in place of 5.4 took
-# it from 2.23% to 1.59% on run 3's placement, where M7 at 5.4 um in place of 16.2 took it to 2.00%.
+# M7 at a wide pitch, and dense M7 over the tiles, whose drop adds to their own
+# the channel beside the tiles' clock pins draws about twice the mean power density, so M5 runs
+# at a 2.7 um pitch in place of 5.4 (2.23% to 1.59% drop on run 3's placement)
 define_pdn_grid -name core -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -44,8 +44,8 @@ SCAN_NOT_LAST = *_sync.stage1$$*
 # each chain begins and ends at the flops nearest its ports, which lie on the south edge
 SCAN_ENDS_AT_PORTS = 1
 
-# floorplan: widths of the columns west to east, in um, the table and tile columns by their views.
-# Every space between two hard blocks is a channel of at most FLOORPLAN_CHANNEL.
+# floorplan: column widths west to east in um, the table and tile columns by their views, and
+# channels of at most FLOORPLAN_CHANNEL between hard blocks
 FLOORPLAN_CORE_SPACE = 1.08
 FLOORPLAN_CHANNEL = 12
 FLOORPLAN_END_SPACE = 5.4
@@ -72,9 +72,8 @@ PLACE_DENSITY = 0.5
 PLACE_ROUTABILITY = 0
 PLACE_REPAIR_VT = SLVT
 
-# clock tree: the memories are hung on the tree once it is built, 120 ps ahead of the registers at SS.
-# Their inputs need 63 ps of hold and now come from registers beside their pins; 60 ps ahead left
-# about 30 ps at FF and took 6,900 hold buffers, most on the tables' write data.
+# clock tree: the memories are hung on the built tree 120 ps ahead of the registers at SS, since
+# their inputs need 63 ps of hold (60 ps ahead took 6,900 hold buffers)
 CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/120 fakeregfile_32x46/rclk/120 fakeregfile_32x46/wclk/120
 CTS_HUNG_RADIUS = 50
 CTS_HUNG_BUFFER = BUFx12f_ASAP7_75t_SL
