@@ -320,3 +320,33 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0 after 9 passes, 46 min on 12 threads, 19.8 GB peak
      - ``make signoff`` from an empty folder: tile SIGNOFF PASS (same figures); top global route differs from run 5's (23,343 logic cells) from identical tree-stage reports; the change stage was killed by the kernel at 49 GB after two capture-side rounds, since each tried swap reads the routed SPEF again; no sign-off verdict of the top
+   * - Top, change stage of 29eb4e6 on the release run's routed database
+     - 29eb4e6
+     - top
+     - sign-off (not counted)
+     - +18.8 (sign-off); -14.2 flow after the change stage
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - the parasitics read once and the hold paths from ``scan_en`` and ``test_mode`` left out: 1 min 46 s and 2.8 GB in place of 28 min and 49 GB; sign-off with its own ``--out`` passed every check but ``levels`` and ``record``, which lacked the tile's own report in that folder
+   * - Release run, tile
+     - 29eb4e6
+     - tile
+     - sign-off
+     - +26.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - ``make signoff`` from an empty folder: 36 min to GDS, sign-off 8.5 min, SIGNOFF PASS sdm_tile (27 checks; 28 with ``--release``); same figures as every earlier build
+   * - Release run, top
+     - 29eb4e6
+     - top
+     - sign-off
+     - +13.2 (-96.2 routed before the change stage, -11.8 on the global routes)
+     - 0.0
+     - +1.8
+     - 0
+     - 0 after 5 passes, 45 min on 12 threads, 19.7 GB peak
+     - 68 min to GDS, change stage 1 min 54 s, sign-off 22.6 min: SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); 23,344 logic cells; IR 1.58% VDD, 1.35% VSS; power 93.2 mW; ``make checks`` passed in full; release 1.0

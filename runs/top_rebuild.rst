@@ -829,3 +829,146 @@ run therefore failed in the flow, and no sign-off verdict of the top
 exists for it. The clock-path steps need parasitics that are kept
 across a swap, or a bound on the swaps tried, before the release run
 is repeated.
+
+Change stage with one read of the parasitics
+--------------------------------------------
+
+A probe on the release run's routed top read the SPEF at three corners,
+swapped one hold buffer on the worst FF path between flavours, and
+timed the path before and after a new read of the SPEF. The slack was
+-16.29 ps both ways. A second probe swapped 47 cells of 17 kinds
+(logic, buffers, scan flops and a clock gate) and compared worst slack,
+total negative slack and the hold shortfall at every corner before and
+after a new read, and all were equal. A swap between flavour twins
+therefore keeps the parasitics of the cell's nets. Each new read of the
+top's 41 MB SPEF at three corners held about 280 MB more, which is
+what ran the release run's change stage out of memory.
+
+The worst hold misses left after the stage's data rounds were paths
+from ``scan_en`` into the scan flops' SE pins::
+
+    east_llr[302]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  491.11  488.19   -2.91 (VIOLATED)
+    east_llr[299]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  490.97  489.18   -1.79 (VIOLATED)
+    ram_we_0$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  523.83  523.10   -0.73 (VIOLATED)
+
+Both sign-off modes hold ``scan_en`` and ``test_mode`` by case
+analysis, so these paths are never judged there. The flow's
+constraints leave the two ports free, so that placement and repair see
+the shift paths, and the change stage counted their hold paths in its
+shortfall. A swap that helped ``ram_we_0`` while it hurt a path from
+``scan_en`` on the same clock branch was therefore turned back.
+
+Commit 29eb4e6 reads the SPEF once and sets a hold-only false path from
+the two ports in the change stage's own session. Setup from them keeps
+the flow's multicycle, so ``check_setup`` stays clean. The constraint
+files and sign-off are unchanged. On the release run's routed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run, change stage of b943748
+     - Same database, change stage of 29eb4e6
+   * - Wall time, peak memory
+     - killed after 28 min at 49 GB
+     - 1 min 46 s, 2.8 GB
+   * - Swaps kept (data rounds, launch side, capture side)
+     - 805, 11, 43 when killed
+     - 772, 32, 4
+   * - Setup at SS (flow)
+     - \-
+     - -14.2 ps (the flow's own bound on ``core_rst_n``)
+   * - Hold at FF (flow)
+     - \-
+     - +1.1 ps
+   * - SLVT share
+     - \-
+     - 7.7%
+
+The final stage and GDS were then written from that database, and
+``signoff run`` judged it with the tile of the release run at b943748
+(``--out`` of its own, no record). Timing, DRC, LVS, IR, the clocks and
+every bench and gate-level run passed: setup +18.8 ps at SS, hold
++1.1 ps at FF, port-register skew 24.1 ps against 46.4, clock-pin slew
+25.2 ps. It failed ``levels`` and ``record`` only, because the tile's
+own sign-off report was not in that build folder, so the tile's power
+(8 x 4.73 mW) was missing from the top's total (55.35 mW against the
+record's 93.22). That run is no sign-off and is not counted.
+
+Release run at 29eb4e6
+----------------------
+
+``make signoff`` was started at 23:54 from a clean clone of 29eb4e6,
+with build linked to an empty folder under /var/cache. It was first
+given ``SIGNOFF_ARGS="--record --release"``, which ``signoff`` refuses
+before judging anything::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+By then the tile was built to GDS (36 min) and the top had passed
+synthesis, scan and floorplan. ``make signoff SIGNOFF_ARGS=--record``
+was started again at 00:32 in the same folder, on the same commit. Make
+found every stage of the tile and the top's first three stages current
+by their hashes and went on from the tile's sign-off. The release bars
+were then applied by ``signoff run --release`` with an ``--out`` of its
+own at each level, after the record had been written.
+
+The tile gave ``SIGNOFF PASS sdm_tile`` (27 passed, 8.5 min) with the
+same figures as every earlier build, and ``--release`` gave ``SIGNOFF
+PASS sdm_tile`` (28 passed, the record compared). The top is another
+sample of global routing: its tree-stage report differs from the
+release run at b943748 by 0.1 ps, and its global route has 23,344 logic
+cells, -11.8 ps setup in the flow and +9.0 ps hold at FF, with no
+overflow. Detailed routing ended with no violation after five passes
+(6,431, 961, 717, 4, 0) in 45 min on 12 threads, at 19.7 GB peak. The change stage took 1 min 54 s::
+
+    routed, before the change
+      slow     setup wns -96.2 ps, tns -895.8 ps, hold wns -3.8 ps, tns -3.8 ps
+      fast     setup wns 198.8 ps, tns 0.0 ps, hold wns -13.2 ps, tns -107.6 ps
+    after the change
+      slow     setup wns -23.8 ps, tns -30.0 ps, hold wns 24.8 ps, tns 0.0 ps
+      fast     setup wns 198.8 ps, tns 0.0 ps, hold wns 1.8 ps, tns 0.0 ps
+      SLVT share 7.6%
+
+The -23.8 ps left at SS is the flow's own bound on ``core_rst_n`` into
+lane 7's tile, which sign-off times differently and passes. The top's
+sign-off took 22.6 min on 8 cores::
+
+    PASS  slack        42 of 42 items passed, 63 s
+    PASS  drc          3 of 3 items passed, 1352 s
+    SIGNOFF PASS gondola_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5, change stage of b943748
+     - Release run at 29eb4e6
+   * - Logic cells of the top, routed
+     - 23,367
+     - 23,344
+   * - Setup at SS (sign-off)
+     - +7.8 ps
+     - +13.2 ps, ``u_lane_0.write_slice[7]`` to ``ram_wdata_7[231]``
+   * - Hold at FF (sign-off)
+     - +0.4 ps
+     - +1.8 ps, ``tile_sym_3[18]`` to ``tile_valid_3`` SI
+   * - Port-register skew, ``core_clk``, worst corner, against 46.4 ps
+     - 24.8 ps
+     - 22.8 ps (21.6 ps at SS)
+   * - Clock-pin slew at TT
+     - 25.1 ps
+     - 24.5 ps
+   * - Static IR drop, VDD and VSS
+     - 1.58%, 1.36%
+     - 1.58%, 1.35%
+   * - Power at TT under the workload
+     - 93.2 mW
+     - 93.2 mW
+   * - SLVT share
+     - 7.53%
+     - 7.6%
+   * - Change stage
+     - 28 min
+     - 1 min 54 s
