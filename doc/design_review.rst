@@ -13,9 +13,9 @@ result. Bench runs were made by sign-off's bench and gate-level checks at
 commit 81ae77c (run record Bench survivors), where PASS means the run
 passed on the RTL and on the synthesized and final netlists of both
 levels. All bench runs passed again on the RTL and on the synthesized
-and final netlists of both levels in the sign-off of run 5, which
-signed off both levels with the flow of commit b943748 (run record Top
-rebuild after freeze, Run 5 and the clock-path steps).
+and final netlists of both levels in the sign-off of the release run at
+commit 29eb4e6, release 1.0 (run record Top rebuild after freeze,
+Release run at 29eb4e6).
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ specification.
        cycles with wait states, as a table command does (R14).
      - Bench run ``noise_guard`` (NOISE writes 0 to 12 cycles after a
        CTRL write, after a one-cycle RUN, and after ``hresetn``): PASS on
-       the RTL, bench of 6e7bca7, and at gate level in run 5's sign-off
+       the RTL, bench of 6e7bca7, and at gate level in the release run's sign-off
    * - R17
      - A core reset of two cycles while a table command waits: the port
        forgets the command and never acknowledges it, and the bus would
@@ -313,7 +313,7 @@ specification.
        ends with OKAY.
      - Bench run ``run_change`` (table reads refused by the table port
        after a one-cycle RUN leave the capture word as it was): PASS on
-       the RTL, bench of 6e7bca7, and at gate level in run 5's sign-off
+       the RTL, bench of 6e7bca7, and at gate level in the release run's sign-off
 
 Review of the clock distribution
 --------------------------------
@@ -451,8 +451,9 @@ are answered by parts of the specification outside those sections.
      - Moderate
      - It is timed as every register path is; the table's clock arrives
        120 ps ahead, which gives the path that time back.
-     - Setup at SS in the sign-off of run 5: +7.8 ps, after the change
-       stage's swaps (the routed top read -52.2 ps in the flow before
+     - Setup at SS in the release run's sign-off: +13.2 ps on every
+       path of the top, the read-back included, after the change
+       stage's swaps (the routed top read -96.2 ps in the flow before
        them, and run 3's read-back -64.8 ps)
    * - R36
      - A core reset in the last cycles of a write would drop the

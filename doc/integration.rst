@@ -8,14 +8,16 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-Release 1.0 has not been declared. These notes describe the hand-off
-views written and read back by ``make handoff`` at commit b943748 on
-the final databases of run 5 (run record Top rebuild after freeze, Run
-5 and the clock-path steps), on which both levels are signed off:
-``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``. Every
-figure below comes from run 5 unless it names another run. Figures
-that rest on the memories' typical-only views are estimates and are
-marked so.
+These notes describe release 1.0, commit 29eb4e6. Its release run,
+``make signoff`` from a clean clone with an empty build folder, gave
+``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``, with and
+without sign-off's release bars, and the project's own checks passed
+(run record Top rebuild after freeze, Release run at 29eb4e6). The
+views were written and read back by ``make handoff`` at the same
+commit, on that run's final databases (run record Hand-off views,
+Views of release 1.0). Every figure below comes from the release run.
+Figures that rest on the memories' typical-only views are estimates and
+are marked so.
 
 Hand-off views
 --------------
@@ -61,16 +63,17 @@ The constraints of each mode are the committed SDC as sign-off reads
 it, written out by OpenSTA on the final netlist so that they need
 nothing else. The port budgets refer to one register clock pin whose
 arrival lies nearest the mean clock arrival at every corner
-(``east_llr[12]$_DFF_P_/CLK`` for ``core_clk`` and
-``run$_SDFFE_PN0P_/CLK`` for ``hclk`` in the ``func`` mode of the top). A timing view has no registers to refer to,
+(``tile_sym_7[27]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ahb_slave.capture_buffer[216]$_DFF_P_/CLK`` for ``hclk`` in the
+``func`` mode of the top). A timing view has no registers to refer to,
 so its constraints move each budget by the mean arrival of that corner
 and leave out the exceptions on inner cells.
 
 Outline and pins
 ----------------
 
-The outline and pins are those of run 5 of both levels, as the
-hand-off LEF gives them.
+The outline and pins are those of the release run at both levels, as
+the hand-off LEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +162,20 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 690.0 ps, 455.2 ps
-     - 8.05 fF, 9.04 fF
+     - 691.0 ps, 456.1 ps
+     - 8.02 fF, 9.01 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 385.3 ps, 257.1 ps
+     - 385.1 ps, 257.0 ps
      - 5.60 fF, 6.09 fF
 
 The mean arrivals are those of the port registers, from the clock pin
-in the ``func`` mode, as sign-off measures them in run 5, and the pin
+in the ``func`` mode, as sign-off measures them, and the pin
 capacitances those of the hand-off Liberty. The top's registers are
-clocked within 42.7 ps of each other at SS (``make checks``, run 5). The port budgets count from the mean arrival, so the chip's
+clocked within 44.6 ps of each other at SS (``make checks``). The
+port budgets count from the mean arrival, so the chip's
 registers that launch and capture at the block's ports must be clocked
 at that mean.
 
@@ -193,9 +197,9 @@ the mean clock arrival at the block's registers, with every input
 driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
 ports. The slack is the block's own part, read back on the hand-off
-netlist with its SPEF and ``func`` constraints (``make handoff`` on
-run 5), and agrees with the top's sign-off (setup +7.8 ps at SS, hold
-+0.4 ps at FF).
+netlist with its SPEF and ``func`` constraints (``make handoff``), and
+agrees with the top's sign-off (setup +13.2 ps at SS, hold +1.8 ps at
+FF).
 
 .. list-table::
    :header-rows: 1
@@ -208,47 +212,46 @@ run 5), and agrees with the top's sign-off (setup +7.8 ps at SS, hold
    * - ``west_sym``
      - ``core_clk``
      - 370 ps
-     - 91.6 ps
-     - 11.1 ps
+     - 86.8 ps
+     - 8.8 ps
    * - ``west_valid``
      - ``core_clk``
      - 370 ps
-     - 62.4 ps
-     - 18.0 ps
+     - 30.5 ps
+     - 11.5 ps
    * - ``west_slot``
      - ``core_clk``
      - 370 ps
-     - 166.0 ps
-     - 21.8 ps
+     - 168.7 ps
+     - 21.2 ps
    * - ``east_llr``, ``east_valid``
      - ``core_clk``
      - 465 ps
-     - 150.1 ps
-     - 56.6 ps
+     - 150.6 ps
+     - 57.9 ps
    * - AHB inputs, ``hresetn``
      - ``hclk``
      - 1.25 ns
-     - 504.4 ps
-     - 76.8 ps
+     - 499.3 ps
+     - 74.5 ps
    * - AHB outputs
      - ``hclk``
      - 1.25 ns
-     - 101.4 ps
-     - 195.4 ps
+     - 109.6 ps
+     - 213.6 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``, bit 19 ``hclk``
      - 100 ps in ``func``, 2 ns in ``shift``
-     - 228.0 ps
-     - 7.8 ps
+     - 243.9 ps
+     - 2.0 ps
 
 The timing views carry no on-chip variation inside their arcs. Against
 their own constraints in a one-instance wrapper, the top's inputs read
-63 to 105 ps more setup slack at SS and 35 to 63 ps more hold slack at
-FF than the netlist with its SPEF, and its outputs 20 to 44 ps less
+66 to 107 ps more setup slack at SS and 37 to 60 ps more hold slack at
+FF than the netlist with its SPEF, and its outputs 23 to 43 ps less
 setup slack at SS. ``core_rst_n``, which only a maximum delay bounds,
-reads 266 to 385 ps more.
-The tile's view differs by up to 36 ps in the same directions (run
-Hand-off views). The views therefore serve planning and early timing,
+reads 257 to 371 ps more. The tile's view differs by up to 37 ps in the
+same directions (run record Hand-off views). The views therefore serve planning and early timing,
 and the block's ports must be signed off on the netlist and SPEF or
 with these differences as margin.
 
@@ -325,7 +328,7 @@ The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
 points to the tile and memory pins. The tile drops 0.20% with ideal
 supplies on its M6 pins. The top drops 1.58% on
-``VDD`` and 1.36% on ``VSS`` in sign-off, within its 2.0% share, with
+``VDD`` and 1.35% on ``VSS`` in sign-off, within its 2.0% share, with
 each tile at its own 4.73 mW and the memories at the estimates above. The top was fed on its M9 straps in sixteen rows 50 um
 apart from y = 26.08 um to 776.08 um, ``VDD`` at 64 points
 (x = 14.28, 62.28, 110.28 and 166.28 um) and ``VSS`` at 48 points
@@ -391,11 +394,10 @@ and its layout must be merged into the GDS.
 What the release leaves open
 ----------------------------
 
-- Release 1.0 waits for one clean ``make signoff`` of its commit from
-  an empty build folder.
-- The top's hold slack at FF is 0.4 ps, on scan hops between clock
-  branches, and its setup slack at SS 7.8 ps. A port's own margin is
-  in the table under Port budgets.
+- The top's hold slack at FF is 1.8 ps, on a scan hop between clock
+  branches, and its setup slack at SS 13.2 ps. A port's own margin is
+  in the table under Port budgets. A rebuild of the top gives another
+  global route and other margins, since that stage does not repeat.
 - The memories' timing, power and IR-drop share are estimates, and their
   layout is missing.
 - The timing views carry no on-chip variation inside their arcs (Port

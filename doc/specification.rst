@@ -791,10 +791,10 @@ within the 40 s allowed.
 
 Every result is that of sign-off's bench check on the RTL and of its
 gate-level simulation on the synthesized and final netlists, at both
-levels, with the bench of commit 81ae77c (run record Bench survivors).
-``noise_guard`` and the RUN-pulse commands of ``run_change`` came with
-the bench of commit 6e7bca7 and have so far been run on the RTL of both
-levels only (run record Bench noise guard).
+levels, in the release run at commit 29eb4e6 (run record Top rebuild
+after freeze, Release run at 29eb4e6). ``noise_guard`` and the
+RUN-pulse commands of ``run_change`` came with the bench of commit
+6e7bca7 (run record Bench noise guard).
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -817,31 +817,26 @@ Mutants
 Sign-off draws one-bit mutants of the RTL and requires the runs to
 catch 26 of 30 over all modules and 14 of 20 in control logic, at each
 level. A mutant that survives is answered by a test at the ports, never
-by a change of the design. The top's results are those of the RTL after
-the changes after freeze with the bench of commit 6e7bca7, and the
-tile's those of the bench of commit 81ae77c.
+by a change of the design. The results are those of the release run at
+commit 29eb4e6, on the frozen RTL with the changes after freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Caught
-     - Survivor
+     - Survivors
    * - top
-     - 29 of 30, and 20 of 20 in control logic, with one more set aside
+     - 29 of 30, and 19 of 20 in control logic, with one more set aside
        by sign-off's rule for a table's idle pins
      - Bit 1 of the second partial-product row of ``sdm_square``,
-       inverted at the first adder
+       inverted at the first adder (3); the case match for ``ACCESS``
+       inverted in the logic of the table port's slice count (95)
    * - tile
      - 30 of 30, and 3 of 3 in control logic
      - None
-   * - top, 32-bit table buses
-     - Passes the bars (mutant run on the RTL of 92c9a3a), with survivor 95
-       besides the square's bit
-     - The case match for ``ACCESS`` inverted in the logic of the table
-       port's slice count
 
-The survivor cannot be caught by any test. That bit is always 0, and a
+Survivor 3 cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
 inverted bit therefore only sets bit 1 of the sum, without a carry, and
 that bit is cleared before the square leaves the module.

@@ -253,3 +253,25 @@ are 690.0 ps (``core_clk``) and 385.3 ps (``hclk``) at SS in ``func``,
 and 455.2 ps and 257.1 ps at FF. The views' slack by port is in the
 integration notes, section Port budgets. The damaged-view case was not
 repeated on these views.
+
+Views of release 1.0
+--------------------
+
+``make handoff`` ran at commit 29eb4e6 (tree clean) on the final
+databases of the release run, after both levels had passed sign-off
+with and without the release bars. It took about four and a half
+minutes and ended in ``handoff readback: 56 passed, 0 failed``::
+
+    info  manifest: commit 29eb4e64383d, tree clean
+    ok    gondola_sdm LEF: CLASS BLOCK, SIZE 172.186 x 807.300 um, ORIGIN 0.000 0.000
+    ok    gondola_sdm GDS: cell gondola_sdm outline 172.186 x 807.300 um from (0.000, 0.000), LEF SIZE 172.186 x 807.300
+    info  gondola_sdm netlist, SPEF and func SDC at SS: setup 13.2 ps, hold 24.8 ps, 0 unconstrained endpoints, 231 drivers without parasitics
+    info  gondola_sdm netlist, SPEF and func SDC at FF: setup 267.1 ps, hold 1.8 ps, 0 unconstrained endpoints, 231 drivers without parasitics
+
+The netlists with their SPEF read sign-off's slack again: the tile
++26.3 ps setup at SS and +7.4 ps hold at FF, the top +13.2 ps and
++1.8 ps. The top's views move the budgets by mean arrivals of 691.0 ps
+(``core_clk``) and 385.1 ps (``hclk``) at SS in ``func``, and 456.1 ps
+and 257.0 ps at FF. The views' slack by port is in the integration
+notes, section Port budgets. The damaged-view case was not repeated on
+these views.

@@ -972,3 +972,20 @@ sign-off took 22.6 min on 8 cores::
    * - Change stage
      - 28 min
      - 1 min 54 s
+
+With the record written, ``signoff run --release`` judged the same
+databases under the release bars, each level with an ``--out`` of its
+own, and compared its figures with the record::
+
+    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondola_sdm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make checks`` then passed in full: scan shift through 20 of 20 chains
+at the top and 2 of 2 in the tile, the four-state reset 6 of 6, the
+layout checks of both levels (SLVT 7.64% at the top and 10.30% in the
+tile, 28 channels, largest 12.000 um), the clock spread (21.6 ps at the
+port registers, 41.7 ps in the widest group, 44.6 ps over all
+registers) and flat timing in every mode and corner (func setup
++13.2 ps at SS, hold +1.7 ps at FF; shift hold +1.7 ps at FF). The
+release is 1.0. Its margins stay thin: 1.8 ps of hold at FF, and the
+global route of the top is still a new sample in every rebuild.

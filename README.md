@@ -2,36 +2,36 @@
 
 GONDOLA-SDM is a four-dimensional dual-polarization soft demapper for an 800G coherent DSP, built on ASAP7 for a 1.078 GHz core clock. Every core cycle it takes eight 4D symbols (four 8-bit samples each) from carrier recovery on its west edge and returns seven 6-bit LLRs per symbol to the FEC deinterleaver on its east edge, 9 cycles later and with no stall. Each lane has a 256x256 candidate table, and a 32x46 register file holds the inverse noise variances and LLR scale of each pilot slot. A 32-bit AHB-Lite slave on the 400 MHz fabric clock loads them. The design has two levels: the top `gondola_sdm`, and the demap tile `sdm_tile`, hardened once and placed eight times.
 
-<img src="runs/top_run5_final.png" alt="routed top level" height="400">
+<img src="runs/top_release_final.png" alt="routed top level" height="400">
 
-The routed top of run 5 (`flow/picture.py`, run record Top rebuild after freeze, Run 5 and the clock-path steps): the eight candidate tables packed in the west column, the eight tiles beside them 11.83 um apart, each lane's feeder and table registers (red) in the 12 um channel between, and in the east column the AHB slave (purple) at mid-height and the east output registers (pink). The tile's routed picture is `runs/tile_final.png`.
+The routed top of release 1.0 (`flow/picture.py`, run record Top rebuild after freeze, Release run at 29eb4e6): the eight candidate tables packed in the west column, the eight tiles beside them 11.83 um apart, each lane's feeder and table registers (red) in the 12 um channel between, and in the east column the AHB slave (purple) at mid-height and the east output registers (pink). The tile's routed picture is `runs/tile_final.png`.
 
 ## Targets and results
 
-Both levels are signed off. The tile and the top were built from an empty build folder at commit 87ae547 (run 5), and the top's change stage, final stage, views and GDS were rebuilt by make at commit b943748, whose flow differs from 87ae547 only in that stage. On those databases `signoff run` gives `SIGNOFF PASS sdm_tile` and `SIGNOFF PASS gondola_sdm`, and `make checks` passes on both levels. Release 1.0 has not been declared: its clean `make signoff` from an empty build folder failed in the top's change stage (see Status). Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated, and come from run 5 with the change stage of b943748.
+Release 1.0 is commit 29eb4e6. Its release run, `make signoff` from a clean clone with an empty build folder, rebuilt both levels to GDS and gave `SIGNOFF PASS sdm_tile` and `SIGNOFF PASS gondola_sdm`, and `make checks` passed on both levels. `signoff run --release` on the same databases passed at both levels too. `make handoff` wrote and read back the views of both levels from them (run records Top rebuild after freeze, Release run at 29eb4e6, and Hand-off views). Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated, and all come from that run.
 
 | Target | Specified | Measured | Run record or run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (27 checks passed, record written) | run 5, 87ae547; `runs/sdm_tile_signoff_run5.txt` |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS gondola_sdm** (29 checks passed, record written) | run 5, change stage of b943748; `runs/gondola_sdm_signoff_run5b.txt` |
-| Setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | run 5 |
-| Setup, top | 927.5 ps and 2.5 ns at SS | +7.8 ps at SS (sign-off); -52.2 ps routed before the change stage, -8.5 ps on the global routes (flow) | run 5, b943748 |
-| Hold | at every corner | tile +7.4 ps at FF; top +0.4 ps at FF (sign-off) | run 5, b943748 |
-| Flat timing across the hierarchy | met at SS and FF | top with tiles flattened: func setup +7.8 ps at SS, hold +0.4 ps at FF; shift hold +0.6 ps at FF; every mode and corner passes | run 5, b943748, `make checks` |
-| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 25.1 ps (sign-off) | run 5, b943748 |
-| Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | 23.5 ps, 39.0 ps, 42.7 ps on the routed top; sign-off's port-register skew 23.5 ps at SS and 24.8 ps at FF against 46.4 ps | run 5, b943748, `make checks` |
-| Throughput | 8 symbols per cycle | 8, on the RTL and at gate level on the final netlists | sign-off bench and gatesim, run 5 |
-| Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench, run 5 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.20%; top 1.58% on VDD and 1.36% on VSS (sign-off) | run 5, b943748 |
-| Power | | tile 4.73 mW at TT under the workload; top 93.2 mW at TT under the workload (sign-off) | run 5, b943748 |
-| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | run 5 |
-| Top's own size | about 14,000 cells | 14,764 at synthesis, 23,367 logic cells routed | run 5 |
-| Placed cells in all | about 230,000 | 342,823 logic cells (8 x 39,932 + 23,367), 49% over, because the tile's 16 weighted-term multipliers alone take about 23,000 cells at any candidate count (specification, Sizes) | run 5 |
-| Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% routed | run 5 |
-| Top outline | about 4:1, at most 153,743 um2 | 172.186 x 807.300 um, 139,006 um2 (4.69:1) | run 5 |
-| Channels | at most 12 um | 28 facing pairs of hard blocks, largest 12.000 um (own layout check, routed top) | run 5, b943748, `make checks` |
-| SLVT share | at most 32% at each level | tile 10.30%; top 7.53% (5.1% before the change stage) | run 5, b943748, `make checks` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 97.9% and 98.2% | sign-off coverage |
+| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS sdm_tile** (27 checks passed, record written; 28 with `--release`) | release run, 29eb4e6; `runs/sdm_tile_signoff_release.txt` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS gondola_sdm** (29 checks passed, record written; 30 with `--release`) | release run, 29eb4e6; `runs/gondola_sdm_signoff_release.txt` |
+| Setup, tile | 927.5 ps at SS | +26.3 ps, every mode and corner (sign-off) | release run |
+| Setup, top | 927.5 ps and 2.5 ns at SS | +13.2 ps at SS (sign-off); -96.2 ps routed before the change stage, -11.8 ps on the global routes (flow) | release run |
+| Hold | at every corner | tile +7.4 ps at FF; top +1.8 ps at FF (sign-off) | release run |
+| Flat timing across the hierarchy | met at SS and FF | top with tiles flattened: func setup +13.2 ps at SS, hold +1.7 ps at FF; shift hold +1.7 ps at FF; every mode and corner passes | release run, `make checks` |
+| Clock slew at registers | 60 ps at TT | tile 19.8 ps; top 24.5 ps (sign-off) | release run |
+| Clock at the top's registers | port registers within 36.4 ps of the mean, groups within 50 ps, all within 80 ps (specification, Clock distribution) | 21.6 ps, 41.7 ps, 44.6 ps on the routed top; sign-off's port-register skew 21.6 ps at SS and 22.8 ps at FF against 46.4 ps | release run, `make checks` |
+| Throughput | 8 symbols per cycle | 8, on the RTL and at gate level on the final netlists | sign-off bench and gatesim, release run |
+| Latency | at most 14 cycles, the same for every symbol | 9 cycles in every run | sign-off bench, release run |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.20%; top 1.58% on VDD and 1.35% on VSS (sign-off) | release run |
+| Power | | tile 4.73 mW at TT under the workload; top 93.2 mW at TT under the workload (sign-off) | release run |
+| Tile size | about 27,000 cells | 34,710 cells at synthesis, 39,932 logic cells routed | release run |
+| Top's own size | about 14,000 cells | 14,764 at synthesis, 23,344 logic cells routed | release run |
+| Placed cells in all | about 230,000 | 342,800 logic cells (8 x 39,932 + 23,344), 49% over, because the tile's 16 weighted-term multipliers alone take about 23,000 cells at any candidate count (specification, Sizes) | release run |
+| Tile outline | near-square, 52% starting utilization | 88.776 x 88.776 um (frozen), 59.0% at global routing | release run |
+| Top outline | about 4:1, at most 153,743 um2 | 172.186 x 807.300 um, 139,006 um2 (4.69:1) | release run |
+| Channels | at most 12 um | 28 facing pairs of hard blocks, largest 12.000 um (own layout check, routed top) | release run, `make checks` |
+| SLVT share | at most 32% at each level | tile 10.30%; top 7.64% (5.1% before the change stage) | release run, `make checks` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.3% and 99.2% | sign-off coverage, release run |
 
 ## Status
 
@@ -40,17 +40,18 @@ Closed:
 - The reference model, the standard tables and the committed test inputs with their generator.
 - The RTL of both levels at full size, frozen, with the changes after freeze listed with their causes.
 - The testbench, 11 runs at the top, including a run in `test_mode` and one of the NOISE guard, passing on the RTL and at gate level on the final netlists; the mutant bars of both levels, with the survivors listed below.
-- Both levels signed off (run 5, with the change stage of b943748): routed with no violation, GDS, LEF and Liberty, `SIGNOFF PASS` at each level, and the project's own checks on both: scan shift through all 20 chains of the top and both of the tile, the four-state reset simulation, the layout checks (channels, outline, SLVT share, pin sides, table orientation), the clock-spread targets and flat timing in every mode and corner.
+- Release 1.0 at commit 29eb4e6: both levels rebuilt from an empty build folder, routed with no violation, GDS, LEF and Liberty, `SIGNOFF PASS` at each level with and without the release bars, and the project's own checks on both: scan shift through all 20 chains of the top and both of the tile, the four-state reset simulation, the layout checks (channels, outline, SLVT share, pin sides, table orientation), the clock-spread targets and flat timing in every mode and corner.
+- The hand-off views of both levels, written by `make handoff` from the release run's databases and read back (integration notes, Hand-off views).
 - The project's own checks, each seen to fail on a damaged input.
 
 Open:
-- Release 1.0 has not been declared. Its clean run, `make signoff` of b943748 from an empty build folder, failed in the flow: the tile passed sign-off again, but the top's global route came out different from run 5's, and the change stage was killed by the kernel at 49 GB after two capture-side rounds, because each swap that the clock-path steps try reads the routed SPEF again and the memory is not returned (run record Top rebuild after freeze, Release run at b943748). The stage needs parasitics kept across a swap, or a bound on the swaps tried, before the release run is repeated.
-- The top's global-route stage does not repeat on one machine at a fixed thread count (run 5 and the release run agree up to the tree stage and part at global routing), so a rebuild of the top is a new sample of its timing, not a replay of run 5.
-- The top's hold margin at FF is 0.4 ps. The change stage swaps threshold flavours only and adds no buffer, so the next margin must come from the tree or the scan stitching (run record Top rebuild after freeze, Run 5 and the clock-path steps).
-- Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports (specification, Mutants). Both survived a repeated mutant run at commit 8d37437.
-- The flow scripts have not had a pass for the comment style; a comment change reruns every stage whose script it touches, so it waits for the next rebuild.
+- The top's global-route stage does not repeat on one machine at a fixed thread count (run 5 and the two release runs agree up to the tree stage within 0.1 ps and part at global routing), so a rebuild of the top is a new sample of its timing, not a replay of the release run. Its cause is not found.
+- The top's hold margin at FF is 1.8 ps and its setup margin at SS 13.2 ps. The change stage swaps threshold flavours only and adds no buffer, so a larger margin must come from the tree or the scan stitching.
+- Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports (specification, Mutants). Both survived again in the release run.
+- The memories' timing, power and IR-drop share are estimates from typical-only views, and their layout is missing (integration notes, What the release leaves open).
+- The flow scripts' comments were shortened to the team's style in 29eb4e6 where a file opened with a summary; longer comments that give the reasons for timing exceptions and settings remain.
 
-Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The README is at the commit that changed it last.
+Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The README's figures come from the release run at commit 29eb4e6.
 
 ## RTL freeze
 
