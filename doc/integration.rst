@@ -398,6 +398,18 @@ What the release leaves open
   branches, and its setup slack at SS 13.2 ps. A port's own margin is
   in the table under Port budgets. A rebuild of the top gives another
   global route and other margins, since that stage does not repeat.
+- Release 1.0's verdict on the top does not repeat. A later
+  ``make signoff`` of the same flow from a clean clone of 796d54e, with
+  an empty build folder and the same thread counts, signed off the tile
+  with every figure of release 1.0, but failed the top on hold at FF:
+  -5.2 ps from ``capture_word[234]`` to the scan input of
+  ``u_lane_3.slice[1]``, 2 of 12,051 endpoints missing, in both the
+  ``func`` and ``shift`` modes, and -5.2 ps in the flat check. Its
+  global route gave 23,319 logic cells and -9.3 ps of setup, against
+  23,344 and -11.8 ps in the release run. Release 1.0's figures are
+  therefore one sample of its flow, not a result that a rebuild gives
+  again (run record Top rebuild after freeze, Clean rebuild of release
+  1.0).
 - The memories' timing, power and IR-drop share are estimates, and their
   layout is missing.
 - The timing views carry no on-chip variation inside their arcs (Port

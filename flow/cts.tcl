@@ -8,9 +8,25 @@ if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
   detach_macro_clocks
 }
 
+# the tree builder splits a clock's sinks into one tree for the clock gates and one for the free
+# registers, which part at the root, so the free registers go under tap buffers, which it takes
+# for gates
+if {$::env(CTS_TAP_BIN) ne ""} {
+  source flow/clock_taps.tcl
+  gather_free_registers $::env(CTS_TAP_BIN) $::env(CTS_TAP_BUFFER)
+}
+
+# with a spine of the level's own, the tree builder builds only the nets below it
+set tree_nets {}
+if {$::env(CTS_SPINE_CLOCK) ne ""} {
+  source flow/$::env(LEVEL)/clock_spine.tcl
+  build_clock_spine $::env(CTS_SPINE_CLOCK)
+  set tree_nets [list -clk_nets [join [spine_tree_nets] " "]]
+}
+
 # clock tree on wires estimated as M5, with the gated branches balanced against the free ones
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$::env(CTS_ARGS)
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$::env(CTS_ARGS) {*}$tree_nets
 
 # double spacing on the trunk, every clock net that reaches no register directly. The width stays:
 # the next width that the width tables of M2 to M6 allow is five times the least.
@@ -37,8 +53,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
 if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
-  # the top's long tree wires left clock pins with 100 to 190 ps of slew at TT, over the 60 ps limit
-  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+  # the top's long tree wires left clock pins with 100 to 190 ps of slew at TT, over the 60 ps limit.
+  # A spine's wires are longer by design, and this repair stops on its held nets (RSZ-3006).
+  if {$tree_nets eq ""} {
+    repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+  }
 
   # the long-wire repair buffers in the first flavour and as small as BUFx4f, which left 60 to 90 ps
   # of slew at their registers, so its buffers on the tree become the tree's largest buffer

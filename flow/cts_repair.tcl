@@ -17,7 +17,9 @@ if {$::env(REPAIR_CELLS) ne ""} {
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
-optimize_mirroring
+if {$::env(CTS_MIRRORING)} {
+  optimize_mirroring
+}
 check_placement -verbose
 if {[catch check_constrained problem]} {
   save_checkpoint cts_failed

@@ -148,6 +148,8 @@ proc attach_macro_clocks {} {
     $buffer setPlacementStatus PLACED
     set hung_net [odb::dbNet_create $block ${name}_net]
     $hung_net setSigType CLOCK
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach buffer_pin [$buffer getITerms] {
       if {[$buffer_pin isInputSignal]} {
         $buffer_pin connect $net
@@ -155,6 +157,7 @@ proc attach_macro_clocks {} {
         $buffer_pin connect $hung_net
       }
     }
+    $net setDoNotTouch $held
     $iterm connect $hung_net
     lappend held_insts $buffer
     lappend held_nets $hung_net $net

@@ -20,7 +20,9 @@ repair_timing -setup
 # a second round reaches the paths on which the first one gave up
 repair_timing -setup
 detailed_placement
-optimize_mirroring
+if {$::env(PLACE_MIRRORING)} {
+  optimize_mirroring
+}
 check_placement -verbose
 
 global_connect

@@ -62,14 +62,24 @@ MACRO_LIBS_TYPICAL =
 # scan: flops that must not end a chain
 SCAN_NOT_LAST =
 SCAN_ENDS_AT_PORTS = 0
+# blocks by whose sides a chain is cut into clock groups
+SCAN_GROUP_BLOCKS =
 
 # global placement driven by the routability estimate
 PLACE_ROUTABILITY = 1
+
+# cells mirrored to shorten their wires after the last legalization of placement and of the tree
+PLACE_MIRRORING = 1
+CTS_MIRRORING = 1
 
 # clock tree on SLVT buffers, which cut the insertion delay by a tenth against LVT
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_ARGS =
+# free registers under one tap buffer per bin of this size in um, and a level's own spine for a clock
+CTS_TAP_BIN =
+CTS_TAP_BUFFER =
+CTS_SPINE_CLOCK =
 CTS_BALANCE =
 CTS_SPREAD_CLOCK =
 GRT_SPREAD_CLOCK =

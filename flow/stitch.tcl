@@ -111,6 +111,55 @@ proc nearest_flop {order port excluded skip} {
   return $best
 }
 
+# the driver of a flop's clock pin before the tree is built: its clock gate, or the clock's port
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# a chain in clock groups, each group the flops of one clock branch beside one of the named
+# blocks on one side of their column: the west side from south to north, then the east side
+# back, and each group in height order, so that a chain leaves a branch once
+set group_blocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(SCAN_GROUP_BLOCKS) [[$inst getMaster] getName]] < 0} continue
+  set box [$inst getBBox]
+  lappend group_blocks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc grouped_order {members} {
+  set groups {}
+  foreach flop $members {
+    lassign $flop inst x y
+    set best ""
+    foreach center $::group_blocks {
+      lassign $center block_x block_y
+      if {$best eq "" || abs($y - $block_y) < abs($y - [lindex $best 1])} {
+        set best $center
+      }
+    }
+    lassign $best block_x block_y
+    set side [expr {$x < $block_x ? 0 : 1}]
+    set band [expr {$side ? -$block_y : $block_y}]
+    dict lappend groups [list $side $band [clock_branch $inst]] $flop
+  }
+  set ::flop_groups $groups
+  set keys [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict keys $groups]]]]
+  set order {}
+  set downward 0
+  foreach key $keys {
+    lappend order {*}[lsort -integer -index 2 {*}[expr {$downward ? "-decreasing" : ""}] [dict get $groups $key]]
+    set downward [expr {!$downward}]
+  }
+  return $order
+}
+
 # the chains of a clock are of equal length and lie side by side from west to east
 foreach chain $chains {
   lassign $chain bit clock
@@ -147,6 +196,10 @@ foreach chain $chains {
       }
     }
     lappend order {*}[lsort -integer -index 2 {*}[expr {$column % 2 ? "-decreasing" : ""}] $cells]
+  }
+  if {$::env(SCAN_GROUP_BLOCKS) ne ""} {
+    set order [grouped_order $members]
+    set columns "[llength [dict keys $::flop_groups]] clock groups,"
   }
 
   # with SCAN_ENDS_AT_PORTS, the chain is turned round behind the flop nearest its scan_out port

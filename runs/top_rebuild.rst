@@ -989,3 +989,71 @@ registers) and flat timing in every mode and corner (func setup
 +13.2 ps at SS, hold +1.7 ps at FF; shift hold +1.7 ps at FF). The
 release is 1.0. Its margins stay thin: 1.8 ps of hold at FF, and the
 global route of the top is still a new sample in every rebuild.
+
+Clean rebuild of release 1.0
+----------------------------
+
+``make signoff SIGNOFF_CORES=8`` was run again from a clean clone of
+796d54e, whose flow is that of 29eb4e6, with build linked to an empty
+folder, on a machine of 15 cores and 47 GB. It took 2 h 42 min and ended
+with exit status 2. The tile gave ``SIGNOFF PASS sdm_tile: 28 passed``
+with every figure of release 1.0 (34,710 cells, setup +26.3 ps, hold
++7.4 ps). The top's global route had 23,319 logic cells, -9.3 ps of
+setup at SS and +7.6 ps of hold at FF in the flow, with no overflow.
+Detailed routing ended with no violation in 42 min 43 s at 19.9 GB. The
+change stage (``eco_change.rpt``) read -58.2 ps at SS and -15.5 ps of
+hold at FF on the routed database, and -8.6 ps and -5.2 ps after its
+swaps, at 8.0% SLVT. Sign-off then failed the top on hold::
+
+    FAIL  slack        40 of 42 items passed, 53 s
+      fail hold/func/FF: -0.005152 ns (at least 0), capture_word[234]$_SDFF_PP0_/QN to u_lane_3.slice[1]$_SDFF_PN0_/SI; 2 of 12051 endpoints miss, by 0.00561 ns in all
+      fail hold/shift/FF: -0.005152 ns (at least 0), capture_word[234]$_SDFF_PP0_/QN to u_lane_3.slice[1]$_SDFF_PN0_/SI; 2 of 12049 endpoints miss, by 0.00561 ns in all
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL gondola_sdm (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The second miss was ``u_lane_0.sample[19]`` to the scan input of
+``ram_we_0``, -0.5 ps, the hop that was worst in run 5. Setup passed at
++11.5 ps, IR drop was 1.578%, power 93.211 mW, the port-register skew
+25.1 ps and the clock slew 22.9 ps. ``make checks`` passed scan shift
+(2 of 2 and 20 of 20), reset (6 of 6), the layout checks of both levels
+and the clock spread at SS (22.5, 41.5 and 48.3 ps), and failed flat
+timing in ``func`` at FF (hold -5.2 ps).
+
+The two clock paths of the worst hop share only the ``core_clk`` port.
+The launch runs through the gate tree, the table port's capture gate
+and its pads to ``capture_word[234]``. The capture leaves the port
+through a chain of 19 ``BUFx16f_ASAP7_75t_SL`` delay buffers
+(``delaybuf_130`` to ``delaybuf_148``) that the tree builder put in
+front of the free registers' tree, then five pads, to
+``u_lane_3.slice[1]``. With the derates of the hold check the clock pins
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Launch clock pin
+     - Capture clock pin
+     - Apart
+     - Hold slack
+   * - SS
+     - 635.9 ps
+     - 761.6 ps
+     - 125.7 ps
+     - +60.9 ps
+   * - FF
+     - 426.5 ps
+     - 511.4 ps
+     - 84.9 ps
+     - -5.2 ps
+
+Almost no common-path credit applies, and the 5% derates act on the
+whole insertion of both sides, about 47 ps of the 85 ps at FF. Three RVT
+hold buffers cover the rest. The routed top held 3,683 hold buffers and
+156 delay buffers of the tree builder, and its mean insertion at SS on
+the global routes was 753 ps of the 927.5 ps period. The hold at FF of
+every hop between such branches rests on hold buffers sized on
+estimated parasitics, and it moved by several picoseconds between
+rebuilds of one commit: -1.55 ps in run 5, +1.8 ps in the release run
+and -5.2 ps here. Release 1.0's verdict on the top is therefore one
+sample of its flow.

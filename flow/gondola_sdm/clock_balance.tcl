@@ -58,6 +58,30 @@ proc gate_above {net} {
   return ""
 }
 
+# the lane tap above a net of the tree, through buffers and clock gates, or ""
+proc tap_above {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_lane_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # leaves of a clock: a register's clock net, or a hardened block's clock pin, each with its
 # members {iterm arrival} in ps, a tile's pin counted with its insertion and a hung memory's with
 # its advance; and the gate above each leaf
@@ -139,10 +163,13 @@ proc pad {sinks count name sized_last} {
   foreach sink $sinks {
     set sink_net [$sink getNet]
     set sink_held [$sink_net isDoNotTouch]
+    set inst_held [[$sink getInst] isDoNotTouch]
     $sink_net setDoNotTouch 0
+    [$sink getInst] setDoNotTouch 0
     $sink disconnect
     $sink_net setDoNotTouch $sink_held
     $sink connect $net
+    [$sink getInst] setDoNotTouch $inst_held
   }
   $source setDoNotTouch $held
 }
@@ -155,6 +182,7 @@ set report [open $::env(OUT)/reports/cts_balance.rpt w]
 set buffers 0
 foreach clock_name {core_clk hclk} {
   set leaves [collect_leaves $clock_name]
+  set leaf_tap {}
   set means {}
   set gate_latest {}
   dict for {key members} $leaves {
@@ -170,9 +198,44 @@ foreach clock_name {core_clk hclk} {
   puts $report [format "%s: %d leaves below %d clock gates, latest leaf %.1f ps, one pad %.1f ps" \
     $clock_name [dict size $means] [dict size $gate_latest] $target $step]
 
-  # clock gates first, by their latest leaf
+  # lane taps first, by the latest gate or free leaf below them, so that a lane's registers share
+  # their padding
+  set tap_latest {}
+  dict for {key members} $leaves {
+    set gate [dict get $::leaf_gate $key]
+    set net [expr {$gate eq "" ? [[lindex $members 0 0] getNet] : [[[$block findInst $gate] findITerm CLK] getNet]}]
+    set tap [tap_above $net]
+    dict set leaf_tap $key $tap
+    if {$tap eq ""} continue
+    set latest [expr {$gate eq "" ? [dict get $means $key] : [dict get $gate_latest $gate]}]
+    if {![dict exists $tap_latest $tap] || $latest > [dict get $tap_latest $tap]} {
+      dict set tap_latest $tap $latest
+    }
+  }
+  set tap_pads {}
+  dict for {tap latest} $tap_latest {
+    set count [steps [expr {$target - $latest}]]
+    dict set tap_pads $tap $count
+    puts $report [format "  tap   %-48s latest below %7.1f ps, %2d pads" $tap $latest $count]
+    if {$count > 0} {
+      pad [list [[$block findInst $tap] findITerm A]] $count "clock_pad_$tap" 0
+      incr buffers $count
+    }
+  }
+
+  # then clock gates, by their latest leaf
   set gate_pads {}
+  set gate_tap_moved {}
+  dict for {key members} $leaves {
+    set gate [dict get $::leaf_gate $key]
+    set tap [dict get $leaf_tap $key]
+    if {$gate ne "" && $tap ne ""} {
+      dict set gate_tap_moved $gate [expr {[dict get $tap_pads $tap] * $step}]
+    }
+  }
   dict for {gate latest} $gate_latest {
+    set tap_moved [expr {[dict exists $gate_tap_moved $gate] ? [dict get $gate_tap_moved $gate] : 0}]
+    set latest [expr {$latest + $tap_moved}]
     set count [steps [expr {$target - $latest}]]
     dict set gate_pads $gate $count
     puts $report [format "  gate  %-48s latest leaf %7.1f ps, %2d pads" $gate $latest $count]
@@ -185,7 +248,8 @@ foreach clock_name {core_clk hclk} {
   # then every leaf that is still early
   dict for {key members} $leaves {
     set gate [dict get $::leaf_gate $key]
-    set moved [expr {$gate eq "" ? 0 : [dict get $gate_pads $gate] * $step}]
+    set tap [dict get $leaf_tap $key]
+    set moved [expr {($gate eq "" ? 0 : [dict get $gate_pads $gate] * $step) + ($tap eq "" ? 0 : [dict get $tap_pads $tap] * $step)}]
     set count [steps [expr {$target - [dict get $means $key] - $moved}]]
     puts $report [format "  %-5s %-48s %7.1f ps, after its gate %7.1f ps, %2d pads" {*}$key \
       [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]

@@ -43,6 +43,9 @@ SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_sla
 SCAN_NOT_LAST = *_sync.stage1$$*
 # each chain begins and ends at the flops nearest its ports, which lie on the south edge
 SCAN_ENDS_AT_PORTS = 1
+# a chain runs through one clock branch after another, the west side of the tiles from south to
+# north and the east side back, since a serpentine over the channel crossed between branches 474 times
+SCAN_GROUP_BLOCKS = sdm_tile
 
 # floorplan: column widths west to east in um, the table and tile columns by their views, and
 # channels of at most FLOORPLAN_CHANNEL between hard blocks
@@ -71,8 +74,24 @@ PLACE_DENSITY = 0.5
 # route of this placement shows no overflow
 PLACE_ROUTABILITY = 0
 PLACE_REPAIR_VT = SLVT
+# optimize_mirroring, run in the session that repaired timing, breaks its ties by where the repair
+# left objects in memory: two runs of the tree's repair from one database mirrored 8,916 and 8,917
+# cells, so the top's rebuilds parted there. The top leaves it out of both stages.
+PLACE_MIRRORING = 0
+CTS_MIRRORING = 0
 
-# clock tree: the memories are hung on the built tree 120 ps ahead of the registers at SS, since
+# clock tree: a spine of the top's own carries core_clk from the port to one node per lane on each
+# side of the tiles, every node at the same wire length, and each tile hangs on its lane's west
+# node; the tree builder builds only below it. Spine buffers stand up to 100 um apart, since
+# 32 um apart they took 22 ps each and 460 ps to the lanes.
+CTS_SPINE_CLOCK = core_clk
+CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_SPINE_STEP = 100
+CTS_SPINE_INSET = 6
+CTS_TAP_BIN = 60
+CTS_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# the memories are hung on the built tree 120 ps ahead of the registers at SS, since
 # their inputs need 63 ps of hold (60 ps ahead took 6,900 hold buffers)
 CTS_HUNG_CLOCK_PINS = fakeram7_256x256/clk/120 fakeregfile_32x46/rclk/120 fakeregfile_32x46/wclk/120
 CTS_HUNG_RADIUS = 50

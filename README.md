@@ -45,6 +45,7 @@ Closed:
 - The project's own checks, each seen to fail on a damaged input.
 
 Open:
+- A clean rebuild of release 1.0 does not sign off the top. `make signoff` from a clean clone of 796d54e (the flow of 29eb4e6) with an empty build folder gave `SIGNOFF PASS sdm_tile` with every figure of release 1.0, and `SIGNOFF FAIL gondola_sdm` on hold at FF: -5.2 ps from `capture_word[234]` to the scan input of `u_lane_3.slice[1]` in `func` and `shift`, and -5.2 ps in the flat check. Setup passed at +11.5 ps. Release 1.0's top verdict is one sample of its flow (run record Top rebuild after freeze, Clean rebuild of release 1.0).
 - The top's global-route stage does not repeat on one machine at a fixed thread count (run 5 and the two release runs agree up to the tree stage within 0.1 ps and part at global routing), so a rebuild of the top is a new sample of its timing, not a replay of the release run. Its cause is not found.
 - The top's hold margin at FF is 1.8 ps and its setup margin at SS 13.2 ps. The change stage swaps threshold flavours only and adds no buffer, so a larger margin must come from the tree or the scan stitching.
 - Mutant survivors: an inverted bit of a partial square that the sum never uses, which no input can show at the ports; and survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports (specification, Mutants). Both survived again in the release run.
