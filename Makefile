@@ -226,6 +226,9 @@ checks:
 	CLOCK_ODB=build/gondola_sdm/final.odb CLOCK_SPEF=build/gondola_sdm/final.spef CLOCK_SDC=constraints/gondola_sdm/func.sdc \
 		CLOCK_REPORT=$(CHECKS)/clock_spread_top.rpt $(CLOCK_TARGETS) SLOW_LIBS="$(TOP_SLOW_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
 		openroad -exit -no_init checks/clock_spread.tcl > $(CHECKS)/clock_spread_top.log 2>&1 || status=1; \
+	CLOCK_ODB=build/gondola_sdm/final.odb CLOCK_SPEF=build/gondola_sdm/final.spef CLOCK_SDC=constraints/gondola_sdm/func.sdc \
+		CLOCK_REPORT=$(CHECKS)/clock_spread_top_ff.rpt $(CLOCK_TARGETS) SLOW_LIBS="$(TOP_FAST_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS_FAST)" \
+		openroad -exit -no_init checks/clock_spread.tcl > $(CHECKS)/clock_spread_top_ff.log 2>&1 || status=1; \
 	exit $$status
 
 # hand-off views of both levels, from the final databases that make signoff leaves under build/:
@@ -314,6 +317,8 @@ ci: ci-model ci-reset
 # the top's libraries for the checks, whatever LEVEL is
 TOP_SLOW_LIBS = $(shell $(LEVEL_MAKE) -s --no-print-directory print-SLOW_LIBS LEVEL=gondola_sdm)
 TOP_MACRO_LIBS = $(shell $(LEVEL_MAKE) -s --no-print-directory print-MACRO_LIBS LEVEL=gondola_sdm)
+TOP_FAST_LIBS = $(shell $(LEVEL_MAKE) -s --no-print-directory print-FAST_LIBS LEVEL=gondola_sdm)
+TOP_MACRO_LIBS_FAST = $(shell $(LEVEL_MAKE) -s --no-print-directory print-MACRO_LIBS_FAST LEVEL=gondola_sdm)
 print-%:
 	@echo $($*)
 

@@ -1,7 +1,7 @@
 set_thread_count 4
 source flow/clock_spread.tcl
 
-# the slow corner alone, as sign-off loads it
+# one corner alone, as sign-off loads it
 suppress_message STA 1212
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib

@@ -591,29 +591,50 @@ that every flop shifts in ``shift``.
 Clock distribution
 ------------------
 
-The core clock enters at mid-height on the west edge. The tree builder
-grows the tree over every register and clock gate, with the tiles' clock
-pins balanced against the tiles' own insertion delay (159 to 197 ps in
-their views). Every clock gate stands at the centre of the registers
-that it clocks, so that its branch is short. The tables and the noise
-table are hung on the tree afterwards, 120 ps ahead of the registers'
-mean (section Table input hold).
+The core clock enters at mid-height on the west edge and is carried
+to the lanes by a spine that the flow builds itself
+(``flow/gondola_sdm/clock_spine.tcl``). From the port it crosses the
+table column in the channel between tables 3 and 4, runs east to a
+split in the channel between tiles 3 and 4, and from there to a root on
+each side of the tile column, in the feeder channel and in the east
+channel. On each side a binary tree of ``BUFx16f_ASAP7_75t_SL``, its
+buffers at most 100 um apart, reaches one node per lane at the height
+of that tile's clock pin. Every node lies at the same wire length from
+the port, and on the tree stage's estimates the sixteen lane nodes
+arrive within 6 ps of each other (340 to 346 ps at SS, 239 to 243 ps at
+FF). Each tile hangs on its lane's west node by a buffer beside its
+clock pin. Below each node a lane tap drives that lane's clock gates
+and free registers on that side, and one more tap on each side, from
+the side's root, drives the table port and the noise feed at
+mid-height. The tree builder builds only below the taps.
 
-The tree builder balances each clock gate's branch on its own. On the
-first routed top this left the gated and free branches up to 114 ps
-apart at SS, and on the new floorplan up to 152 ps. Each leaf net of the
-tree is therefore padded after the tree is built, between its driver and
-its registers, with a chain of ``BUFx4f_ASAP7_75t_L`` of about 21 ps each
-at SS, placed at the registers' centre, until its registers' mean arrival is within half a buffer of the
-latest leaf of the same clock. The tiles' pins count with their
-insertion delay and the hung memories' pins with their advance, so both
-keep their place against the registers. The last buffer of a leaf's
-chain is the cell that the tree builder chose for the leaf's driver, so
-that the leaf keeps the slew it was built for; a ``BUFx4f`` there left a
-leaf of ten registers at 68.8 ps at TT. A balanced trunk along the
-channel with one tap per lane was tried first: the tree builder put
-buffers of its own into the trunk's long wires, and the taps arrived
-361 to 481 ps after the pin, so the spread stayed at 143 ps.
+The tree builder puts clock gates and free registers on separate trees
+that part at the root, and pads one of them there. Before the tree is
+built, the free registers are therefore gathered under tap buffers, one
+for each 60 um square that holds any, so that every sink of a lane tap
+is a gate or a tap. The spine's nets are held, so that no later repair
+buffers them again.
+
+After the tree is built, delay buffers pad the tree to its latest leaf
+at SS, a tile's pin counted with its insertion delay (159 to 197 ps in
+its views) and a hung memory's pin with its advance. The padding is
+placed as high as it can be shared: first at each lane tap, by the
+latest gate or free leaf below it, then at each clock gate, then at each
+leaf that is still early. A pad is a ``BUFx4f_ASAP7_75t_L`` of about
+21 ps at SS, and a leaf's last pad is the cell that the tree builder
+chose for the leaf's driver. The tables and the noise table are hung on
+the tree 120 ps ahead of the registers' mean (section Table input
+hold).
+
+Two registers of one lane and side share the spine down to their lane
+tap, about 390 ps of their insertion at SS. Registers of two lanes on
+one side share it down to the spine node where the lanes part (the
+quarter or eighth points, 250 to 310 ps at SS), and registers on the two
+sides share the path to the split (100 ps). A tile and its lane's
+registers share everything above the lane's west node. The mean
+insertion of the top's registers is about 520 ps at SS on placement
+estimates. Scan chains follow clock groups (section Test), so that a
+chain changes branch only between groups.
 
 ``hclk`` has a tree of its own, padded in the same way, which reaches
 the AHB slave's control at the north end of the east column and its
@@ -624,7 +645,7 @@ registers' mean, as the tables are on the core clock.
 .. list-table::
    :header-rows: 1
 
-   * - Target at SS, routed
+   * - Target at SS and at FF, routed
      - Value
    * - Arrival of every register that a west or east port reaches,
        from the mean arrival of all the top's ``core_clk`` registers
@@ -636,9 +657,11 @@ registers' mean, as the tables are on the core clock.
    * - Spread of all the top's ``core_clk`` registers
      - 80 ps at most
 
-``flow/clock_spread.tcl`` measures all three at the slow corner, with
-the mode's constraints read after the tree, and ``make clock_spread``
-runs it on a stage's database and fails when any of them is missed. The first routed
+``flow/clock_spread.tcl`` measures all three in a session of one
+corner, with the mode's constraints read after the tree. ``make
+clock_spread`` runs it at SS on a stage's database, ``make checks``
+runs it on the final top at SS and at FF, and each fails when any
+target is missed. The first routed
 top had its port registers 35.5 ps before and 45.4 ps after the mean,
 and all registers within 114 ps, with the free ``east_valid`` register
 latest and the east output registers earliest.
@@ -658,9 +681,15 @@ each clock domain. Each tile has two chains, stitched in the tile's own
 flow and brought out to the top's scan ports. The top has three
 ``core_clk`` chains and one ``hclk`` chain. Their bits on ``scan_in`` and
 ``scan_out`` are given in the interface document, section Test ports.
-Each top chain is a serpentine over columns of its flops, turned round
-so that it begins at the flop nearest its ``scan_in`` pin and ends at
-the flop nearest its ``scan_out`` pin. A serpentine alone ended chain
+Each top chain takes its flops in clock groups, a group being the flops
+of one clock gate, or the free flops, beside one tile on one side of the
+tile column. It runs through the west side's groups from south to north
+and back through the east side's, each group in height order, and is
+turned round so that it begins at the flop nearest its ``scan_in`` pin
+and ends at the flop nearest its ``scan_out`` pin. A shift path then
+crosses between clock branches only where a chain passes from one group
+to the next: 98 times in 4,295 scan hops, where a serpentine over
+columns crossed 474 times. A serpentine alone ended chain
 18 at mid-height, 473 um from its pin on the south edge, and missed the
 functional mode's budget for the chain ports by 28.7 ps (run record
 Top rebuild after freeze). No chain ends on a synchronizer's first stage, so that ``scan_out`` never

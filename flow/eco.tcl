@@ -309,6 +309,91 @@ proc nets_without_wire {} {
   return $count
 }
 
+# a delay buffer beside each capture pin whose hold stays under ECO_HOLD_TARGET ps after the swaps,
+# where its setup slack leaves room, with the nets that it splits unrouted
+proc insert_hold_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+  # path ends are read out before any pin is asked for its slack, which frees them
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_TARGET) \
+      -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set pins {}
+  foreach end $ends {
+    lassign $end pin hold
+    if {[get_property $pin is_port]} continue
+    lappend pins [list [get_full_name $pin] $hold [get_property $pin slack_max]]
+  }
+  set count 0
+  foreach entry $pins {
+    lassign $entry name hold setup
+    if {$setup < $::env(ECO_SETUP_RESERVE)} {
+      log_hold_buffer $name $hold $setup "left, setup too short"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_hold_$count
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    $net setDoNotTouch $held
+
+    # the buffer and its net take the names given with a number appended
+    set buffer_net [$iterm getNet]
+    set buffer [[$buffer_net getFirstOutput] getInst]
+    lappend ::hold_buffers [$buffer getName]
+    lappend ::touched_nets [$net getName] [$buffer_net getName]
+    log_hold_buffer $name $hold $setup "buffered by [$buffer getName]"
+    incr count
+  }
+  return $count
+}
+
+proc log_hold_buffer {pin hold setup action} {
+  set file [open $::env(OUT)/reports/eco_swaps.rpt a]
+  puts $file [format "%-60s hold %6.1f ps, setup %6.1f ps: %s" $pin $hold $setup $action]
+  close $file
+}
+
+# the new buffers are legalized with every other cell held, their nets' wires destroyed, and
+# those nets routed again, globally and then in detail
+proc route_hold_buffers {} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::hold_buffers [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $::touched_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $::env(DRT_THREADS)
+  detailed_route -verbose 1 -output_drc $::env(OUT)/reports/eco_route_drc.rpt
+  set_thread_count $::env(THREADS)
+  filler_placement $::env(FILL_CELLS)
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    error "the hold buffers' routing left $violations violations, see $::env(OUT)/reports/eco_route_drc.rpt"
+  }
+}
+
 # read once, since a flavour swap keeps its nets' parasitics, and each new read of the top holds
 # about 280 MB more
 foreach corner {slow fast typical} {
@@ -341,9 +426,21 @@ foreach side {launch capture} {
     if {$kept == 0} break
   }
 }
-eco_report "after the change"
+eco_report "after the swaps"
 
-# the change adds no wire and removes none
+set ::hold_buffers {}
+set ::touched_nets {}
+if {$::env(ECO_HOLD_BUFFER) ne ""} {
+  set buffered [insert_hold_buffers]
+  set file [open $out/reports/eco_change.rpt a]
+  puts $file "hold buffers beside capture pins: $buffered"
+  close $file
+  if {$buffered} {
+    route_hold_buffers
+  }
+}
+
+# every net that had a wire has one again
 if {[nets_without_wire] != $open_nets} {
   error "the change left [expr {[nets_without_wire] - $open_nets}] more nets without wires"
 }

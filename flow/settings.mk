@@ -21,6 +21,10 @@ ECO_HOLD_MARGIN = 8
 ECO_SETUP_RESERVE = 20
 ECO_SLVT_SHARE = 25
 ECO_CLOCK_DEPTH = 6
+# hold misses left under ECO_HOLD_TARGET ps after the swaps get a buffer of this master beside the
+# capture pin, and its nets are routed again; none where it is empty
+ECO_HOLD_BUFFER =
+ECO_HOLD_TARGET = 5
 FINAL_FROM = $(if $(filter 0,$(ECO_ROUNDS)),detail_route,eco)
 
 # libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages

@@ -199,7 +199,6 @@ foreach chain $chains {
   }
   if {$::env(SCAN_GROUP_BLOCKS) ne ""} {
     set order [grouped_order $members]
-    set columns "[llength [dict keys $::flop_groups]] clock groups,"
   }
 
   # with SCAN_ENDS_AT_PORTS, the chain is turned round behind the flop nearest its scan_out port
@@ -249,5 +248,6 @@ foreach chain $chains {
     prune_driver $tied
   }
   $scan_out connect $net
-  puts "chain $bit[expr {$clock eq "" ? "" : " on $clock"}]: [llength $order] flops in $columns columns"
+  set layout [expr {$::env(SCAN_GROUP_BLOCKS) eq "" ? "$columns columns" : "[dict size $::flop_groups] clock groups"}]
+  puts "chain $bit[expr {$clock eq "" ? "" : " on $clock"}]: [llength $order] flops in $layout"
 }

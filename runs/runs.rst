@@ -350,3 +350,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0 after 5 passes, 45 min on 12 threads, 19.7 GB peak
      - 68 min to GDS, change stage 1 min 54 s, sign-off 22.6 min: SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); 23,344 logic cells; IR 1.58% VDD, 1.35% VSS; power 93.2 mW; ``make checks`` passed in full; release 1.0
+   * - Clean rebuild of release 1.0
+     - 796d54e (flow of 29eb4e6)
+     - both
+     - sign-off
+     - +11.5 (-58.2 routed before the change stage, -9.3 on the global routes)
+     - 0.0
+     - -5.2
+     - 0
+     - 0, 42 min 43 s, 19.9 GB peak
+     - ``make signoff SIGNOFF_CORES=8`` from an empty folder, 2 h 42 min, exit status 2: SIGNOFF PASS sdm_tile (same figures); 23,319 logic cells at the top; SIGNOFF FAIL gondola_sdm on hold at FF (``capture_word[234]`` to ``u_lane_3.slice[1]`` SI, 2 endpoints); make checks failed flat hold at FF (-5.2 ps)

@@ -1,0 +1,136 @@
+Top clock spine, scan groups and repeatable stages
+==================================================
+
+A clean rebuild of release 1.0 failed the top's hold at FF by 5.2 ps on
+a scan hop from the table port's capture register to lane 3 (run record
+Top rebuild after freeze, Clean rebuild of release 1.0). This record
+gives the causes found behind that miss, the fixes, and the runs that
+judged them. The tile is unchanged.
+
+Repeatability
+-------------
+
+The global-route stage was run twice from the release run's tree-stage
+database, in two build folders, on 4 threads each. The reports were
+identical, and a dump of every instance (master, location,
+orientation, connections) and every net's guides was identical apart
+from the object addresses that the dump printed. Global routing
+repeats.
+
+The tree stage was then run again from the release run's placed
+database and compared with the release run's own. The tree and its
+padding were identical (``cts_balance.rpt`` and ``cts_macro_clocks.rpt``
+equal), and the reports after the tree's repair were not::
+
+    release run   [INFO DPL-0020] Mirrored 8917 instances   slow hold wns 18.8 ps
+    this run      [INFO DPL-0020] Mirrored 8916 instances   slow hold wns 19.0 ps
+
+Two more runs of the repair session from the release run's tree
+database, with every instance dumped after each step, agreed after
+setup repair, after hold repair (2,496 buffers in both) and after
+legalization, and differed after ``optimize_mirroring``: seven cells
+(three ``ram_wdata_2`` flops, three delay buffers and a wire buffer of
+the tree) took other orientations. The smallest case is the database
+saved just before that command: ``optimize_mirroring`` on it mirrored
+8,919 cells in each of six new sessions, on 1 and on 4 threads, with
+identical orientations. The command therefore breaks its ties by the
+state that the repair left in memory, which a saved database does not
+keep, and each rebuild took another placement from the tree stage on.
+The top leaves the command out of its placement and tree stages
+(``PLACE_MIRRORING`` and ``CTS_MIRRORING``). The tile keeps it, since
+every rebuild of the tile has given the same figures.
+
+Clock structure
+---------------
+
+In release 1.0 the tree builder split ``core_clk`` at the port into a
+tree for the tiles and the 44 clock gates (52 sinks, "for macros") and
+a tree for the 170 free registers, and balanced the two with 149 delay
+buffers, 19 of them in one chain between the port and the free
+registers' tree. The pads that follow then padded every leaf to the
+latest, at 794 ps at SS. A free register and a gated one shared only
+the port, and their clocks' 5% derates acted on their whole insertion.
+
+Each form below was built from the release run's placement and judged
+after the tree stage's repair, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Mean insertion at SS
+     - Hold endpoints repaired
+     - Hold buffers
+     - Spread, all registers
+   * - Release 1.0 (tree builder, two trees)
+     - 728.9 ps
+     - 1,363
+     - 2,496
+     - 31.7 ps
+   * - Tiles hung on the tree like the memories
+     - 754.8 ps
+     - 1,489
+     - 3,276
+     -
+   * - Free registers under tap buffers, tiles hung (one tree)
+     - 700.5 ps
+     - 760
+     - 1,537
+     - 27.0 ps
+   * - The same without the tree builder's delay buffers
+       (``-no_insertion_delay``)
+     - 672.5 ps
+     - 952
+     - 2,244
+     - 79.3 ps
+   * - Own spine, buffers 32 um apart
+     - 713.2 ps
+     - 795
+     - 1,553
+     - 34.6 ps
+   * - Own spine, buffers 100 um apart
+     - 544.4 ps
+     - 693
+     - 1,706
+     - 33.9 ps
+   * - The same with a middle tap on each side
+     - 517.4 ps
+     - 686
+     - 1,696
+     - 44.4 ps
+
+With the free registers under taps, the tree builder takes every sink
+as a gate and builds one tree, which halved the hold repair. Its tree
+still reached the tiles 325 to 465 ps after the port, tiles 0 and 7
+found no net within 50 um that arrived early enough (20 and 33 ps ahead
+of the registers, where 196 ps were wanted), and a radius of 100 um did
+not help (103 and 115 ps). The top's own spine reaches every lane at
+the same wire length and lets each tile hang on its lane's node. Spine
+buffers 32 um apart took 22 ps each, 21 of them to a lane. The flow's
+long-wire repair of clock nets stops on the spine's held nets
+(``RSZ-3006``), so with a spine it is left to the tree builder's own
+repair, and buffers stand 100 um apart. The middle taps take the table
+port's branch, the deepest below any tap (585.8 ps at its latest leaf
+against 426 to 530 ps elsewhere), off lane 3's east tap.
+
+Scan groups
+-----------
+
+Stitched as a serpentine over columns, the top's chains crossed between
+clock branches (a register's clock gate, or the free tree) in 474 of
+4,295 scan hops on the release placement, and the failing hop was one
+of them. Stitched by clock group on each side of the tile column, they
+cross 98 times (same placement, the global-placement stage run again).
+
+Setup on the routed top
+-----------------------
+
+The worst path of the release run's routed top before the change stage
+runs from ``u_lane_0.slice[1]`` to ``capture_word[252]`` (-96.2 ps at
+SS), where its global routes gave +21.8 ps. Against the estimate, the
+routed data path is 71 ps slower, almost all of it on the three long
+nets of the read-back chain into the table port (13.7, 17.0 and 15.6 fF
+estimated, 18.2, 17.7 and 22.0 fF extracted), and the capture clock
+arrives 81 ps earlier (617.3 ps against 698.5 ps), since the tree's
+wires, on double spacing, extract lighter than the layer values that
+the estimate uses. The launch clock arrives 35 ps earlier.
