@@ -46,7 +46,7 @@ vars_global_place = $(filter PLACE_% SCAN_% PIN_% SDC_% ROUTING_% CLOCK_ROUTING_
 files_place = flow/open.tcl flow/place.tcl $(CONSTRAINTS)
 vars_place = $(filter PLACE_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/cts.tcl flow/cts_repair.tcl flow/early_inputs.tcl flow/macro_clocks.tcl \
-	$(CTS_BALANCE) $(if $(CTS_SPREAD_CLOCK),flow/clock_spread.tcl) $(if $(CTS_TAP_BIN),flow/clock_taps.tcl) \
+	$(CTS_BALANCE) $(if $(CTS_SPREAD_CLOCK),flow/clock_spread.tcl) $(if $(CTS_TAP_BLOCKS),flow/clock_taps.tcl) \
 	$(if $(CTS_SPINE_CLOCK),flow/$(LEVEL)/clock_spine.tcl) $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl \
@@ -236,7 +236,7 @@ checks:
 # session of its own corner, and each mode's constraints in a session of every corner. The views
 # are then read back as the chip's integration reads them.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 1.0
+HANDOFF_RELEASE = 1.0.1
 HANDOFF_THREADS = 4
 HANDOFF_LEVEL = $(HANDOFF)/$(LEVEL)
 HANDOFF_OPENROAD = HANDOFF_DIR=$(HANDOFF_LEVEL) THREADS=$(HANDOFF_THREADS) openroad -exit -no_init -threads $(HANDOFF_THREADS)

@@ -474,3 +474,76 @@ are answered by parts of the specification outside those sections.
      - Corrected in the specification.
      - None needed
 
+
+Findings from the routed top and its rebuilds
+---------------------------------------------
+
+These findings came from the routed top and from a clean rebuild of
+release 1.0, not from a reading of the plan. Their fixes are in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - Only the channels between tiles were bounded at 12 um, and the
+       built top had a 30.0 um feeder channel and tables 16.8 um apart.
+     - Moderate
+     - Every space between hard blocks of the top is 12 um at most, and
+       the outline shrank (specification, Floorplan).
+     - The layout check on the final top, bounded at 12.000 um: 28
+       facing pairs, largest 12.000 um, in the release run of 1.0
+   * - L2
+     - One set of write-data registers fed all eight tables, table 7's
+       inputs crossed about 600 um, and 2,116 cells went to SLVT to close
+       setup.
+     - Moderate
+     - Each lane holds its own table register set beside its table
+       (specification, Changes after freeze).
+     - Routed setup before the change stage and the SLVT share: 5.1%
+       before and 7.6% after the change stage in the release run of 1.0
+   * - L3
+     - ``west_valid`` enabled the sample clock gates of lanes 0 and 7,
+       350 um away, and the flat check missed by 3.6 ps.
+     - Moderate
+     - No input port drives a clock-gate enable; every lane enable
+       starts from a register beside it (specification, Feeder).
+     - Sign-off and flat timing at SS on the lane clock gates, which
+       passed in the release run of 1.0
+   * - L4
+     - A clean rebuild of release 1.0 failed the top's hold at FF by
+       5.2 ps on a scan hop from the table port's capture register to
+       lane 3, whose clock paths shared only the port, the free tree
+       hanging behind 19 delay buffers.
+     - Serious
+     - The top's own spine carries the core clock to one node per lane,
+       with the tiles hung on it and one tree below each node; chains
+       follow clock groups; the change stage buffers any hold miss left
+       under 5 ps at FF; the clock spread is checked at SS and FF
+       (specification, Clock distribution and Test).
+     - The clean rebuild at fe3e63b: sign-off hold at FF and the clock
+       spread at both corners (run record Top clock spine, scan groups
+       and repeatable stages)
+   * - L5
+     - Three builds of one commit gave three global routes of the top.
+     - Moderate
+     - The cause is ``optimize_mirroring`` in the tree stage's repair
+       session, whose ties follow the state left in memory; the top
+       leaves it out. Global routing itself repeats.
+     - The global-route stage twice on one database, and the tree
+       stage's repair twice, instance by instance (same record)
+   * - L6
+     - Routed setup before the change stage read -58 to -96 ps against
+       about -10 ps on the global routes.
+     - Moderate
+     - The cause is found: on the worst path the long read-back nets
+       extract about 30% heavier than estimated and the tree's wires,
+       on double spacing, lighter. No fix has landed yet.
+     - Routed against global-route setup in the clean rebuild at
+       fe3e63b (same record)

@@ -1,8 +1,14 @@
-# free registers of each clock, grouped by floorplan bins under a tap buffer each
-proc gather_free_registers {bin_um master_name} {
+# free registers of each clock under one tap buffer for each side of each of the named blocks,
+# by the block they stand beside, as the scan chains group them
+proc gather_free_registers {block_masters master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set bin [ord::microns_to_dbu $bin_um]
+  set centers {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    lappend centers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set taps 0
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -14,9 +20,16 @@ proc gather_free_registers {bin_um master_name} {
         set cell [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [string match ICG* $cell] || [string match BUF* $cell]} continue
         lassign [$iterm getAvgXY] found x y
-        dict lappend groups "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
+        set best ""
+        foreach center $centers {
+          if {$best eq "" || abs($y - [lindex $center 2]) < abs($y - [lindex $best 2])} {
+            set best $center
+          }
+        }
+        lassign $best block_name block_x block_y
+        set side [expr {$x < $block_x ? "west" : "east"}]
+        dict lappend groups "${side}_[regsub {.*_} $block_name {}]" $iterm
       }
-      set index 0
       dict for {key sinks} $groups {
         set x 0
         set y 0
@@ -25,7 +38,7 @@ proc gather_free_registers {bin_um master_name} {
           incr x $sx
           incr y $sy
         }
-        set name "clock_tap_[get_name $clock]_$index"
+        set name "clock_tap_[get_name $clock]_$key"
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
         $buffer setPlacementStatus PLACED
@@ -43,7 +56,6 @@ proc gather_free_registers {bin_um master_name} {
           $sink connect $net
         }
         puts "clock tap $name: [llength $sinks] registers"
-        incr index
         incr taps
       }
     }

@@ -11,9 +11,9 @@ if {$::env(CTS_HUNG_CLOCK_PINS) ne ""} {
 # the tree builder splits a clock's sinks into one tree for the clock gates and one for the free
 # registers, which part at the root, so the free registers go under tap buffers, which it takes
 # for gates
-if {$::env(CTS_TAP_BIN) ne ""} {
+if {$::env(CTS_TAP_BLOCKS) ne ""} {
   source flow/clock_taps.tcl
-  gather_free_registers $::env(CTS_TAP_BIN) $::env(CTS_TAP_BUFFER)
+  gather_free_registers $::env(CTS_TAP_BLOCKS) $::env(CTS_TAP_BUFFER)
 }
 
 # with a spine of the level's own, the tree builder builds only the nets below it

@@ -80,8 +80,9 @@ CTS_MIRRORING = 1
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_ARGS =
-# free registers under one tap buffer per bin of this size in um, and a level's own spine for a clock
-CTS_TAP_BIN =
+# free registers under one tap buffer for each side of each block of these masters, and a level's
+# own spine for a clock
+CTS_TAP_BLOCKS =
 CTS_TAP_BUFFER =
 CTS_SPINE_CLOCK =
 CTS_BALANCE =

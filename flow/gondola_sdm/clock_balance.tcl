@@ -121,7 +121,7 @@ proc collect_leaves {clock_name} {
 # a chain of pad buffers in front of the given sinks, fed from their present net and placed at
 # their centre; with sized_last, the last buffer takes the master of the net's driver, since a pad
 # of one size left a leaf of ten registers at 69 ps of slew
-proc pad {sinks count name sized_last} {
+proc pad {sinks count name sized_last {master ""}} {
   set block [ord::get_db_block]
   set source [[lindex $sinks 0] getNet]
   set x 0
@@ -133,7 +133,10 @@ proc pad {sinks count name sized_last} {
   }
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
-  set last_master $::pad_master
+  if {$master eq ""} {
+    set master $::pad_master
+  }
+  set last_master $master
   foreach iterm [$source getITerms] {
     set master [[$iterm getInst] getMaster]
     if {$sized_last && [$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
@@ -146,7 +149,7 @@ proc pad {sinks count name sized_last} {
   $source setDoNotTouch 0
   set net $source
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $last_master : $::pad_master}] ${name}_$index]
+    set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $last_master : $master}] ${name}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_${index}_net]
@@ -174,8 +177,22 @@ proc pad {sinks count name sized_last} {
   $source setDoNotTouch $held
 }
 
-proc steps {lag} {
-  expr {max(0, min($::env(CTS_PAD_LIMIT), int(floor($lag / $::step + 0.5))))}
+proc steps {lag {step ""} {limit ""}} {
+  if {$step eq ""} {
+    set step $::step
+    set limit $::env(CTS_PAD_LIMIT)
+  }
+  expr {max(0, min($limit, int(floor($lag / $step + 0.5))))}
+}
+
+# padding at the lane taps, in its own buffer where the level names one
+set tap_master $pad_master
+set tap_step $step
+set tap_limit $::env(CTS_PAD_LIMIT)
+if {[info exists ::env(CTS_TAP_PAD_BUFFER)] && $::env(CTS_TAP_PAD_BUFFER) ne ""} {
+  set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_PAD_BUFFER)]
+  set tap_step $::env(CTS_TAP_PAD_DELAY)
+  set tap_limit $::env(CTS_TAP_PAD_LIMIT)
 }
 
 set report [open $::env(OUT)/reports/cts_balance.rpt w]
@@ -214,11 +231,11 @@ foreach clock_name {core_clk hclk} {
   }
   set tap_pads {}
   dict for {tap latest} $tap_latest {
-    set count [steps [expr {$target - $latest}]]
-    dict set tap_pads $tap $count
+    set count [steps [expr {$target - $latest}] $tap_step $tap_limit]
+    dict set tap_pads $tap [expr {$count * $tap_step}]
     puts $report [format "  tap   %-48s latest below %7.1f ps, %2d pads" $tap $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $tap] findITerm A]] $count "clock_pad_$tap" 0
+      pad [list [[$block findInst $tap] findITerm A]] $count "clock_pad_$tap" 0 $tap_master
       incr buffers $count
     }
   }
@@ -230,7 +247,7 @@ foreach clock_name {core_clk hclk} {
     set gate [dict get $::leaf_gate $key]
     set tap [dict get $leaf_tap $key]
     if {$gate ne "" && $tap ne ""} {
-      dict set gate_tap_moved $gate [expr {[dict get $tap_pads $tap] * $step}]
+      dict set gate_tap_moved $gate [dict get $tap_pads $tap]
     }
   }
   dict for {gate latest} $gate_latest {
@@ -249,7 +266,7 @@ foreach clock_name {core_clk hclk} {
   dict for {key members} $leaves {
     set gate [dict get $::leaf_gate $key]
     set tap [dict get $leaf_tap $key]
-    set moved [expr {($gate eq "" ? 0 : [dict get $gate_pads $gate] * $step) + ($tap eq "" ? 0 : [dict get $tap_pads $tap] * $step)}]
+    set moved [expr {($gate eq "" ? 0 : [dict get $gate_pads $gate] * $step) + ($tap eq "" ? 0 : [dict get $tap_pads $tap])}]
     set count [steps [expr {$target - [dict get $means $key] - $moved}]]
     puts $report [format "  %-5s %-48s %7.1f ps, after its gate %7.1f ps, %2d pads" {*}$key \
       [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]

@@ -131,22 +131,27 @@ proc build_clock_spine {clock_net_name} {
     dict set taps "$side middle" [list [[$tap findITerm Y] getNet] $x $y]
   }
 
-  # every other sink of the port to the nearest lane tap
+  # a free-register tap to the tap of its own lane and side, as the scan chains group its
+  # registers, and every clock gate to the nearest tap
   set moved 0
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[lsearch -exact $::spine_insts [$iterm getInst]] >= 0} continue
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    set sink_x [ord::dbu_to_microns $sink_x]
-    set sink_y [ord::dbu_to_microns $sink_y]
-    set best ""
-    set best_distance 1e30
-    dict for {key tap} $taps {
-      lassign $tap net x y
-      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    if {[regexp {^clock_tap_.*_(west|east)_([0-9]+)$} [[$iterm getInst] getName] -> side lane]} {
+      set best [lindex [dict get $taps "$side $lane"] 0]
+    } else {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set sink_x [ord::dbu_to_microns $sink_x]
+      set sink_y [ord::dbu_to_microns $sink_y]
+      set best ""
+      set best_distance 1e30
+      dict for {key tap} $taps {
+        lassign $tap net x y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
     $iterm disconnect

@@ -88,8 +88,13 @@ CTS_SPINE_CLOCK = core_clk
 CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_SPINE_STEP = 100
 CTS_SPINE_INSET = 6
-CTS_TAP_BIN = 60
+CTS_TAP_BLOCKS = sdm_tile
 CTS_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+# padding at a lane tap stands in for spine delay, so it is made of the spine's own SLVT buffer,
+# since the LVT pads shrink more than the spine from SS to FF
+CTS_TAP_PAD_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_TAP_PAD_DELAY = 16
+CTS_TAP_PAD_LIMIT = 20
 
 # the memories are hung on the built tree 120 ps ahead of the registers at SS, since
 # their inputs need 63 ps of hold (60 ps ahead took 6,900 hold buffers)
