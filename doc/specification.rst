@@ -611,30 +611,64 @@ mid-height. The tree builder builds only below the taps.
 The tree builder puts clock gates and free registers on separate trees
 that part at the root, and pads one of them there. Before the tree is
 built, the free registers are therefore gathered under tap buffers, one
-for each 60 um square that holds any, so that every sink of a lane tap
-is a gate or a tap. The spine's nets are held, so that no later repair
-buffers them again.
+for each side of each tile, by the tile they stand beside, as the scan
+chains group them (section Test). Each such tap hangs on its own lane's
+tap on that side, and each clock gate on the tap nearest to it, so that
+every sink of a lane tap is a gate or a tap. The spine's nets are held,
+so that no later repair buffers them again.
 
 After the tree is built, delay buffers pad the tree to its latest leaf
 at SS, a tile's pin counted with its insertion delay (159 to 197 ps in
 its views) and a hung memory's pin with its advance. The padding is
 placed as high as it can be shared: first at each lane tap, by the
 latest gate or free leaf below it, then at each clock gate, then at each
-leaf that is still early. A pad is a ``BUFx4f_ASAP7_75t_L`` of about
-21 ps at SS, and a leaf's last pad is the cell that the tree builder
-chose for the leaf's driver. The tables and the noise table are hung on
-the tree 120 ps ahead of the registers' mean (section Table input
-hold).
+leaf that is still early. Padding at a lane tap stands in for spine
+delay, so it is made of the spine's own buffer, about 16 ps each at SS,
+up to 20 of them, and keeps its ratio to the spine from SS to FF. With
+``BUFx4f_ASAP7_75t_L`` there, the middle taps' registers arrived up to
+50 ps ahead of the lanes' at FF, and the port registers missed their
+target at FF (39.2 ps). Below the taps a pad is a
+``BUFx4f_ASAP7_75t_L`` of about 21 ps at SS, and a leaf's last pad is
+the cell that the tree builder chose for the leaf's driver. The tables
+and the noise table are hung on the tree 120 ps ahead of the registers'
+mean (section Table input hold).
 
-Two registers of one lane and side share the spine down to their lane
-tap, about 390 ps of their insertion at SS. Registers of two lanes on
-one side share it down to the spine node where the lanes part (the
-quarter or eighth points, 250 to 310 ps at SS), and registers on the two
-sides share the path to the split (100 ps). A tile and its lane's
-registers share everything above the lane's west node. The mean
-insertion of the top's registers is about 520 ps at SS on placement
-estimates. Scan chains follow clock groups (section Test), so that a
-chain changes branch only between groups.
+A hop between two registers shares the spine down to the node where
+their paths part. The nodes and their arrivals on the tree stage's
+estimates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers of the hop
+     - Parting node
+     - Arrival there at SS
+     - At FF
+   * - One lane, one side, or a tile and its lane's west registers
+     - the lane's node
+     - 340 to 346 ps
+     - 239 to 243 ps
+   * - Lanes 0 and 1, 2 and 3, 4 and 5, or 6 and 7, one side
+     - eighth node
+     - 312 ps
+     - 219 ps
+   * - Lanes of one half (0 to 3 or 4 to 7), one side
+     - quarter node
+     - 249 ps
+     - 175 ps
+   * - Lanes of the two halves, one side, or a middle tap and a lane
+     - the side's root
+     - 135 ps
+     - 90 ps
+   * - The two sides, or a tile and its lane's east registers
+     - the split
+     - 102 ps
+     - 68 ps
+
+The part below the parting node is what the 5% derates act on in a
+hold check. Scan chains change clock group only between groups, and
+where a chain passes between the two halves of a side or between the
+sides it does so once (section Test).
 
 ``hclk`` has a tree of its own, padded in the same way, which reaches
 the AHB slave's control at the north end of the east column and its
@@ -688,8 +722,11 @@ and back through the east side's, each group in height order, and is
 turned round so that it begins at the flop nearest its ``scan_in`` pin
 and ends at the flop nearest its ``scan_out`` pin. A shift path then
 crosses between clock branches only where a chain passes from one group
-to the next: 98 times in 4,295 scan hops, where a serpentine over
-columns crossed 474 times. A serpentine alone ended chain
+to the next: 98 times in 4,295 scan hops on the release placement of
+1.0, where a serpentine over columns crossed 474 times. A chain whose
+flops all lie on one side ends its one pass at the north end, so its
+turn leaves one hop of about 700 um from the south end to the north
+end, which the repair on the global routes buffers. A serpentine alone ended chain
 18 at mid-height, 473 um from its pin on the south edge, and missed the
 functional mode's budget for the chain ports by 28.7 ps (run record
 Top rebuild after freeze). No chain ends on a synchronizer's first stage, so that ``scan_out`` never
@@ -1153,12 +1190,13 @@ table's clock pin is taken off the clock before the tree is
 built and hung on it afterwards through a buffer of its own, from the
 nearby tree net whose arrival is closest to 120 ps ahead of the
 registers' mean at SS. The tree's delays shrink to a little over half
-from SS to FF, so about 65 ps of the advance is left at FF, which covers
-the 63 ps that a register beside the pin does not. An advance of 60 ps,
-as in the earlier layouts whose write data came from mid-height over
-long wires, left about 30 ps at FF against registers beside the pins
-and took about 6,900 hold buffers (run record Top rebuild after
-freeze). The advance covers the hold and costs the same on the
+from SS to FF, so about 65 ps of the advance is left at FF. A register
+beside the pin is 18 ps short of the 63 ps on its own (45 ps), so the
+advance leaves the inputs about 47 ps of hold to spare before any skew
+between the table's clock and its registers. An advance of 60 ps, as in
+the earlier layouts whose write data came from mid-height over long
+wires, left about 30 ps at FF and took about 6,900 hold buffers (run
+record Top rebuild after freeze). The advance covers the hold and costs the same on the
 tables' input setup, where the write data and addresses have several
 hundred picoseconds to spare, and it gives the read path the same time
 back. The advance is counted from the mean of all registers, not from the
