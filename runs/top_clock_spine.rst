@@ -134,3 +134,76 @@ estimated, 18.2, 17.7 and 22.0 fF extracted), and the capture clock
 arrives 81 ps earlier (617.3 ps against 698.5 ps), since the tree's
 wires, on double spacing, extract lighter than the layer values that
 the estimate uses. The launch clock arrives 35 ps earlier.
+
+Run 6: the spine on a rebuilt top
+---------------------------------
+
+The top was rebuilt from synthesis at f78fdec (spine, free-register
+taps in 60 um squares, LVT padding at the lane taps, scan groups, no
+mirroring), against the tile of release 1.0, in a build folder of its
+own. Global routing took 18 min and detailed routing 45 min on 12
+threads, with no violation after the last pass. Against the release
+run of 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run of 1.0
+     - Run 6
+   * - Logic cells of the top, routed
+     - 23,344
+     - 20,658
+   * - Mean insertion at SS, global routes (all registers)
+     - 753.0 ps
+     - 552.9 ps
+   * - Hold endpoints repaired after the tree
+     - 1,363
+     - 402
+   * - Hold buffers in the final netlist
+     - 3,696
+     - 1,437
+   * - Tree builder's delay buffers; clock pads
+     - 156; 571
+     - 0; 351
+   * - Scan hops between clock branches, of 4,295
+     - 474
+     - 98
+   * - Setup at SS on the global routes; routed before the change
+     - -11.8 ps; -96.2 ps
+     - -7.2 ps; -39.3 ps
+   * - Hold at FF, routed before the change; after it (flow)
+     - -13.2 ps; +1.8 ps
+     - +3.7 ps; +8.2 ps
+   * - Common-path credit of the ten worst ``core_clk`` hold paths at FF
+       (final netlist and SPEF, FF alone)
+     - 0.0 ps on every one, all between registers
+     - 34.3 to 42.6 ps on the seven between registers; the other three
+       start at ports
+
+On run 6's worst routed path, ``u_lane_7.slice[0]`` to
+``capture_word[251]`` (-39.3 ps routed, +23.3 ps on the global routes),
+both clocks arrive about 65 ps earlier routed than estimated, so the
+clocks' error now cancels to 7 ps, and the data path is 63 ps slower,
+again on the long read-back nets. The gap between routed and
+global-route setup fell from 84 ps to 32 ps, short of the 25 ps aimed
+at.
+
+Run 6's middle taps were padded with ten and twelve LVT buffers. On the
+tree stage's estimates at FF their registers arrived up to 50 ps ahead
+of the lanes' (the noise feed at 298 ps, the lanes at about 345 ps), and
+the port registers' offset was 39.2 ps against the 36.4 ps target. The
+same placement with the lane taps padded in the spine's SLVT buffer and
+the free-register taps by lane and side (7d62182) gave 23.5 ps over all
+registers at FF and 10.5 ps at the port registers, and 43.1 ps and
+20.2 ps at SS.
+
+The change stage's report gave a setup of -2,305.6 ps at every corner
+after its swaps, where the final stage, in a session of its own,
+extracted -25.6 ps at SS (the flow's own bound on ``core_rst_n`` into
+tile 0) and +8.2 ps of hold at FF. The swaps had given the first stage
+of ``u_table_port.u_request_sync`` another flavour, and the figure
+looks like that of a crossing whose exception no longer applies in the
+session after the swap. The cause was not traced further. The stage's
+later decisions in that session saw the same timing, and the report
+line is not to be trusted until the cause is found.

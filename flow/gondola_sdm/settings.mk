@@ -134,8 +134,9 @@ GRT_LAYER_ADJUSTMENT = 0.25
 
 # repair on the global routes: the routed wires read up to 75 ps slower than their estimate on the
 # long table write-data nets, and setup repair had removed 470 buffers of electrical repair, which
-# left 132 pins over the slew limit once routed, so electrical repair runs again last with margin
-GRT_DESIGN_ARGS = -slew_margin 20 $(PLACE_DESIGN_ARGS)
+# left 132 pins over the slew limit once routed, so electrical repair runs again last with margin.
+# A margin of 20% left a 91 um scan hop from an SDFHx1 at 324 ps once routed, over the 320 ps limit.
+GRT_DESIGN_ARGS = -slew_margin 35 $(PLACE_DESIGN_ARGS)
 GRT_SETUP_MARGIN = 20
 GRT_SETUP_ARGS = -skip_buffer_removal
 GRT_DESIGN_LAST = 1
