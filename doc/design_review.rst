@@ -547,3 +547,78 @@ specification.
        on double spacing, lighter. No fix has landed yet.
      - Routed against global-route setup in the clean rebuild at
        fe3e63b (same record)
+
+Review of the clock spine
+-------------------------
+
+The clock distribution changed again to answer L4: the spine, the
+free-register taps, padding at the lane taps and scan chains in clock
+groups (specification, Clock distribution and Test). Those sections and
+the scripts behind them were reviewed once more in the same way, by a
+reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R38
+     - The text had lanes of one side part at the quarter or eighth
+       node, where lanes 0 to 3 and 4 to 7 part at the side's root, and
+       had a tile share everything above its lane's node with all of its
+       lane's registers, where its east output registers part from it
+       at the split. The lane 3 to lane 4 scan hop and a tile's LLRs
+       into the east registers then carry the derates of about 240 ps
+       of spine at FF.
+     - Moderate
+     - The parting nodes and their arrivals are given in a table. The
+       spine stands, since hold repair judges those hops with the same
+       derates, and the cost is counted in the hold buffers.
+     - Sign-off hold at FF of the release run of 1.0.1
+   * - R39
+     - Free registers went under taps by 60 um squares that straddled
+       lane boundaries, and a square near mid-height went to a middle
+       tap, while the scan chains grouped the same flops by tile, so a
+       chain group could span two clock branches.
+     - Moderate
+     - The free registers' taps follow the tiles and sides as the scan
+       groups do, and each hangs on its own lane's tap.
+     - Scan hops between clock branches counted on the final top of the
+       release run of 1.0.1
+   * - R40
+     - LVT pads at a middle tap stood in for about 200 ps of SLVT spine
+       at SS. They shrink more from SS to FF, so the middle taps'
+       registers arrived up to 50 ps ahead at FF, and the port registers'
+       offset reached 39.2 ps against 36.4 ps on the tree stage's
+       estimates (run 6).
+     - Moderate
+     - Padding at a lane tap is made of the spine's own SLVT buffer, and
+       ``make checks`` measures the spread at FF too.
+     - The clock spread at SS and FF, ``make checks`` in the release run
+       of 1.0.1
+   * - R41
+     - A chain with all its flops on one side ends its single pass at
+       the north end, so its turn leaves one hop of about 700 um.
+     - Moderate
+     - None this release: the repair on the global routes buffers the
+       hop, and it is stated in the specification (Test).
+     - Sign-off's electrical check of the release run of 1.0.1
+   * - R42
+     - The stated mean insertion of 520 ps was that of all registers,
+       ``hclk`` among them, not of the ``core_clk`` registers against
+       which the tiles are padded.
+     - Minor
+     - The figure was taken out of the specification; the run record
+       gives the means by clock.
+     - None needed
+   * - R43
+     - The table input hold text counted the 63 ps as the register's
+       shortfall, where the register is 18 ps short, and called an
+       advance of 30 ps at FF short.
+     - Minor
+     - Corrected in the specification (Table input hold).
+     - None needed

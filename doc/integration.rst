@@ -391,6 +391,32 @@ and a behavioural model, and no layout, so their cells in the GDS are
 empty. A real memory must match their footprint, pin edge and timing,
 and its layout must be merged into the GDS.
 
+Changes since release 1.0
+-------------------------
+
+The function, the latency, the ports, the outlines and the tile are
+those of release 1.0. The tile's stages gave the same database as in
+release 1.0. The top's layout changed in its clock, its scan stitching
+and its closure:
+
+- ``core_clk`` reaches the lanes over a spine built by the flow, one
+  node per lane on each side of the tile column, every node at the same
+  wire length. The tiles hang on their lanes' west nodes, and the tree
+  builder builds only below the nodes (specification, Clock
+  distribution). The tree builder's own tree parted the gated and free
+  registers at the port, and a clean rebuild of release 1.0 failed hold
+  at FF on such a hop.
+- The scan chains of the top take their flops in clock groups, so that a
+  chain changes clock branch only between groups (specification, Test).
+  Their bits, lengths and ports are unchanged.
+- The change stage buffers any capture pin still under 5 ps of hold at
+  FF after its swaps and routes the touched nets again.
+- The top's placement and tree stages leave out ``optimize_mirroring``,
+  whose ties made rebuilds of one commit part.
+
+The chip sees the new clock structure only in the mean clock arrival at
+the block's registers and in the port slacks below, which move with it.
+
 What the release leaves open
 ----------------------------
 

@@ -141,12 +141,10 @@ GRT_SETUP_MARGIN = 20
 GRT_SETUP_ARGS = -skip_buffer_removal
 GRT_DESIGN_LAST = 1
 
-# engineering change on the routed database, by threshold flavour, in up to four rounds, and then
-# a hold buffer beside each capture pin still under 5 ps at FF, since sign-off's hold at FF moved by
-# 7 ps between rebuilds of one commit
+# engineering change on the routed database, by threshold flavour, in up to four rounds. The hold
+# buffers that the stage can add are left out: on the top, their detailed route stopped in its
+# second pass on a pin without an access point (DRT-1231) on a net that the change had not touched.
 ECO_ROUNDS = 4
-ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-ECO_HOLD_TARGET = 5
 
 # GDS: the tiles from the tile's own GDS; the memories are abstracts of the platform with no layout
 GDS_MACRO_FILES = build/sdm_tile/final.gds
