@@ -8,16 +8,18 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-These notes describe release 1.0, commit 29eb4e6. Its release run,
+These notes describe release 1.0.1, commit edda667. Its release run,
 ``make signoff`` from a clean clone with an empty build folder, gave
 ``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``, with and
 without sign-off's release bars, and the project's own checks passed
-(run record Top rebuild after freeze, Release run at 29eb4e6). The
-views were written and read back by ``make handoff`` at the same
-commit, on that run's final databases (run record Hand-off views,
-Views of release 1.0). Every figure below comes from the release run.
-Figures that rest on the memories' typical-only views are estimates and
-are marked so.
+(run record Top clock spine, scan groups and repeatable stages, Release
+run of 1.0.1). The views were written and read back by ``make handoff``
+on that run's final databases (56 passed, 0 failed). The clone's
+``runs/signoff.csv`` held the record that the run had just written, so
+the manifest marks its tree as changed. Figures below come from the
+release run of 1.0.1 unless they are marked as release 1.0's. Figures
+that rest on the memories' typical-only views are estimates and are
+marked so.
 
 Hand-off views
 --------------
@@ -162,19 +164,19 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 691.0 ps, 456.1 ps
+     - 490.6 ps, 338.7 ps
      - 8.02 fF, 9.01 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 385.1 ps, 257.0 ps
+     - 306.8 ps, 212.9 ps
      - 5.60 fF, 6.09 fF
 
 The mean arrivals are those of the port registers, from the clock pin
 in the ``func`` mode, as sign-off measures them, and the pin
 capacitances those of the hand-off Liberty. The top's registers are
-clocked within 44.6 ps of each other at SS (``make checks``). The
+clocked within 66.6 ps of each other at SS and 41.9 ps at FF (``make checks``). The
 port budgets count from the mean arrival, so the chip's
 registers that launch and capture at the block's ports must be clocked
 at that mean.
@@ -197,9 +199,10 @@ the mean clock arrival at the block's registers, with every input
 driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
 ports. The slack is the block's own part, read back on the hand-off
-netlist with its SPEF and ``func`` constraints (``make handoff``), and
-agrees with the top's sign-off (setup +13.2 ps at SS, hold +1.8 ps at
-FF).
+netlist with its SPEF and ``func`` constraints (``make handoff``). The
+slacks in the table are release 1.0's and were not transcribed again for
+1.0.1, whose top sign-off gave setup +10.3 ps at SS and hold +8.6 ps at
+FF; its read-back report is ``build/handoff_readback/readback.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +299,7 @@ at 0.
 Power and IR drop
 -----------------
 
-The block draws 93.2 mW at TT under the workload (sign-off).
+The block draws 91.9 mW at TT under the workload (sign-off).
 The workload is the bench's sustained traffic over the standard tables:
 ``west_valid`` is 1 in every core cycle for 4,000 cycles, from 11,820.5
 to 15,530.5 ns, with random
@@ -321,14 +324,14 @@ without cell delays, so glitch power is left out.
      - Its typical-only Liberty (specification, section Power grid and
        IR drop)
    * - Top's own cells and wires
-     - 10.6 mW
-     - The rest of the 93.2 mW, of which 7.0 mW is the clock network
+     - 9.3 mW
+     - The rest of the 91.9 mW (release 1.0: 10.6 mW of 93.2 mW)
 
 The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
 points to the tile and memory pins. The tile drops 0.20% with ideal
-supplies on its M6 pins. The top drops 1.58% on
-``VDD`` and 1.35% on ``VSS`` in sign-off, within its 2.0% share, with
+supplies on its M6 pins. The top drops 1.73% at worst in sign-off
+(release 1.0: 1.58% on ``VDD`` and 1.35% on ``VSS``), within its 2.0% share, with
 each tile at its own 4.73 mW and the memories at the estimates above. The top was fed on its M9 straps in sixteen rows 50 um
 apart from y = 26.08 um to 776.08 um, ``VDD`` at 64 points
 (x = 14.28, 62.28, 110.28 and 166.28 um) and ``VSS`` at 48 points
@@ -420,10 +423,10 @@ the block's registers and in the port slacks below, which move with it.
 What the release leaves open
 ----------------------------
 
-- The top's hold slack at FF is 1.8 ps, on a scan hop between clock
-  branches, and its setup slack at SS 13.2 ps. A port's own margin is
-  in the table under Port budgets. A rebuild of the top gives another
-  global route and other margins, since that stage does not repeat.
+- The top's hold slack at FF is 8.6 ps and its setup slack at SS
+  10.3 ps, on the read-back chain into the table port. Release 1.0.1
+  has been built once; its stages up to the tree have been shown to
+  repeat, and its later stages were not rebuilt a second time.
 - Release 1.0's verdict on the top does not repeat. A later
   ``make signoff`` of the same flow from a clean clone of 796d54e, with
   an empty build folder and the same thread counts, signed off the tile

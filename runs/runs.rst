@@ -360,3 +360,33 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0, 42 min 43 s, 19.9 GB peak
      - ``make signoff SIGNOFF_CORES=8`` from an empty folder, 2 h 42 min, exit status 2: SIGNOFF PASS sdm_tile (same figures); 23,319 logic cells at the top; SIGNOFF FAIL gondola_sdm on hold at FF (``capture_word[234]`` to ``u_lane_3.slice[1]`` SI, 2 endpoints); make checks failed flat hold at FF (-5.2 ps)
+   * - Top, run 6, spine on a rebuilt top
+     - f78fdec
+     - top
+     - sign-off
+     - +5.9 (-39.3 routed before the change stage, -7.2 on the global routes)
+     - 0.0
+     - +3.5
+     - 0
+     - 0, 45 min on 12 threads
+     - against the tile of release 1.0: 20,658 logic cells, 1,437 hold buffers; SIGNOFF FAIL gondola_sdm on electrical (one scan hop at 324 ps against 320) and record
+   * - Release run of 1.0.1, tile
+     - edda667
+     - tile
+     - sign-off
+     - +26.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - every report of release 1.0 again; SIGNOFF PASS sdm_tile (27 checks; 28 with ``--release``)
+   * - Release run of 1.0.1, top
+     - edda667
+     - top
+     - sign-off
+     - +10.3 (-10.2 routed before the change stage, -8.0 on the global routes)
+     - 0.0
+     - +8.6
+     - 0
+     - 0, 38 min on 12 threads
+     - 20,717 logic cells, 1,453 hold buffers; IR 1.73%; power 91.9 mW; port-register skew 34.4 ps at SS, 25.9 ps at FF; SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); ``make checks`` passed in full; ``make handoff`` 56 passed; release 1.0.1

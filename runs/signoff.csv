@@ -3,20 +3,20 @@ gondola_sdm,bench_latency_cycles,9
 gondola_sdm,bench_symbols_per_cycle,8
 gondola_sdm,bench_traffic_end_ns,15530.5
 gondola_sdm,bench_traffic_start_ns,11820.5
-gondola_sdm,cell_area_um2,3472.87
+gondola_sdm,cell_area_um2,3275.89
 gondola_sdm,core_area_um2,136867
 gondola_sdm,die_area_um2,139006
 gondola_sdm,excepted_endpoints,2226
 gondola_sdm,exceptions,40
-gondola_sdm,hold_slack_ns,0.001847
+gondola_sdm,hold_slack_ns,0.008566
 gondola_sdm,latency_spread_cycles,0
 gondola_sdm,max_delays_ns,3.4275
 gondola_sdm,period_ns,0.9275
-gondola_sdm,power_mw,93.2068
-gondola_sdm,setup_slack_ns,0.013247
+gondola_sdm,power_mw,91.9485
+gondola_sdm,setup_slack_ns,0.010321
 gondola_sdm,synth_cells,14764
 gondola_sdm,timed_endpoints,25921
-gondola_sdm,wire_length_um,376949
+gondola_sdm,wire_length_um,378112
 sdm_tile,bench_latency_cycles,9
 sdm_tile,bench_symbols_per_cycle,8
 sdm_tile,bench_traffic_end_ns,15530.5

@@ -207,3 +207,113 @@ looks like that of a crossing whose exception no longer applies in the
 session after the swap. The cause was not traced further. The stage's
 later decisions in that session saw the same timing, and the report
 line is not to be trusted until the cause is found.
+
+Release run of 1.0.1
+--------------------
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` was started at
+07:39 from a clean clone of fe3e63b with build linked to an empty folder
+under /var/cache. It was stopped twice and started again in the same
+folder, each time on a new commit: at 07:57 on 7d62182, once the review
+of the spine (R39, R40) had changed the free-register taps and the lane
+taps' padding, and at 08:44 on 050c6a5, once run 6's sign-off had found
+a scan hop over the slew limit. Make found every stage of the tile
+current by its hashes (its inputs did not change), and the top's stages
+up to the changed one.
+
+The tile gave the same reports at every stage as in release 1.0
+(``cts.rpt``, ``placed.rpt`` and ``global_place.rpt`` compared byte for
+byte) and ``SIGNOFF PASS sdm_tile: 27 passed``, and ``signoff run
+--release`` gave ``SIGNOFF PASS sdm_tile: 28 passed``. The top's
+placement was byte for byte that of run 6, built at another commit in
+another folder, and its tree stage that of a trial tree stage run on
+run 6's placement (every ``cts_*`` report equal), which shows the stages
+up to the tree repeating.
+
+The top's global routes gave -8.0 ps of setup at SS and +7.0 ps of hold
+at FF, 20,717 logic cells, in 8.5 min; detailed routing ended with no
+violation in 38 min. The change stage then read::
+
+    routed, before the change
+      slow     setup wns -10.2 ps, tns -31.5 ps, hold wns 10.2 ps, tns 0.0 ps
+      fast     setup wns 220.5 ps, tns 0.0 ps, hold wns -4.8 ps, tns -4.8 ps
+    after the swaps
+      slow     setup wns -6.8 ps, tns -11.9 ps, hold wns 25.4 ps, tns 0.0 ps
+      fast     setup wns 220.5 ps, tns 0.0 ps, hold wns 1.7 ps, tns 0.0 ps
+    hold buffers beside capture pins: 1
+
+Routed setup before the change stage is 2.2 ps from the global routes'
+figure, against 84 ps in release 1.0 and 32 ps in run 6. The one miss
+left under 5 ps was the scan input of ``u_lane_7.sample[8]``, the first
+flop of chain 17, which got its buffer. The detailed route that
+followed read 1,203 and then 695 violations and stopped in its second
+pass::
+
+    [ERROR DRT-1231] Pin u_table_port.write_word\[96\]$_DFF_P_/SE does not have access point
+
+That pin lies on ``scan_en``, a net that the change had not touched.
+This is the router's trap that the closing notes of the sign-off
+command describe (an ECO's detailed route on a routed block, destroy
+those nets' wires too and route again). No retry was made in this
+session, since each pass of the router over the top takes 15 to 25 min.
+The change stage's hold buffers are left out of the top's settings
+(edda667), and the release run was started a third time in the same
+folder at 10:34, so that the change stage swaps flavours only.
+
+At edda667 the change stage swapped flavours only and left +1.7 ps of
+hold at FF in its own session; the final stage, which extracts again,
+read +8.6 ps. Sign-off passed both levels::
+
+    SIGNOFF PASS sdm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gondola_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and ``signoff run --release``, each level with an ``--out`` of its own,
+gave ``SIGNOFF PASS sdm_tile: 28 passed`` and ``SIGNOFF PASS
+gondola_sdm: 30 passed``. ``make checks`` passed in full: scan shift 20
+of 20 and 2 of 2, reset 6 of 6, the layout checks of both levels (top
+SLVT 5.53%, largest channel 12.000 um), the clock spread at SS (34.4,
+43.6 and 66.6 ps) and at FF (25.9, 34.1 and 41.9 ps), and flat timing
+in every mode and corner (func setup +10.3 ps at SS, hold +7.4 ps at
+FF). ``make handoff HANDOFF_RELEASE=1.0.1`` read back 56 passed, 0
+failed. This is release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (29eb4e6)
+     - Clean rebuild of 1.0 (796d54e)
+     - Release 1.0.1 (edda667)
+   * - Sign-off hold at FF
+     - +1.8 ps
+     - -5.2 ps
+     - +8.6 ps
+   * - Sign-off setup at SS
+     - +13.2 ps
+     - +11.5 ps
+     - +10.3 ps
+   * - Clock spread at FF: port registers, widest group, all
+     - 22.8, 27.7, 42.2 ps
+     - not measured
+     - 25.9, 34.1, 41.9 ps
+   * - Mean ``core_clk`` arrival at the port registers, SS and FF
+     - 691.0, 456.1 ps
+     - not measured
+     - 490.6, 338.7 ps
+   * - Hold buffers; tree builder's delay buffers
+     - 3,696; 156
+     - 3,683; 156
+     - 1,453; 0
+   * - Scan hops between clock branches
+     - 474
+     - not counted
+     - 98
+   * - Routed setup before the change against the global routes
+     - -96.2 against -11.8 ps
+     - -58.2 against -9.3 ps
+     - -10.2 against -8.0 ps
+   * - Repeatability
+     - global route spread over three rebuilds
+     - \-
+     - placement and tree stage equal to other builds; global routing
+       shown to repeat on one database
