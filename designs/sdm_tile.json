@@ -3,6 +3,7 @@
   "files": [
     "rtl/sdm_clock_gate.v",
     "rtl/sdm_square.v",
+    "rtl/sdm_csa.v",
     "rtl/sdm_weighted_term.v",
     "rtl/sdm_distance.v",
     "rtl/sdm_assembly.v",

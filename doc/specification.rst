@@ -165,8 +165,8 @@ register samples the symbols.
        register, at mid-height
    * - 3
      - tile
-     - Squared errors, 16 per symbol, and the weight register (the
-       noise word)
+     - Booth digits of the 16 squared errors, and the weight register
+       (the noise word)
    * - 4
      - tile
      - Weighted terms, 16 x 10 bits
@@ -255,12 +255,38 @@ in delay registers until they are used.
 
 Weighted distances
    Between edges 2 and 3 each sample is compared with all four levels,
-   which gives 16 squared errors. An error is at most 200 in magnitude,
-   so each square fits in 16 bits. The weight register takes the noise
-   word at edge 3. Between edges 3 and 4 each squared error is
-   multiplied by the inverse variance of its dimension, shifted right by
-   10 and saturated to 1023. These are the 16 terms of step 1 of section
-   Arithmetic.
+   which gives 16 squared errors X = (r - L)^2. An error is at most 200
+   in magnitude, so X is at most 40,000 and fits in 16 bits. Each X is
+   recoded into nine radix-4 Booth digits d(k) = -2 x(2k+1) + x(2k) +
+   x(2k-1) for k = 0 to 8, where x(i) is bit i of X and x(-1) = 0, so
+   that X is the sum of d(k) 4^k. A digit is held as three bits
+   (negative, two, one), and the digit register takes the 432 bits of
+   all 16 errors at edge 3, when the weight register takes the noise
+   word. Because bit 1 of a square is always 0, d(0) is 0 or 1, and
+   because X is below 2^16, d(8) = x(15) is 0 or 1 as well. Synthesis
+   removes the digit bits that are constant.
+
+   Between edges 3 and 4 each error's digits select nine rows
+   d(k) x w x 4^k from w and 2w, each in a 12-bit field. A negative row
+   is the ones' complement of its field, and its missing +1 is placed in
+   the two free bits below the next row (d(7)'s below row 8). The sign
+   extension of every row is replaced by constant bits, as is usual for
+   Booth rows: row 0 carries (not s, s, s) above its field and the
+   other rows carry (1, not s), where s is the row's sign. Modulo 2^26
+   these bits add up to the sign extensions that they replace. Four
+   carry-save levels reduce
+   the nine rows to two, and one 26-bit carry-propagate adder gives the
+   product w x X modulo 2^26. Every product is below 2^26 (1023 x 40,000
+   = 40,920,000), so the modular sum is the exact product. The term is
+   1023 when any of product bits 25 to 20 is set, and bits 19 to 10
+   otherwise. These are the 16 terms of step 1 of section Arithmetic.
+
+   Sharing one product w x r^2 and one product w x r per dimension, as
+   w(r - L)^2 = w r^2 + L^2 w - 2L w r, is as exact and gave 24,234
+   cells at synthesis, but it puts two carry-propagate adders in series
+   between edges 3 and 4. That stage then missed setup by 158 ps after
+   placement with 34% SLVT cells (run record Tile area recovery,
+   release 1.1), so the terms keep one product each.
 
 Candidate assembly
    Between edges 4 and 5 each of the slots 0 to CANDIDATES-1 selects,
@@ -957,15 +983,19 @@ Top
 
 Every space between two hard blocks of the top, and the space between
 the table column and the tile column, is a channel of at most 12 um.
-The tiles stand in a column at the tile's height plus one channel, the
-tables in a column of their own at the table's height plus one channel,
-and the two columns are one channel apart. The plan assumed a tile of
-72 um and the tables' own pitch of 84 um, for an outline of about 175
-by 700 um. The tile came out 88.78 um square at the first synthesis (run
-records Tile first synthesis and Tile trial placement), so the lanes
-are 100.61 um apart and the tables, 96 um apart, are up to 17 um off
-their tiles' centres at the ends of the column. From west to east the
-top has five columns.
+The candidate tables are 84.0 um tall, and the tile's outline is as
+tall as a table (section Tile), so the eight lanes stand at one pitch,
+each tile level with its own table. The lane pitch is the table's
+height plus a channel, less what the placement grids take: the tiles
+stand on a 0.192 um grid, and a pitch of 96.0 um would leave 12.030 um
+between tiles, which are 83.970 um tall, so the tiles are 95.808 um
+apart (11.838 um between them). Each table is centred on its tile and
+lands on its own 0.048 um grid with its south edge level with the
+tile's, 11.808 um from the next table, so the offset between a tile's
+centre and its table's is 0.015 um in every lane. The read data
+therefore cross the channel straight into the tile's west pins. The
+plan assumed a tile of 72 um and the tables' own pitch, for an outline
+of about 175 by 700 um. From west to east the top has five columns.
 
 .. list-table::
    :header-rows: 1
@@ -976,16 +1006,15 @@ top has five columns.
    * - Table column
      - 33.25 um
      - The eight candidate tables, lane 0 at the north, mirrored so that
-       their pins face east, packed 12 um apart in two halves about
-       mid-height
+       their pins face east, each level with its tile
    * - Channel
      - 12 um
      - Each lane's feeder and table register set beside its table. At
        mid-height the noise table, the slot and noise registers, the
        ``core_clk`` reset synchronizers and the table port
    * - Tile column
-     - 88.78 um
-     - The eight tiles, 11.83 um apart
+     - 76.41 um
+     - The eight tiles, 11.838 um apart
    * - East channel
      - 10 um
      - Routes from the tiles' east pins
@@ -994,23 +1023,23 @@ top has five columns.
      - Each lane's east output register beside its tile. At the north
        end the AHB slave and every other ``hclk`` register
 
-The die is 172.186 by 807.300 um (139,006 um\ :sup:`2`), 4.7 times as
-tall as wide. The core's height is sized for eight tiles with 12 um
-channels and 5.4 um at each end, 805.01 um, rounded up to whole rows
-(805.14 um). The tiles, 11.832 um apart, fill 793.03 um of it from 5.4 um
-below its north edge. The width is the sum of the columns, and the core
-margin is 1.08 um all round. The
-channels are 12 um or a little less, because each macro stands on the
-tracks of its pins: the tiles on a 0.192 um grid, which gives 11.832 um
-between them, the tables on a 0.048 um grid, which gives 12.000 um
-(11.952 um between tables 3 and 4), and the columns 11.99 um apart. The
-noise table (6.08 x 16.8 um) stands in the middle of the channel at
-mid-height, 2.96 um from each column, which leaves no space wider than
-12 um next to it.
+The die is 159.820 by 768.960 um (122,895 um\ :sup:`2`), 4.81 times as
+tall as wide. The core's height is sized for eight lanes of the
+table's height with 12 um channels and 5.4 um at each end, 766.80 um,
+which is a whole number of rows. The tiles fill 754.63 um of it from
+5.4 um below its north edge. The width is the sum of the columns, and
+the core margin is 1.08 um all round. The columns are 11.990 um apart,
+because the tiles stand on the tracks of their pins. The noise table
+(6.08 x 16.8 um) stands in the middle of the channel between the
+columns at mid-height, 2.96 um from each column, which leaves no space
+wider than 12 um next to it. The aspect follows from these columns and
+is not padded. The requirements ask for about four times as tall as
+wide, and a narrower tile makes the top taller for its width, since
+the height is set by the tables and the width partly by the tile.
 
 The top's own logic synthesizes to 11,289 cells, 4,220 of them flops. Cell rows end
 2.16 um from every macro, so the channel holds a row 7.7 um wide beside
-each table, and the 12 um between two tables holds 33 um wide rows. The
+each table, and the 11.8 um between two tables holds 33 um wide rows. The
 feeder's registers of each lane, about 330, fill about a third of that
 row beside the lane's table. The table port lies at mid-height, where the two read-back chains meet
 and the write data start, and the placer brings the AHB slave's staging
@@ -1022,10 +1051,9 @@ area.
 edge, on M4: read data in the lower 37 um, write data above them and
 the address, enables and clock at the top. Mirrored about its vertical
 axis, that edge faces east, so the read data cross the channel into the
-tile's west pins. Because the tables are packed 96 um apart and the
-tiles 100.61 um apart, a table's read band starts between 13.8 um below
-and 18.5 um above its tile's south edge (lanes 0 to 7), and the read
-wires jog by up to that much along the channel.
+tile's west pins. A table's read band starts level with its tile's
+south edge in every lane, so the read wires need no jog along the
+channel.
 
 The memories block M1 to M4. Each lane's 32 sample pins lie on the west
 edge beside its table and run over it on M6. Top signals route up to M7,
@@ -1057,23 +1085,31 @@ edge.
 Tile
 ~~~~
 
-The tile is square. The plan's estimate of 27,000
-cells holds about 2,000 flops of 0.36 um\ :sup:`2` and otherwise mostly
-adders, comparators and multiplexers below 0.1 um\ :sup:`2`, about
-0.10 um\ :sup:`2` a cell on average. The 2,700 um\ :sup:`2` of cells at
-the starting utilization of 52% need 5,200 um\ :sup:`2`, a square of
-72 um, which would fit the tables' 84 um pitch with a 12 um channel. The
-flow derives the outline from the synthesized area at that utilization.
-At CANDIDATES = 8 the tile synthesizes to 34,710 cells and
-3,934 um\ :sup:`2` after the scan swap, so the outline is 88.78 um
-square (run record Tile trial placement).
+The tile is near-square, and its die is no taller than a candidate
+table. The plan's estimate of 27,000 cells holds about 2,000 flops of
+0.36 um\ :sup:`2` and otherwise mostly adders, comparators and
+multiplexers below 0.1 um\ :sup:`2`, about 0.10 um\ :sup:`2` a cell
+on average. The 2,700 um\ :sup:`2` of cells at the starting
+utilization of 52% need 5,200 um\ :sup:`2`, a square of 72 um. The
+flow derives the outline from the synthesized area at that
+utilization, with the die's height held to the table's 84.0 um so that
+every tile stands level with its table (section Top). The core then
+has 303 rows of 0.27 um, 81.81 um, inside a 1.08 um margin, and its
+width is the cell area after the scan swap divided by 52% and by the
+core's height, rounded up to whole sites of 0.054 um.
+
+At CANDIDATES = 8 the tile synthesizes to 25,467 cells, with
+3,156.7 um\ :sup:`2` after the scan swap, so the core is 74.250 by
+81.810 um and the die 76.410 by 83.970 um, 1.10 times as tall as wide
+(run record Tile area recovery, release 1.1). Release 1.0.1's tile, of
+34,710 cells, was 88.776 um square.
 
 The tile uses M1 to M6 for signals and supplies. Its inputs are on the
 west edge, its LLRs on the east edge and its test pins on the south
 edge. At CANDIDATES = 8 the west edge carries 208 inputs besides
 ``core_clk`` (32 sample, 128 candidate and 46 noise bits, ``west_valid``
-and ``core_rst_n``) on M4 and M6, whose 88 um offer about 1,800 and
-1,400 tracks, so the pins are no constraint. The data flow runs west to
+and ``core_rst_n``) on M4 and M6, whose 84 um offer about 1,750 and
+1,300 tracks, so the pins are no constraint. The data flow runs west to
 east: the distances and the weight register near the inputs, candidate
 assembly next, the min-reduction network at the centre, and LLR forming
 beside the east edge. The network's per-layer track usage is recorded
@@ -1092,7 +1128,7 @@ because their drops add. The tile takes 1.0%, from its own pins, and
 the top 2.0%, from the bumps to the tile and memory pins. The top takes
 the larger share because its grid carries the current of all eight
 tiles and nine memories, while a tile's grid carries its own current
-over 89 um.
+over 84 um.
 
 .. list-table::
    :header-rows: 1
@@ -1161,9 +1197,13 @@ This is the delay that the timer sees with the 5% late derate, about
 registers share most of their clock path, as inside a tile. Between two
 leaves of the top's padded tree it is a tenth of the clock path that
 they do not share plus the residual skew of up to half a pad, which is
-more for registers that part near the root. A 16 x 10 multiply with saturation needs about 19 gate
-levels, which fits on LVT and not on RVT, so the weighted terms use LVT
-or take two stages.
+more for registers that part near the root. Between edges 3 and 4 a
+weighted term passes a Booth row select of two gates, four carry-save
+levels of two gates each, a 26-bit Brent-Kung adder of about nine gates
+and the saturation, about 21 gate levels, which fits on LVT and not on
+RVT. After placement that stage sets the tile's worst slack, +1.3 ps,
+with 0.1% of the tile's cells on SLVT (run record Tile area recovery,
+release 1.1).
 
 Table read
 ~~~~~~~~~~
@@ -1372,21 +1412,49 @@ Tile first synthesis):
      - 2,369
      - 4,870
 
-The 16 weighted-term multipliers take about 23,000 cells whatever the
-candidate count, so no value in the range reaches 27,000. CANDIDATES is
+The 16 weighted-term multipliers took about 23,000 cells whatever the
+candidate count, so no value in the range reached 27,000. CANDIDATES is
 therefore 8, the value nearest the estimate. At 8, a uniformly random
 symbol has a different LLR from the full sphere list about 16% of the
 time, against about 8% at 12, because fewer of each cell's candidates
 are searched. Samples cluster near the constellation points in use, so
 the figure is pessimistic.
 
-The planned size is corrected accordingly. The tile has 34,710 cells at
-synthesis and 39,932 logic cells once routed (scan, the clock tree,
-timing and hold repair). The top has 14,764 of its own at synthesis and
-22,940 logic cells once routed (run record Top rebuild after freeze,
-run 3). The eight tiles and the top together place 342,396 logic cells,
-49% above the planned 230,000, because the tile's multipliers alone
-take about 23,000 cells. Both levels stay inside their cell ceilings.
+Release 1.1 recovers that area without changing the function, the
+latency or the pipeline's edges. Each weighted term multiplies the
+weight by Booth digits that are recoded before edge 3, in four
+carry-save levels and one adder (section Weighted distances), and the
+synthesis script maps against a delay target of its own, since without
+one it spent area on paths with slack. The tile then synthesizes to
+these counts with the flow's own script (run record Tile area
+recovery, release 1.1). CANDIDATES stays 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CANDIDATES
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - 8
+     - 25,467
+     - 1,645
+     - 3,037
+   * - 12
+     - 30,484
+     - 2,063
+     - 3,590
+   * - 16
+     - 35,086
+     - 2,481
+     - 4,089
+
+The digit register holds 112 more flops than the squared-error register
+that it replaces. The tile at 8 is 6% under the plan's 27,000, and the
+other two values remain above it. The placed size is given in the run
+record and the README. Release 1.0.1's tile had 34,710 cells at
+synthesis and 39,932 logic cells once routed, and its eight tiles and
+the top together placed 340,173 logic cells.
 
 RTL freeze
 ----------
@@ -1394,8 +1462,10 @@ RTL freeze
 The RTL is frozen at the state of the tile's signed-off layout and the
 top's first routing (run records Tile back-end and Top back-end). No
 stage was added, so the latency is 9 core cycles for every symbol, and
-CANDIDATES is 8. The tile's outline is fixed at 88.776 x 88.776 um, a
-goal of its sign-off configuration. From the freeze on, coverage runs
+CANDIDATES is 8. The tile's outline at the freeze, 88.776 um square,
+is a ceiling on its die area (7,881.3 um\ :sup:`2`) in its sign-off
+configuration, and the outline of release 1.1, 76.410 by 83.970 um,
+lies within it. From the freeze on, coverage runs
 in continuous integration, and each RTL change cites the report, review
 finding or failing test that needs it.
 
@@ -1407,8 +1477,8 @@ from the top's sign-off power and IR report.
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Each change below leaves the latency and every LLR as they were and
-changes only the top. The tile's RTL is unchanged.
+Each change below leaves the latency and every LLR as they were. All
+but the last change only the top.
 
 .. list-table::
    :header-rows: 1
@@ -1458,3 +1528,11 @@ changes only the top. The tile's RTL is unchanged.
        back-to-back transfers, a NOISE write could pass on a stale IDLE
        while the groups of that short run still read the noise table.
 
+   * - Release 1.1: the tile's 16 weighted terms multiply the weight by
+       radix-4 Booth digits of the squared errors, recoded between edges
+       2 and 3, in four carry-save levels and one adder each. The
+       register at edge 3 holds the digits (432 bits) in place of the
+       squares (256 bits). No other logic changes.
+     - Section Sizes: the 16 multipliers took about 23,000 of the tile's
+       34,710 cells, and the eight tiles with the top placed 340,173
+       logic cells against the planned 230,000.

@@ -57,25 +57,25 @@ module sdm_tile #(
     cand_2 <= west_cand;
   end
 
-  // edge 3 squares and weights
-  wire [255:0] square;
+  // edge 3 booth digits of the squared errors, and weights
+  wire [431:0] digits;
 
   genvar d;
   generate
     for (d = 0; d < 4; d = d + 1) begin : dimension
       sdm_distance u_distance (
-        .sample  (sample_2[8*d +: 8]),
-        .squares (square[64*d +: 64])
+        .sample (sample_2[8*d +: 8]),
+        .digits (digits[108*d +: 108])
       );
     end
   endgenerate
 
-  reg [255:0]             square_3;
+  reg [431:0]             digits_3;
   reg [45:0]              noise_3;
   reg [16*CANDIDATES-1:0] cand_3;
 
   always @(posedge stage_clk[3]) begin
-    square_3 <= square;
+    digits_3 <= digits;
     noise_3 <= west_noise;
     cand_3 <= cand_2;
   end
@@ -88,7 +88,7 @@ module sdm_tile #(
     for (t = 0; t < 16; t = t + 1) begin : weighted
       sdm_weighted_term u_weighted_term (
         .weight (noise_3[10*(t/4) +: 10]),
-        .square (square_3[16*t +: 16]),
+        .digits (digits_3[27*t +: 27]),
         .term   (term[10*t +: 10])
       );
     end

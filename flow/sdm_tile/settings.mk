@@ -1,12 +1,15 @@
 # design
 DESIGN = sdm_tile
-RTL_FILES = $(addprefix $(RTL_DIR)/,sdm_tile.v sdm_distance.v sdm_square.v sdm_weighted_term.v sdm_assembly.v \
+RTL_FILES = $(addprefix $(RTL_DIR)/,sdm_tile.v sdm_distance.v sdm_square.v sdm_csa.v sdm_weighted_term.v sdm_assembly.v \
 	sdm_min_network.v sdm_min_tree.v sdm_min_node.v sdm_llr.v sdm_clock_gate.v)
 VT_LIST = LVT RVT
 
 # synthesis
 SYNTH_FLATTEN = 1
-SYNTH_ABC_SCRIPT = +strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+# abc maps against a delay target in its own model, which reads the tile's paths about 40% slower
+# than the timer. Without a target it spent area on paths with slack: 33,645 cells with 96 ps of
+# setup slack at synthesis, against 25,399 cells with 100 ps at 1,400 ps.
+SYNTH_ABC_SCRIPT = +strash;dch;map,-D,1400,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
 
 # constraints
 SDC_FLOW = constraints/sdm_tile/flow.sdc
@@ -24,7 +27,8 @@ SCAN_ASYNC_FLOPS =
 
 # floorplan
 FLOORPLAN_UTILIZATION = 52
-FLOORPLAN_ASPECT_RATIO = 1.0
+# the candidate table's height
+FLOORPLAN_DIE_HEIGHT = 84
 FLOORPLAN_CORE_SPACE = 1.08
 ROUTING_LAYERS = M2-M6
 CLOCK_ROUTING_LAYERS = M4-M6

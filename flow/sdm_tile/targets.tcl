@@ -1,7 +1,7 @@
 # starting utilization in percent, and the band the floorplan may land in
 set utilization 52
 set utilization_band 2
-set aspect_band 0.1
+set aspect_band 0.25
 
 # layers
 set top_layer M6
