@@ -151,9 +151,31 @@ proc grouped_order {members} {
   }
   set ::flop_groups $groups
   set keys [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict keys $groups]]]]
+
+  # a chain on one side only goes north over every other group and comes back south over the
+  # rest, since a single pass left one hop of about 700 um back to its port at the south edge
+  set sides [lsort -unique [lmap key $keys {lindex $key 0}]]
+  if {[llength $sides] == 1} {
+    if {$sides == 1} {
+      set keys [lreverse $keys]
+    }
+    set outward {}
+    set back {}
+    foreach key $keys {
+      if {[llength $outward] == [llength $back]} {
+        lappend outward $key
+      } else {
+        lappend back $key
+      }
+    }
+    set keys [concat $outward [lreverse $back]]
+  }
   set order {}
   set downward 0
   foreach key $keys {
+    if {[llength $sides] == 1} {
+      set downward [expr {[lsearch -exact $back $key] >= 0}]
+    }
     lappend order {*}[lsort -integer -index 2 {*}[expr {$downward ? "-decreasing" : ""}] [dict get $groups $key]]
     set downward [expr {!$downward}]
   }

@@ -37,10 +37,11 @@ set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 
 # every space between two hard blocks, and between the table and tile columns, is a channel of at most
-# this width; the tiles stand at the tile's height plus a channel, the tables at their own height plus one
+# this width. Lanes stand at the taller block's height plus a channel, each tile level with its table.
 set channel $::env(FLOORPLAN_CHANNEL)
 set end_space $::env(FLOORPLAN_END_SPACE)
-set tile_column [expr {$lanes * $tile_height + ($lanes - 1) * $channel}]
+set lane_height [expr {max($tile_height, $table_height)}]
+set lane_column [expr {$lanes * $lane_height + ($lanes - 1) * $channel}]
 
 # die: table column, channel, tile column, east channel, east column
 set margin $::env(FLOORPLAN_CORE_SPACE)
@@ -50,7 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
   if {$site ne "NULL"} break
 }
 set row_height [um [$site getHeight]]
-set core_height [expr {ceil(($tile_column + 2 * $end_space) / $row_height - 1e-6) * $row_height}]
+set core_height [expr {ceil(($lane_column + 2 * $end_space) / $row_height - 1e-6) * $row_height}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -88,36 +89,31 @@ proc place_within {inst x y orientation {east_limit ""} {north_limit ""} {south_
   error "[$inst getName]: no position within a channel of its neighbours"
 }
 
-# tiles from the north, lane 0 first, each a channel below the one above it
+# lanes from the north, lane 0 first. A tile stands a channel below the one above it, and its table,
+# mirrored so that its pins face the tiles, is centred on the tile and at most a channel below the
+# table above.
 set tile_west [expr {$table_east + $channel}]
-set top [expr {$north - $end_space}]
+set top [expr {$north - $end_space - ($lane_height - $tile_height) / 2}]
 set tile_boxes {}
+set table_boxes {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set north_limit ""
+  set table_limit ""
   if {$lane > 0} {
     set top [expr {$top - $channel}]
     set north_limit $top
+    set table_limit [expr {[um [[dict get $table_boxes [expr {$lane - 1}]] yMin]] - $channel}]
   }
   set box [place_within [dict get $tiles $lane] $tile_west [expr {$top - $tile_height}] R0 $tile_west $north_limit]
   dict set tile_boxes $lane $box
   set top [um [$box yMin]]
+
+  set centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  dict set table_boxes $lane [place_within [dict get $tables $lane] $west [expr {$centre - $table_height / 2}] MY "" $table_limit]
 }
 set tile_west [um [[dict get $tile_boxes 0] xMin]]
 set tile_east [um [[dict get $tile_boxes 0] xMax]]
-
-# tables mirrored so that their pins face the tiles, packed a channel apart in two halves about the
-# middle of the channel between the two middle tiles
 set middle [expr {([um [[dict get $tile_boxes [expr {$lanes / 2 - 1}]] yMin]] + [um [[dict get $tile_boxes [expr {$lanes / 2}]] yMax]]) / 2}]
-set north_limit [expr {$middle - $channel / 2}]
-for {set lane [expr {$lanes / 2}]} {$lane < $lanes} {incr lane} {
-  set box [place_within [dict get $tables $lane] $west [expr {$north_limit - $table_height}] MY "" $north_limit]
-  set north_limit [expr {[um [$box yMin]] - $channel}]
-}
-set south_limit [expr {$middle + $channel / 2}]
-for {set lane [expr {$lanes / 2 - 1}]} {$lane >= 0} {incr lane -1} {
-  set box [place_within [dict get $tables $lane] $west $south_limit MY "" "" $south_limit]
-  set south_limit [expr {[um [$box yMax]] + $channel}]
-}
 
 # noise table in the channel between the columns at mid-height, its pins east
 set noise_width [um [[$noise_table getMaster] getWidth]]

@@ -1,8 +1,8 @@
 # the top is sized by its columns, not by a utilization. The requirements ask for about four times as
-# tall as wide; with every channel at 12 um or less the columns give 4.69 (specification, Floorplan).
+# tall as wide; with every channel at 12 um or less the columns give 4.81 (specification, Floorplan).
 set utilization {}
 set utilization_band {}
-set aspect 4.7
+set aspect 4.8
 set aspect_band 0.1
 
 # layers: signals to M7, the grid to M9 with its pins there
