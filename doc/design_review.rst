@@ -604,9 +604,12 @@ reviewer who had no part in them.
      - A chain with all its flops on one side ends its single pass at
        the north end, so its turn leaves one hop of about 700 um.
      - Moderate
-     - None this release: the repair on the global routes buffers the
-       hop, and it is stated in the specification (Test).
-     - Sign-off's electrical check of the release run of 1.0.1
+     - None in 1.0.1, where the repair on the global routes buffered the
+       hop. In 1.1 a one-sided chain goes north over every other clock
+       group and comes back over the rest, and its longest hop on the
+       trial placement was 273 um.
+     - Sign-off's electrical check of the release run of 1.0.1; the
+       scan hop lengths in the run record Tile area recovery, release 1.1
    * - R42
      - The stated mean insertion of 520 ps was that of all registers,
        ``hclk`` among them, not of the ``core_clk`` registers against
@@ -622,3 +625,89 @@ reviewer who had no part in them.
      - Minor
      - Corrected in the specification (Table input hold).
      - None needed
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changed the tile's weighted terms, its outline and the top's
+floorplan (specification, Weighted distances, Stage budget, Floorplan
+and Sizes). Those sections went to a reviewer who had no part in them
+and got only the requirements and the sections. The reviewer modelled
+the terms bit for bit from the text and found them exact for every
+sample, weight and level, and checked the widths, the stage budget's
+sums, both outlines and the size figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R44
+     - "The two free bits below the next row" left the +1 of a negative
+       row free to go to bit 2k+1, which gives 119,799 wrong terms (r =
+       -128, L = -72, w = 0 gives 1).
+     - Minor
+     - The text names bit 2k.
+     - The exhaustive test of the terms on the RTL
+   * - R45
+     - "s is the row's sign" read as the sign of the row's value gives
+       wrong terms wherever w is 0 and the digit is negative.
+     - Minor
+     - s is defined as the digit's negative bit.
+     - The exhaustive test of the terms
+   * - R46
+     - The constant bits were given without their positions, and read
+       from the least significant end they give 491,620 wrong terms.
+     - Minor
+     - The bit positions are given.
+     - The exhaustive test of the terms
+   * - R47
+     - The stage between edges 3 and 4 was counted at about 21 gate
+       levels, where the adder alone has 11 and the weight bits drive 64
+       row selects each: about 24 levels and two of buffers.
+     - Moderate
+     - Corrected in the specification (Stage budget).
+     - The tile's placed and signed-off setup in the release run of 1.1
+   * - R48
+     - The noise table, 16.8 um tall, stands in the 11.8 um gap between
+       tables 3 and 4 and reaches 2.5 um past table 3's south edge,
+       where about 17 of lane 3's read pins face it on M4.
+     - Moderate
+     - None: those wires climb over the noise table on M5 and above, as
+       in 1.0.1, whose noise table stood the same way.
+     - The top's detailed route, routing and DRC checks of sign-off in
+       the release run of 1.1
+   * - R49
+     - The placement grids had no stated origin, so the stated channels
+       and ends could not be reproduced from the text (the ends are 5.35
+       and 6.79 um, not 5.4).
+     - Minor
+     - The positions of tile 0 and tile 7 and both ends are given.
+     - The channel check of ``make checks``
+   * - R50
+     - The tile's width follows each synthesis, so a 1% larger cell area
+       would widen the tile and the top.
+     - Minor
+     - None: the top reads the tile's width from its view, synthesis
+       repeats exactly from one commit, and the die area stays under
+       the ceiling of the sign-off limits.
+     - The size goal of sign-off and the layout check of both levels
+   * - R51
+     - The top is 4.81 times as tall as wide, against about four, and
+       only padding would bring it to 4.0 (a width of 192 um).
+     - Moderate
+     - Stated as a deviation in the integration notes and the README,
+       without padding.
+     - The layout check's aspect target of 4.8
+   * - R52
+     - The rule for CANDIDATES picks the value nearest 27,000 cells,
+       which with the smaller tile is 9 or 10 (about 26,700 and 28,000
+       cells), not 8.
+     - Moderate
+     - The specification states that the value was frozen at 8, and the
+       README lists the choice as open.
+     - None this release

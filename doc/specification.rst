@@ -267,14 +267,15 @@ Weighted distances
    removes the digit bits that are constant.
 
    Between edges 3 and 4 each error's digits select nine rows
-   d(k) x w x 4^k from w and 2w, each in a 12-bit field. A negative row
-   is the ones' complement of its field, and its missing +1 is placed in
-   the two free bits below the next row (d(7)'s below row 8). The sign
+   d(k) x w x 4^k from w and 2w, row k with its 12-bit field at bits 2k
+   to 2k+11. Let s be digit k's negative bit. Where s is set, the field
+   is the ones' complement of the magnitude, and the missing +1 is
+   placed at bit 2k, one of the two free bits below row k+1. The sign
    extension of every row is replaced by constant bits, as is usual for
-   Booth rows: row 0 carries (not s, s, s) above its field and the
-   other rows carry (1, not s), where s is the row's sign. Modulo 2^26
-   these bits add up to the sign extensions that they replace. Four
-   carry-save levels reduce
+   Booth rows: row 0 has s at bits 11 and 12 and not s at bit 13 above
+   the field's low 11 bits, and row k from 1 on has not s at bit 2k+11
+   and 1 at bit 2k+12. Modulo 2^26 these bits add up to the sign
+   extensions that they replace. Four carry-save levels reduce
    the nine rows to two, and one 26-bit carry-propagate adder gives the
    product w x X modulo 2^26. Every product is below 2^26 (1023 x 40,000
    = 40,920,000), so the modular sum is the exact product. The term is
@@ -991,11 +992,11 @@ stand on a 0.192 um grid, and a pitch of 96.0 um would leave 12.030 um
 between tiles, which are 83.970 um tall, so the tiles are 95.808 um
 apart (11.838 um between them). Each table is centred on its tile and
 lands on its own 0.048 um grid with its south edge level with the
-tile's, 11.808 um from the next table, so the offset between a tile's
-centre and its table's is 0.015 um in every lane. The read data
-therefore cross the channel straight into the tile's west pins. The
-plan assumed a tile of 72 um and the tables' own pitch, for an outline
-of about 175 by 700 um. From west to east the top has five columns.
+tile's, 11.808 um from the next table. The table is 0.030 um taller
+than the tile, so the offset between a tile's centre and its table's
+is 0.015 um in every lane. The read data
+therefore cross the channel straight into the tile's west pins. From
+west to east the top has five columns.
 
 .. list-table::
    :header-rows: 1
@@ -1026,8 +1027,10 @@ of about 175 by 700 um. From west to east the top has five columns.
 The die is 159.820 by 768.960 um (122,895 um\ :sup:`2`), 4.81 times as
 tall as wide. The core's height is sized for eight lanes of the
 table's height with 12 um channels and 5.4 um at each end, 766.80 um,
-which is a whole number of rows. The tiles fill 754.63 um of it from
-5.4 um below its north edge. The width is the sum of the columns, and
+which is a whole number of rows. Tile 0 stands at 678.528 um, its
+north edge 5.35 um below the core's, and tile 7 at 7.872 um, 6.79 um
+above the core's south edge, since each tile lands on the tracks of its
+pins. The width is the sum of the columns, and
 the core margin is 1.08 um all round. The columns are 11.990 um apart,
 because the tiles stand on the tracks of their pins. The noise table
 (6.08 x 16.8 um) stands in the middle of the channel between the
@@ -1199,9 +1202,10 @@ leaves of the top's padded tree it is a tenth of the clock path that
 they do not share plus the residual skew of up to half a pad, which is
 more for registers that part near the root. Between edges 3 and 4 a
 weighted term passes a Booth row select of two gates, four carry-save
-levels of two gates each, a 26-bit Brent-Kung adder of about nine gates
-and the saturation, about 21 gate levels, which fits on LVT and not on
-RVT. After placement that stage sets the tile's worst slack, +1.3 ps,
+levels of two gates each, a 26-bit Brent-Kung adder of about 11 levels
+and the saturation of three, about 24 logic levels, and each weight bit
+drives 64 row selects through about two levels of buffers. That fits on
+LVT and not on RVT. After placement that stage sets the tile's worst slack, +1.3 ps,
 with 0.1% of the tile's cells on SLVT (run record Tile area recovery,
 release 1.1).
 
@@ -1383,6 +1387,7 @@ and the min-reduction network grow with it, and the distance stages do
 not. It starts at 12. After the first synthesis it is set, within 8 to
 16, to the value that brings the tile nearest 27,000 cells, and it is
 then frozen together with the reference model and the standard tables.
+It was frozen at 8.
 No logic is added to reach a size, and the throughput stays at eight
 symbols per cycle. The value is the default of the define
 ``SDM_CANDIDATES``, and the tile is never instantiated with an
@@ -1427,7 +1432,10 @@ carry-save levels and one adder (section Weighted distances), and the
 synthesis script maps against a delay target of its own, since without
 one it spent area on paths with slack. The tile then synthesizes to
 these counts with the flow's own script (run record Tile area
-recovery, release 1.1). CANDIDATES stays 8.
+recovery, release 1.1). CANDIDATES stays 8, the frozen value, although
+with the smaller tile a value of 9 or 10 would now lie nearer 27,000
+(about 26,700 and 28,000 cells, interpolated between 8 and 12) and
+would search more of each cell's candidates.
 
 .. list-table::
    :header-rows: 1

@@ -54,5 +54,11 @@ VIEWS_SDC = constraints/sdm_tile/views.sdc
 # global routing: the platform's reduction of every layer's capacity
 GRT_LAYER_ADJUSTMENT = 0.25
 
+# repair on the global routes: setup repair's clones and resized cells left 69 pins over the slew
+# limit once routed, up to 430 ps against 320 where the global routes read 362, on the scan enable
+# and the weight register's fanout, so electrical repair runs again last with margin, as on the top
+GRT_DESIGN_ARGS = -slew_margin 35
+GRT_DESIGN_LAST = 1
+
 # routing usage is reported over the box of the min-reduction network's registers
 USAGE_REGION_CELLS = bit_index* u_set_tree* u_clear_tree* set_least_7* clear_least_7*
