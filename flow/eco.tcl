@@ -426,7 +426,9 @@ foreach side {launch capture} {
     if {$kept == 0} break
   }
 }
-eco_report "after the swaps"
+
+# the timing after the swaps is read by the final stage, in a session of its own: run 6's report
+# here once gave -2,305.6 ps where fresh sessions, and this stage run again, read -25.6 ps
 
 set ::hold_buffers {}
 set ::touched_nets {}
