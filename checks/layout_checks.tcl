@@ -50,7 +50,7 @@ set report_file [setting LAYOUT_REPORT [expr {$odb eq "" ? "build/layout_checks/
 
 proc run_checks {} {
   global odb slvt_limit tolerance outline_tolerance middle_band utilization_limit
-  global channel east_channel east_column
+  global channel east_channel east_column lane_offset
 
   # limits, from the specification unless set in the environment
   set slvt_limit [number SLVT_LIMIT 32]
@@ -61,6 +61,7 @@ proc run_checks {} {
   set channel [number FLOORPLAN_CHANNEL 12]
   set east_channel [number EAST_CHANNEL 10]
   set east_column [number EAST_COLUMN 26]
+  set lane_offset [number LANE_OFFSET 0.1]
 
   if {$odb eq "" || ![file readable $odb]} {
     error "LAYOUT_ODB not set or not readable: '$odb'"
@@ -76,14 +77,14 @@ proc run_checks {} {
   # per-level figures of the specification
   switch $design {
     sdm_tile {
-      set outline {88.78 88.78}
+      set outline {76.41 83.97}
       set cell_ceiling 54000
       set starting_utilization 52
       set pin_sides {west {core_clk core_rst_n west_*} east {east_*} south {scan_* test_mode}}
       set top_layer M6
     }
     gondola_sdm {
-      set outline {172.19 807.30}
+      set outline {159.82 768.96}
       set cell_ceiling 28000
       set starting_utilization ""
       # each tile's chain ports beside it on the east edge, the top's own chains on the south
@@ -286,7 +287,7 @@ proc facing_space {first second others across} {
 }
 
 proc check_channels {block tables tiles noise_table} {
-  global tolerance middle_band channel east_channel east_column
+  global tolerance middle_band channel east_channel east_column lane_offset
   set lanes [dict size $tiles]
   verdict [expr {$lanes == 8 && [dict size $tables] == 8 && $noise_table ne ""}] \
     "macros: $lanes tiles, [dict size $tables] candidate tables, noise table [expr {$noise_table eq "" ? "missing" : "found"}]"
@@ -309,6 +310,21 @@ proc check_channels {block tables tiles noise_table} {
     }
   }
   verdict [expr {![llength $disorder]}] "lanes in order, lane 0 at the north [lrange $disorder 0 5]"
+
+  # each tile level with its table
+  set offsets {}
+  set off {}
+  dict for {lane tile} $tiles {
+    set tile_box [$tile getBBox]
+    set table_box [[dict get $tables $lane] getBBox]
+    set offset [um [expr {abs(([$tile_box yMin] + [$tile_box yMax]) - ([$table_box yMin] + [$table_box yMax])) / 2.0}]]
+    lappend offsets $offset
+    if {$offset > $lane_offset} {
+      lappend off [format "lane %d %.3f" $lane $offset]
+    }
+  }
+  verdict [expr {![llength $off]}] [format "tile centres from their tables' centres %.3f to %.3f um, at most %s um %s" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $lane_offset [join $off {, }]]
 
   # every pair of hard blocks that face each other
   set macros [concat [dict values $tables] [dict values $tiles] [expr {$noise_table eq "" ? {} : [list $noise_table]}]]
