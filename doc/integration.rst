@@ -86,12 +86,12 @@ the hand-off LEF gives them.
      - Supply pins
      - Obstructed
    * - ``gondola_sdm``
-     - 172.186 x 807.300 um, origin 0, 0
+     - 159.820 x 768.960 um, origin 0, 0
      - M6 on the west and east edges, M7 on the north and south edges
      - ``VDD`` and ``VSS`` straps on M9
      - M1 to M9
    * - ``sdm_tile``
-     - 88.776 x 88.776 um, origin 0, 0
+     - 76.410 x 83.970 um, origin 0, 0
      - M4 and M6 on the west and east edges, M5 on the south edge
      - ``VDD`` and ``VSS`` straps on M6
      - M1 to M6
@@ -394,8 +394,34 @@ and a behavioural model, and no layout, so their cells in the GDS are
 empty. A real memory must match their footprint, pin edge and timing,
 and its layout must be merged into the GDS.
 
-Changes since release 1.0
--------------------------
+Changes since release 1.0.1
+---------------------------
+
+The function, the latency, the ports and their edges, the clocks and
+the timing budgets are those of release 1.0.1. The tile is smaller and
+the top's floorplan follows it:
+
+- The tile's weighted terms multiply the weight by Booth digits of the
+  squared errors in carry-save levels (specification, Weighted
+  distances). The tile has 25,467 cells at synthesis against 34,710,
+  and its outline is 76.410 x 83.970 um against 88.776 um square. Its
+  pins keep their edges and layers.
+- The top's outline is 159.820 x 768.960 um against 172.186 x 807.300
+  um. The lanes stand at one pitch of 95.808 um with each tile level
+  with its table, so every lane's ``west_sym`` and ``east_llr`` pins
+  and each tile's scan pins moved with their lane. The ports' edges,
+  layers and counts are unchanged. The top is 4.81 times as tall as
+  wide, against about four in the requirements, because its height is
+  set by the eight tables and the outline is not padded (design review,
+  R51).
+- Sign-off feeds the top at 45 points a rail on M9, on the same 50 um
+  pitch as before (Power and IR drop).
+- A scan chain whose flops all lie on one side goes north over every
+  other clock group and comes back over the rest, so it has no turn of
+  about 700 um. Bits, lengths and ports of the chains are unchanged.
+
+Changes from release 1.0 to 1.0.1
+---------------------------------
 
 The function, the latency, the ports, the outlines and the tile are
 those of release 1.0. The tile's stages gave the same database as in

@@ -427,8 +427,9 @@ foreach side {launch capture} {
   }
 }
 
-# the timing after the swaps is read by the final stage, in a session of its own: run 6's report
-# here once gave -2,305.6 ps where fresh sessions, and this stage run again, read -25.6 ps
+# the timing after the swaps is read by the final stage, in a session of its own: after them the
+# timer's worst slack and total negative slack by corner read -2,076.7 ps on a trial of the top,
+# where report_checks in the same session and the final stage read -20.0 ps
 
 set ::hold_buffers {}
 set ::touched_nets {}

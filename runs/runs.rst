@@ -390,3 +390,53 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0, 38 min on 12 threads
      - 20,717 logic cells, 1,453 hold buffers; IR 1.73%; power 91.9 mW; port-register skew 34.4 ps at SS, 25.9 ps at FF; SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); ``make checks`` passed in full; ``make handoff`` 56 passed; release 1.0.1
+   * - Clean rebuild of release 1.0.1
+     - c6f3efe (flow of edda667)
+     - both
+     - sign-off
+     - +10.3 (-10.2 routed before the change stage, -8.0 on the global routes)
+     - 0.0
+     - +8.6
+     - 0
+     - 0, 2,528 s
+     - ``make signoff SIGNOFF_CORES=8`` from an empty folder, once from start to end, 2 h 26 min, exit status 0: SIGNOFF PASS sdm_tile (27) and SIGNOFF PASS gondola_sdm (29), records compared; ``make checks`` passed; every figure of the release run of 1.0.1 again
+   * - Tile, shared products
+     - 71b860d's parent, working tree
+     - tile
+     - placement
+     - -157.8
+     - -55,008
+     - \-
+     - \-
+     - \-
+     - 24,234 cells at synthesis (-347.3 ps there); 34.2% SLVT after placement; two carry-propagate adders in series between edges 3 and 4 (run record Tile area recovery, release 1.1)
+   * - Tile, Booth terms, trial
+     - 71b860d
+     - tile
+     - sign-off
+     - +18.5 (0.0 on the global routes)
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 25,467 cells at synthesis, 27,259 logic cells routed, 3.2% SLVT, die 76.410 x 83.970 um; SIGNOFF FAIL sdm_tile on electrical (69 pins up to 430 ps against 320) and the record
+   * - Tile, slew margin on the global routes, trial
+     - 5ad094c
+     - tile
+     - global route
+     - -0.7
+     - -0.7
+     - +12.0
+     - 0
+     - \-
+     - no pin over the slew limit on the global routes (38 before)
+   * - Top, lanes at one pitch, trial
+     - 1f1d5a5
+     - top
+     - global route
+     - +12.4
+     - 0.0
+     - +10.0
+     - 0
+     - \-
+     - with the trial tile's views: 20,224 logic cells, 4.9% SLVT, die 159.820 x 768.960 um; with the placed tile's stand-in views the tree's repair stopped at its buffer limit (-446 ps setup, -679 ps hold)
