@@ -140,6 +140,7 @@ $(OUT)/cts.odb: $(OUT)/hash/cts $(OUT)/placed.odb $(SLOW_LIBS) $(FAST_LIBS) $(TY
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	$(if $(CTS_BALANCE),$(call run,cts_balance,$(OPENROAD) $(CTS_BALANCE)))
 	$(if $(CTS_HUNG_CLOCK_PINS),$(call run,cts_repair,$(OPENROAD) flow/cts_repair.tcl))
+	$(if $(CTS_BALANCE_ROUTE_ADJUSTMENT),$(call run,cts_balance_routes,BALANCE_ROUTES=1 $(OPENROAD) $(CTS_BALANCE)))
 
 $(OUT)/global_route.odb: $(OUT)/hash/global_route $(OUT)/cts.odb
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)

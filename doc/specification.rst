@@ -751,9 +751,12 @@ and ends at the flop nearest its ``scan_out`` pin. A shift path then
 crosses between clock branches only where a chain passes from one group
 to the next: 98 times in 4,295 scan hops on the release placement of
 1.0, where a serpentine over columns crossed 474 times. A chain whose
-flops all lie on one side ends its one pass at the north end, so its
-turn leaves one hop of about 700 um from the south end to the north
-end, which the repair on the global routes buffers. A serpentine alone ended chain
+flops all lie on one side goes north over every other group and comes
+back south over the rest, so that it has no turn from the north end to
+the south end: in 1.0.1 a single pass left one hop of about 700 um
+there, and on the trial placement of 1.1 the longest hop between flops
+is 273 um, with 104 hops between clock branches in 4,295 (run record
+Tile area recovery, release 1.1, Top layout). A serpentine alone ended chain
 18 at mid-height, 473 um from its pin on the south edge, and missed the
 functional mode's budget for the chain ports by 28.7 ps (run record
 Top rebuild after freeze). No chain ends on a synchronizer's first stage, so that ``scan_out`` never

@@ -110,6 +110,11 @@ CTS_MAX_WIRE = 40
 # in steps of one LVT buffer of about 21 ps; SLVT pads of 16 ps needed as many hold buffers and would
 # count against the SLVT share. The clock's spread is reported after the tree and on the global routes.
 CTS_BALANCE = flow/gondola_sdm/clock_balance.tcl
+# after the tree's hold repair the clock is padded once more on global routes of the whole design,
+# with the global-route stage's layer adjustment: on placement estimates the west half of the
+# spine looked as early as the east, where its routes detour round the feeder channel's crowded
+# middle and its lanes 0 to 3 arrived up to 70 ps late
+CTS_BALANCE_ROUTE_ADJUSTMENT = $(GRT_LAYER_ADJUSTMENT)
 CTS_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 CTS_PAD_DELAY = 21
 CTS_PAD_LIMIT = 12
