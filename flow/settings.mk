@@ -86,7 +86,6 @@ CTS_TAP_BLOCKS =
 CTS_TAP_BUFFER =
 CTS_SPINE_CLOCK =
 CTS_BALANCE =
-CTS_BALANCE_ROUTE_ADJUSTMENT =
 CTS_SPREAD_CLOCK =
 GRT_SPREAD_CLOCK =
 
@@ -99,6 +98,7 @@ REPAIR_EARLY_INPUTS =
 # global routing: its setup margin in ps, extra arguments of its electrical and setup repair, and
 # a second electrical repair after timing repair (1)
 GRT_SETUP_MARGIN = $(REPAIR_SETUP_MARGIN)
+GRT_BALANCE =
 GRT_DESIGN_ARGS =
 PLACE_DESIGN_ARGS =
 GRT_SETUP_ARGS =

@@ -2,15 +2,15 @@
 # up to 150 ps apart at SS, so delay buffers pad each gate's clock pin and then each early leaf net.
 # OpenSTA keeps the clock network of the session's start, so the repair runs in the next session.
 
-# A second pass, with BALANCE_ROUTES set, runs after the tree's hold repair and reads the arrivals
-# on global routes of the whole design, since the routes part from the placement estimate by branch:
-# on release 1.1's trial the west half of the spine detoured round the feeder channel's crowded
-# middle, past the noise table, and its lanes 0 to 3 arrived up to 70 ps late on the global routes
-# and in the routed top, which the placement estimate did not see. It only adds pads, under names
-# of its own, and clears the guides before the database is saved, so the global-route stage routes
-# afresh.
+# A second pass, with BALANCE_ROUTES set, runs inside the global-route stage, on the first global
+# routes of the whole design, since the routes part from the placement estimate by branch: on
+# release 1.1's trial the west half of the spine detoured round the feeder channel's crowded middle,
+# past the noise table, and its lanes 0 to 3 arrived up to 70 ps late on the global routes and in
+# the routed top, which the placement estimate did not see. Whether the spine detours changes with
+# the cells around it, so the pass reads the routes that the stage keeps: it only adds pads, under
+# names of its own, routes their nets incrementally and leaves every other route as it stands.
 set routes [expr {[info exists ::env(BALANCE_ROUTES)] && $::env(BALANCE_ROUTES)}]
-set checkpoint [expr {$routes ? "cts" : "cts_tree"}]
+set checkpoint [expr {$routes ? "global_route_clock" : "cts_tree"}]
 set pad_prefix [expr {$routes ? "clock_route_pad" : "clock_pad"}]
 
 source flow/corners.tcl
@@ -19,9 +19,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 if {$routes} {
-  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(CTS_BALANCE_ROUTE_ADJUSTMENT)
-  pin_access
-  global_route -congestion_iterations 100 -allow_congestion
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
+  global_route -start_incremental
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -301,8 +300,6 @@ puts "clock tree padded with $buffers buffers of $::env(CTS_PAD_BUFFER)"
 detailed_placement
 global_connect
 if {$routes} {
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
+  global_route -end_incremental
 }
 save_checkpoint $checkpoint

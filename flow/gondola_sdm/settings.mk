@@ -110,11 +110,6 @@ CTS_MAX_WIRE = 40
 # in steps of one LVT buffer of about 21 ps; SLVT pads of 16 ps needed as many hold buffers and would
 # count against the SLVT share. The clock's spread is reported after the tree and on the global routes.
 CTS_BALANCE = flow/gondola_sdm/clock_balance.tcl
-# after the tree's hold repair the clock is padded once more on global routes of the whole design,
-# with the global-route stage's layer adjustment: on placement estimates the west half of the
-# spine looked as early as the east, where its routes detour round the feeder channel's crowded
-# middle and its lanes 0 to 3 arrived up to 70 ps late
-CTS_BALANCE_ROUTE_ADJUSTMENT = $(GRT_LAYER_ADJUSTMENT)
 CTS_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 CTS_PAD_DELAY = 21
 CTS_PAD_LIMIT = 12
@@ -136,6 +131,11 @@ VIEWS_SDC = constraints/gondola_sdm/views.sdc
 
 # global routing: the platform's reduction of every layer's capacity
 GRT_LAYER_ADJUSTMENT = 0.25
+# the clock is padded once more on the stage's first global routes, which the stage then keeps:
+# on placement estimates the west half of the spine looked as early as the east, where its routes
+# detour round the feeder channel's crowded middle, and whether they do changes with the cells
+# around them (lanes 0 to 3 arrived about 70 ps late on one set of routes and on time on another)
+GRT_BALANCE = $(CTS_BALANCE)
 
 # repair on the global routes: the routed wires read up to 75 ps slower than their estimate on the
 # long table write-data nets, and setup repair had removed 470 buffers of electrical repair, which
