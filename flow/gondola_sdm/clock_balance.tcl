@@ -297,7 +297,23 @@ foreach clock_name {core_clk hclk} {
 close $report
 puts "clock tree padded with $buffers buffers of $::env(CTS_PAD_BUFFER)"
 
-detailed_placement
+if {$routes} {
+  # only the pads move in legalisation, so that no other net changes its pins: a hold buffer's net
+  # that the legaliser had moved stopped the incremental route (GRT-0183, heap underflow)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pad_prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+} else {
+  detailed_placement
+}
 global_connect
 if {$routes} {
   global_route -end_incremental
