@@ -49,7 +49,7 @@ files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPIC
 	$(CTS_BALANCE) $(if $(CTS_SPREAD_CLOCK),flow/clock_spread.tcl) $(if $(CTS_TAP_BLOCKS),flow/clock_taps.tcl) \
 	$(if $(CTS_SPINE_CLOCK),flow/$(LEVEL)/clock_spine.tcl) $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl $(GRT_BALANCE) \
+files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl \
 	$(if $(GRT_SPREAD_CLOCK),flow/clock_spread.tcl) $(CONSTRAINTS)
 vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_track_usage = flow/track_usage.tcl
@@ -142,9 +142,7 @@ $(OUT)/cts.odb: $(OUT)/hash/cts $(OUT)/placed.odb $(SLOW_LIBS) $(FAST_LIBS) $(TY
 	$(if $(CTS_HUNG_CLOCK_PINS),$(call run,cts_repair,$(OPENROAD) flow/cts_repair.tcl))
 
 $(OUT)/global_route.odb: $(OUT)/hash/global_route $(OUT)/cts.odb
-	$(if $(GRT_BALANCE),$(call run,global_route_first,GRT_PART=first $(OPENROAD) flow/global_route.tcl))
-	$(if $(GRT_BALANCE),$(call run,global_route_balance,BALANCE_ROUTES=1 $(OPENROAD) $(GRT_BALANCE)))
-	$(call run,global_route,$(if $(GRT_BALANCE),GRT_PART=rest) $(OPENROAD) flow/global_route.tcl)
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 # routing usage over the region that USAGE_REGION_CELLS names
 $(OUT)/reports/track_usage.rpt: $(OUT)/hash/track_usage $(OUT)/global_route.odb

@@ -547,6 +547,26 @@ specification.
        on double spacing, lighter. No fix has landed yet.
      - Routed against global-route setup in the clean rebuild at
        fe3e63b (same record)
+   * - L7
+     - The trial of release 1.1 met every clock target on the tree
+       stage's estimates (port registers 14.0 ps from the mean, widest
+       group 28.2 ps), but its routed top missed two at SS: the port
+       registers stood 41.6 ps from the mean against 36.4 ps and the
+       lanes' free registers spread over 67.2 ps against 50 ps. On the
+       global routes the west half of the spine detoured round the
+       crowded middle of the feeder channel, beside the noise table, and
+       the west nodes of lanes 0 to 3 arrived about 70 ps later than
+       estimated; a fresh global route made after padding for the
+       detour took none, and left the padded branches 50 ps late.
+     - Moderate
+     - None in release 1.1: a second pass of the padding on the
+       global-route stage's first routes met the targets on those
+       routes, but the router's incremental runs on routes read back
+       from the database stopped (GRT-0183). The miss is listed as
+       open (specification, Clock distribution).
+     - The clock spread at SS and FF in ``make checks`` of the release
+       run of 1.1, which fails on it (run record Tile area recovery,
+       release 1.1, Clock spread)
 
 Review of the clock spine
 -------------------------

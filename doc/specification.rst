@@ -660,23 +660,22 @@ the cell that the tree builder chose for the leaf's driver. The tables
 and the noise table are hung on the tree 120 ps ahead of the registers'
 mean (section Table input hold).
 
-The padding runs once more inside the global-route stage, in the same
-order and with the same buffers, on the stage's first global routes of
-the whole design in place of the placement estimate, and the stage then
-keeps those routes: it routes only the new pads' nets and repairs on
-the rest as they stand. The pass only adds pads. The routes part from
-the estimate by branch: on the trial of release 1.1 the west half of
-the spine detoured round the crowded middle of the feeder channel,
-beside the noise table, so that the west nodes of lanes 0 to 3 arrived
-about 70 ps and those of lanes 4 to 7 about 27 ps later than estimated,
-and the east nodes 9 ps later, where the placement estimate had all
-sixteen within 6 ps. That routed top missed two targets below at SS:
-the port registers stood 41.6 ps from the mean, and the free registers
-of the lanes spread over 67.2 ps. Whether the spine detours changes with
-the cells around it: routes made before the tree's hold repair showed
-no detour, and a second global route after padding for one showed none
-either, which left the padded branches 50 ps late. So the pass reads
-the very routes that go on to the detailed router.
+The padding reads the placement estimate, and the routes part from it
+by branch. On the trial of release 1.1 the west half of the spine
+detoured round the crowded middle of the feeder channel, beside the
+noise table, so that on the global routes the west nodes of lanes 0 to
+3 arrived about 70 ps and those of lanes 4 to 7 about 27 ps later than
+estimated, and the east nodes 9 ps later, where the placement estimate
+had all sixteen within 6 ps. That routed top missed two targets below
+at SS: the port registers stood 41.6 ps from the mean, and the free
+registers of the lanes spread over 67.2 ps. Whether the spine detours
+changes with the cells around it: routes made before the tree's hold
+repair took no detour. A second pass of the padding on the global
+routes, inside the global-route stage, brought the same routes to
+11.6, 21.5 and 25.6 ps, but the router's incremental runs on routes
+read back from the database stopped with a heap underflow (GRT-0183),
+so release 1.1 keeps the single pass and misses these two targets (run
+record Tile area recovery, release 1.1, Clock spread).
 
 A hop between two registers shares the spine down to the node where
 their paths part. The nodes and their arrivals on the tree stage's

@@ -1,27 +1,13 @@
-# With GRT_BALANCE the stage runs in three sessions: GRT_PART=first routes the design and saves
-# it, the level's balance script pads the clock on those routes, and GRT_PART=rest takes the routes
-# up where they stand and repairs on them. Without it one session does all.
-set part [expr {[info exists ::env(GRT_PART)] ? $::env(GRT_PART) : "all"}]
 source flow/corners.tcl
-load_checkpoint [expr {$part eq "rest" ? "global_route_clock" : "cts"}]
+load_checkpoint cts
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
 
-if {$part eq "rest"} {
-  # the saved routes become the router's own, so that later changes reroute only their nets
-  global_route -start_incremental
-  global_route -end_incremental
-} else {
-  # global routing stops with an error on any overflow left after its congestion iterations
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
-  if {$part eq "first"} {
-    save_checkpoint global_route_clock
-    exit
-  }
-}
+# global routing stops with an error on any overflow left after its congestion iterations
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
 
 # electrical and timing repair on global-route parasitics, the changed nets routed again
 source flow/early_inputs.tcl

@@ -2,29 +2,12 @@
 # up to 150 ps apart at SS, so delay buffers pad each gate's clock pin and then each early leaf net.
 # OpenSTA keeps the clock network of the session's start, so the repair runs in the next session.
 
-# A second pass, with BALANCE_ROUTES set, runs inside the global-route stage, on the first global
-# routes of the whole design, since the routes part from the placement estimate by branch: on
-# release 1.1's trial the west half of the spine detoured round the feeder channel's crowded middle,
-# past the noise table, and its lanes 0 to 3 arrived up to 70 ps late on the global routes and in
-# the routed top, which the placement estimate did not see. Whether the spine detours changes with
-# the cells around it, so the pass reads the routes that the stage keeps: it only adds pads, under
-# names of its own, routes their nets incrementally and leaves every other route as it stands.
-set routes [expr {[info exists ::env(BALANCE_ROUTES)] && $::env(BALANCE_ROUTES)}]
-set checkpoint [expr {$routes ? "global_route_clock" : "cts_tree"}]
-set pad_prefix [expr {$routes ? "clock_route_pad" : "clock_pad"}]
-
 source flow/corners.tcl
-load_checkpoint $checkpoint
+load_checkpoint cts_tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-if {$routes} {
-  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
@@ -212,7 +195,7 @@ if {[info exists ::env(CTS_TAP_PAD_BUFFER)] && $::env(CTS_TAP_PAD_BUFFER) ne ""}
   set tap_limit $::env(CTS_TAP_PAD_LIMIT)
 }
 
-set report [open $::env(OUT)/reports/[expr {$routes ? "cts_balance_routes" : "cts_balance"}].rpt w]
+set report [open $::env(OUT)/reports/cts_balance.rpt w]
 set buffers 0
 foreach clock_name {core_clk hclk} {
   set leaves [collect_leaves $clock_name]
@@ -252,7 +235,7 @@ foreach clock_name {core_clk hclk} {
     dict set tap_pads $tap [expr {$count * $tap_step}]
     puts $report [format "  tap   %-48s latest below %7.1f ps, %2d pads" $tap $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $tap] findITerm A]] $count "${pad_prefix}_$tap" 0 $tap_master
+      pad [list [[$block findInst $tap] findITerm A]] $count "clock_pad_$tap" 0 $tap_master
       incr buffers $count
     }
   }
@@ -274,7 +257,7 @@ foreach clock_name {core_clk hclk} {
     dict set gate_pads $gate $count
     puts $report [format "  gate  %-48s latest leaf %7.1f ps, %2d pads" $gate $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "${pad_prefix}_$gate"] 0
+      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "clock_pad_$gate"] 0
       incr buffers $count
     }
   }
@@ -289,7 +272,7 @@ foreach clock_name {core_clk hclk} {
       [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]
     if {$count > 0} {
       set sinks [lmap member $members {lindex $member 0}]
-      pad $sinks $count [string map {. _ / _ \[ _ \] _} "${pad_prefix}_[lindex $key 1]"] 1
+      pad $sinks $count [string map {. _ / _ \[ _ \] _} "clock_pad_[lindex $key 1]"] 1
       incr buffers $count
     }
   }
@@ -297,25 +280,6 @@ foreach clock_name {core_clk hclk} {
 close $report
 puts "clock tree padded with $buffers buffers of $::env(CTS_PAD_BUFFER)"
 
-if {$routes} {
-  # only the pads move in legalisation, so that no other net changes its pins: a hold buffer's net
-  # that the legaliser had moved stopped the incremental route (GRT-0183, heap underflow)
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pad_prefix}_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-} else {
-  detailed_placement
-}
+detailed_placement
 global_connect
-if {$routes} {
-  global_route -end_incremental
-}
-save_checkpoint $checkpoint
+save_checkpoint cts_tree
