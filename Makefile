@@ -49,7 +49,7 @@ files_cts = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPIC
 	$(CTS_BALANCE) $(if $(CTS_SPREAD_CLOCK),flow/clock_spread.tcl) $(if $(CTS_TAP_BLOCKS),flow/clock_taps.tcl) \
 	$(if $(CTS_SPINE_CLOCK),flow/$(LEVEL)/clock_spine.tcl) $(CONSTRAINTS)
 vars_cts = $(filter CTS_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
-files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl \
+files_global_route = flow/open.tcl flow/corners.tcl $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL) flow/global_route.tcl flow/early_inputs.tcl $(GRT_BALANCE) \
 	$(if $(GRT_SPREAD_CLOCK),flow/clock_spread.tcl) $(CONSTRAINTS)
 vars_global_route = $(filter GRT_% REPAIR_% SDC_% ROUTING_% CLOCK_ROUTING_%,$(EXPORTED)) OPENROAD_VERSION
 files_track_usage = flow/track_usage.tcl

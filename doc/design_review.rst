@@ -563,7 +563,10 @@ specification.
        global-route stage's first routes met the targets on those
        routes, but the router's incremental runs on routes read back
        from the database stopped (GRT-0183). The miss is listed as
-       open (specification, Clock distribution).
+       open. After the release the pass runs in the global-route
+       stage's own session, and met the targets on its final global
+       routes; it has not been routed or signed off (specification,
+       Clock distribution).
      - The clock spread at SS and FF in ``make checks`` of the release
        run of 1.1, which fails on it (run record Tile area recovery,
        release 1.1, Clock spread)

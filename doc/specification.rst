@@ -677,6 +677,16 @@ read back from the database stopped with a heap underflow (GRT-0183),
 so release 1.1 keeps the single pass and misses these two targets (run
 record Tile area recovery, release 1.1, Clock spread).
 
+After release 1.1 the flow pads the tree a second time in the session
+of the global-route stage's first routes: it reads the arrivals on
+those routes, adds pads in the same order and with the same buffers,
+moves only the new pads in legalisation, routes their nets
+incrementally, and reads the constraints again so that OpenSTA takes
+the pads into its clock network; the stage then repairs on those
+routes. On a build of the release's top the stage's final routes read
+14.1, 22.4 and 26.8 ps, with setup -6.1 ps at SS and hold +7.0 ps at
+FF. That flow has not been routed or signed off.
+
 A hop between two registers shares the spine down to the node where
 their paths part. The nodes and their arrivals on the tree stage's
 estimates are:
@@ -948,6 +958,15 @@ commit 29eb4e6, on the frozen RTL with the changes after freeze.
    * - tile
      - 30 of 30, and 3 of 3 in control logic
      - None
+
+In the release run of 1.1, at commit 6764b48, the top caught 29 of 30
+and 19 of 20 in control logic, with one more set aside by the same
+rule, and the survivors were again 3 and 95. The tile caught 29 of 30,
+with 4 more proved equivalent, and 3 of 3 in control logic. Its
+survivor, 12, holds pin A of the ``a & c`` gate of bit 20 of the fourth
+carry-save level's majority at 1 in weighted term 7. The sign-off bench
+does not catch it, and the exhaustive test of the terms
+(``tests/test_distance.py``) does: it fails at level +72.
 
 Survivor 3 cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The

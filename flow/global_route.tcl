@@ -9,6 +9,22 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_LAYER_ADJU
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
 
+# the level's clock padding once more, on these routes, which the stage keeps: only the new pads'
+# nets are routed, in this session, since the router's incremental runs on routes read back from
+# the database stopped with a heap underflow (GRT-0183). The constraints are read again, so that
+# OpenSTA takes the pads into its clock network.
+if {$::env(GRT_BALANCE) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set ::balance_on_routes 1
+  source $::env(GRT_BALANCE)
+  global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_balance.rpt
+  read_constraints $::env(SDC_FLOW)
+  # the pads were made outside the resizer, whose next repair then stopped on the estimator's state
+  # (EST-0104) until the estimate was started again from the placement
+  estimate_parasitics -placement
+}
+
 # electrical and timing repair on global-route parasitics, the changed nets routed again
 source flow/early_inputs.tcl
 estimate_parasitics -global_routing

@@ -98,6 +98,7 @@ REPAIR_EARLY_INPUTS =
 # global routing: its setup margin in ps, extra arguments of its electrical and setup repair, and
 # a second electrical repair after timing repair (1)
 GRT_SETUP_MARGIN = $(REPAIR_SETUP_MARGIN)
+GRT_BALANCE =
 GRT_DESIGN_ARGS =
 PLACE_DESIGN_ARGS =
 GRT_SETUP_ARGS =

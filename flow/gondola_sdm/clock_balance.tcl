@@ -2,12 +2,19 @@
 # up to 150 ps apart at SS, so delay buffers pad each gate's clock pin and then each early leaf net.
 # OpenSTA keeps the clock network of the session's start, so the repair runs in the next session.
 
-source flow/corners.tcl
-load_checkpoint cts_tree
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-estimate_parasitics -placement
+# The global-route stage sources this script a second time, with ::balance_on_routes set, in the
+# session of its first global routes: it then pads on those routes, moves only the new pads in
+# legalisation, and leaves loading, saving and routing to that stage.
+set on_routes [info exists ::balance_on_routes]
+set pad_prefix [expr {$on_routes ? "clock_route_pad" : "clock_pad"}]
+if {!$on_routes} {
+  source flow/corners.tcl
+  load_checkpoint cts_tree
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FLOW)
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
@@ -195,7 +202,7 @@ if {[info exists ::env(CTS_TAP_PAD_BUFFER)] && $::env(CTS_TAP_PAD_BUFFER) ne ""}
   set tap_limit $::env(CTS_TAP_PAD_LIMIT)
 }
 
-set report [open $::env(OUT)/reports/cts_balance.rpt w]
+set report [open $::env(OUT)/reports/[expr {$on_routes ? "global_route_balance" : "cts_balance"}].rpt w]
 set buffers 0
 foreach clock_name {core_clk hclk} {
   set leaves [collect_leaves $clock_name]
@@ -235,7 +242,7 @@ foreach clock_name {core_clk hclk} {
     dict set tap_pads $tap [expr {$count * $tap_step}]
     puts $report [format "  tap   %-48s latest below %7.1f ps, %2d pads" $tap $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $tap] findITerm A]] $count "clock_pad_$tap" 0 $tap_master
+      pad [list [[$block findInst $tap] findITerm A]] $count "${pad_prefix}_$tap" 0 $tap_master
       incr buffers $count
     }
   }
@@ -257,7 +264,7 @@ foreach clock_name {core_clk hclk} {
     dict set gate_pads $gate $count
     puts $report [format "  gate  %-48s latest leaf %7.1f ps, %2d pads" $gate $latest $count]
     if {$count > 0} {
-      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "clock_pad_$gate"] 0
+      pad [list [[$block findInst $gate] findITerm CLK]] $count [string map {. _ / _ \[ _ \] _} "${pad_prefix}_$gate"] 0
       incr buffers $count
     }
   }
@@ -272,7 +279,7 @@ foreach clock_name {core_clk hclk} {
       [dict get $means $key] [expr {[dict get $means $key] + $moved}] $count]
     if {$count > 0} {
       set sinks [lmap member $members {lindex $member 0}]
-      pad $sinks $count [string map {. _ / _ \[ _ \] _} "clock_pad_[lindex $key 1]"] 1
+      pad $sinks $count [string map {. _ / _ \[ _ \] _} "${pad_prefix}_[lindex $key 1]"] 1
       incr buffers $count
     }
   }
@@ -280,6 +287,22 @@ foreach clock_name {core_clk hclk} {
 close $report
 puts "clock tree padded with $buffers buffers of $::env(CTS_PAD_BUFFER)"
 
-detailed_placement
-global_connect
-save_checkpoint cts_tree
+if {$on_routes} {
+  # only the pads move in legalisation, so that no other net changes its pins
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pad_prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+} else {
+  detailed_placement
+  global_connect
+  save_checkpoint cts_tree
+}

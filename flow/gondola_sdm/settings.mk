@@ -131,6 +131,11 @@ VIEWS_SDC = constraints/gondola_sdm/views.sdc
 
 # global routing: the platform's reduction of every layer's capacity
 GRT_LAYER_ADJUSTMENT = 0.25
+# the clock is padded once more on the stage's first global routes, which the stage then keeps:
+# on placement estimates the west half of the spine looked as early as the east, where its routes
+# detour round the feeder channel's crowded middle, and whether they do changes with the cells
+# around them (lanes 0 to 3 arrived about 70 ps late on one set of routes and on time on another)
+GRT_BALANCE = $(CTS_BALANCE)
 
 # repair on the global routes: the routed wires read up to 75 ps slower than their estimate on the
 # long table write-data nets, and setup repair had removed 470 buffers of electrical repair, which
