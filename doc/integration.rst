@@ -8,18 +8,19 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-These notes describe release 1.0.1, commit edda667. Its release run,
-``make signoff`` from a clean clone with an empty build folder, gave
-``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``, with and
-without sign-off's release bars, and the project's own checks passed
-(run record Top clock spine, scan groups and repeatable stages, Release
-run of 1.0.1). The views were written and read back by ``make handoff``
-on that run's final databases (56 passed, 0 failed). The clone's
-``runs/signoff.csv`` held the record that the run had just written, so
-the manifest marks its tree as changed. Figures below come from the
-release run of 1.0.1 unless they are marked as release 1.0's. Figures
-that rest on the memories' typical-only views are estimates and are
-marked so.
+These notes describe release 1.1, commit 6764b48. Its release run,
+``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` from a clean
+clone with an empty build folder, run once from start to end at that
+commit, gave ``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``,
+with and without sign-off's release bars (run record Tile area
+recovery, release 1.1, Release run). The project's own checks passed but for the clock-spread targets of the specification, which the routed top misses (What the release leaves open). The views were
+written and read back by ``make handoff`` on that run's final databases
+(56 passed, 0 failed). The clone's ``runs/signoff.csv`` held the record that the
+run had just written, so the manifest marks its tree as changed.
+Figures below come from the release run of 1.1 unless they are marked
+as another release's. Figures that rest on the memories' typical-only
+views are estimates and are marked so. Release 1.0.1 (commit edda667)
+stays buildable from its commit; its notes are those of that commit.
 
 Hand-off views
 --------------
@@ -65,8 +66,8 @@ The constraints of each mode are the committed SDC as sign-off reads
 it, written out by OpenSTA on the final netlist so that they need
 nothing else. The port budgets refer to one register clock pin whose
 arrival lies nearest the mean clock arrival at every corner
-(``tile_sym_7[27]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_ahb_slave.capture_buffer[216]$_DFF_P_/CLK`` for ``hclk`` in the
+(``ram_wdata_4[10]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ahb_slave.capture_buffer[128]$_DFF_P_/CLK`` for ``hclk`` in the
 ``func`` mode of the top). A timing view has no registers to refer to,
 so its constraints move each budget by the mean arrival of that corner
 and leave out the exceptions on inner cells.
@@ -164,19 +165,22 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 490.6 ps, 338.7 ps
-     - 8.02 fF, 9.01 fF
+     - 454.3 ps, 316.5 ps
+     - 3.12 fF, 3.62 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 306.8 ps, 212.9 ps
-     - 5.60 fF, 6.09 fF
+     - 285.8 ps, 194.5 ps
+     - 11.45 fF, 11.94 fF
 
 The mean arrivals are those of the port registers, from the clock pin
 in the ``func`` mode, as sign-off measures them, and the pin
 capacitances those of the hand-off Liberty. The top's registers are
-clocked within 66.6 ps of each other at SS and 41.9 ps at FF (``make checks``). The
+clocked within 75.9 ps of each other at SS and 58.7 ps at FF (``make checks``), and
+the port registers stand up to 41.6 ps from the mean at SS, over the
+specification's 36.4 ps target though inside sign-off's 46.4 ps
+(specification, Clock distribution). The
 port budgets count from the mean arrival, so the chip's
 registers that launch and capture at the block's ports must be clocked
 at that mean.
@@ -200,9 +204,10 @@ driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
 ports. The slack is the block's own part, read back on the hand-off
 netlist with its SPEF and ``func`` constraints (``make handoff``). The
-slacks in the table are release 1.0's and were not transcribed again for
-1.0.1, whose top sign-off gave setup +10.3 ps at SS and hold +8.6 ps at
-FF; its read-back report is ``build/handoff_readback/readback.rpt``.
+slacks in the table are release 1.0's and were not transcribed again
+for 1.0.1 or 1.1; release 1.1's top sign-off gave setup +11.1 ps at SS
+and hold +8.7 ps at FF, and its read-back report is
+``build/handoff_readback/readback.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +304,7 @@ at 0.
 Power and IR drop
 -----------------
 
-The block draws 91.9 mW at TT under the workload (sign-off).
+The block draws 89.1 mW at TT under the workload (sign-off).
 The workload is the bench's sustained traffic over the standard tables:
 ``west_valid`` is 1 in every core cycle for 4,000 cycles, from 11,820.5
 to 15,530.5 ns, with random
@@ -313,7 +318,7 @@ without cell delays, so glitch power is left out.
      - Power at TT
      - Source
    * - Tiles, eight
-     - 37.9 mW, 4.73 mW each
+     - 35.4 mW, 4.42 mW each
      - The tile's sign-off under the same workload
    * - Candidate tables, eight
      - 40 mW, 5 mW each, estimate
@@ -324,19 +329,20 @@ without cell delays, so glitch power is left out.
      - Its typical-only Liberty (specification, section Power grid and
        IR drop)
    * - Top's own cells and wires
-     - 9.3 mW
-     - The rest of the 91.9 mW (release 1.0: 10.6 mW of 93.2 mW)
+     - 9.7 mW
+     - The rest of the 89.1 mW (release 1.0.1: 9.3 mW of 91.9 mW)
 
 The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
-points to the tile and memory pins. The tile drops 0.20% with ideal
-supplies on its M6 pins. The top drops 1.73% at worst in sign-off
-(release 1.0: 1.58% on ``VDD`` and 1.35% on ``VSS``), within its 2.0% share, with
-each tile at its own 4.73 mW and the memories at the estimates above. The top was fed on its M9 straps in sixteen rows 50 um
-apart from y = 26.08 um to 776.08 um, ``VDD`` at 64 points
-(x = 14.28, 62.28, 110.28 and 166.28 um) and ``VSS`` at 48 points
-(x = 35.08, 91.08 and 139.08 um). The figures hold only where the chip
-feeds the M9 straps at least this densely.
+points to the tile and memory pins. The tile drops 0.21% with ideal
+supplies on its M6 pins. The top drops 1.58% on ``VDD`` and 1.20% on
+``VSS`` in sign-off, at the noise table and at tile 4's clock buffer
+(release 1.0.1: 1.73%), within its 2.0% share, with each tile at its
+own 4.42 mW and the memories at the estimates above. The top was fed on
+its M9 straps in fifteen rows 50 um apart from y = 26.08 um to 726.08
+um, ``VDD`` at 45 points (x = 14.28, 62.28 and 110.28 um) and ``VSS``
+at 45 points (x = 35.08, 91.08 and 139.08 um). The figures hold only
+where the chip feeds the M9 straps at least this densely.
 
 Test
 ----
@@ -348,7 +354,7 @@ are 1. ``test_mode`` holds every clock gate open and bypasses the
 reset synchronizers, so that the synchronized core resets follow
 ``core_rst_n``. The four flops of the reset synchronizers are not
 scanned. The lengths are those of the project's scan shift check on
-the final netlists, which passes through all 20 chains. The netlists hold 1,533 scan flops in
+the final netlists, which passes through all 20 chains. The netlists hold 1,645 scan flops in
 the tile and 4,299 in the top.
 
 .. list-table::
@@ -362,12 +368,12 @@ the tile and 4,299 in the top.
    * - 2t (t = 0 to 7)
      - ``core_clk``
      - Tile t, chain 0
-     - 766
+     - 822
      - ``scan_in``
    * - 2t + 1
      - ``core_clk``
      - Tile t, chain 1
-     - 767
+     - 823
      - ``scan_in`` inverted
    * - 16, 17
      - ``core_clk``
@@ -418,7 +424,13 @@ the top's floorplan follows it:
   pitch as before (Power and IR drop).
 - A scan chain whose flops all lie on one side goes north over every
   other clock group and comes back over the rest, so it has no turn of
-  about 700 um. Bits, lengths and ports of the chains are unchanged.
+  about 700 um. Bits, lengths and ports of the top's chains are
+  unchanged; each tile's two chains hold 822 and 823 flops, against 766
+  and 767.
+- The clock is built as in 1.0.1, but on the new floorplan the west half
+  of the spine detours on its routes, so the mean arrival at the port
+  registers is 454.3 ps at SS against 490.6 ps, and the port registers
+  stand up to 41.6 ps from it (Clocks and resets).
 
 Changes from release 1.0 to 1.0.1
 ---------------------------------
@@ -449,10 +461,17 @@ the block's registers and in the port slacks below, which move with it.
 What the release leaves open
 ----------------------------
 
-- The top's hold slack at FF is 8.6 ps and its setup slack at SS
-  10.3 ps, on the read-back chain into the table port. Release 1.0.1
-  has been built once; its stages up to the tree have been shown to
-  repeat, and its later stages were not rebuilt a second time.
+- The top's hold slack at FF is 8.7 ps and its setup slack at SS
+  11.1 ps, on the read-back chain into the table port. Release 1.1 has
+  been built once, in its release run; its tile repeated a trial build
+  of the same tile stage for stage, and its top's stages up to the
+  global routes repeated those of a trial of the same flow.
+- The clock-spread targets of the specification are missed at SS: the
+  port registers stand 41.6 ps from the mean against 36.4 ps, and
+  the lanes' free registers spread over 67.2 ps against 50 ps
+  (specification, Clock distribution). Sign-off's port-register skew,
+  41.6 ps against 46.4 ps, passes, so the port budgets hold with
+  5.2 ps less margin than the specification plans.
 - Release 1.0's verdict on the top does not repeat. A later
   ``make signoff`` of the same flow from a clean clone of 796d54e, with
   an empty build folder and the same thread counts, signed off the tile
@@ -474,7 +493,7 @@ What the release leaves open
   arc, because the slave does not read it (interface, section AHB-Lite
   slave ports).
 - There is one extraction corner.
-- DRC ran on 292 of the top's 1,458 windows, and the kit has no LVS deck,
+- DRC ran on 247 of the top's 1,232 windows, and the kit has no LVS deck,
   so the layout's metal and vias were traced to the cells' pins only.
 - The tables can be changed only while the block is stopped (RUN = 0
   and IDLE = 1). A table command holds the AHB bus until the core has

@@ -674,8 +674,10 @@ repair took no detour. A second pass of the padding on the global
 routes, inside the global-route stage, brought the same routes to
 11.6, 21.5 and 25.6 ps, but the router's incremental runs on routes
 read back from the database stopped with a heap underflow (GRT-0183),
-so release 1.1 keeps the single pass and misses these two targets (run
-record Tile area recovery, release 1.1, Clock spread).
+so release 1.1 keeps the single pass and misses these targets: its
+release run read 41.6 and 67.2 ps at SS, and a spread of 56.6 ps
+within the lanes' free registers at FF (run record Tile area recovery,
+release 1.1, Clock spread and Release run).
 
 After release 1.1 the flow pads the tree a second time in the session
 of the global-route stage's first routes: it reads the arrivals on

@@ -440,3 +440,63 @@ estimates. A dash means the stage was not reached.
      - 0
      - \-
      - with the trial tile's views: 20,224 logic cells, 4.9% SLVT, die 159.820 x 768.960 um; with the placed tile's stand-in views the tree's repair stopped at its buffer limit (-446 ps setup, -679 ps hold)
+   * - Top, trial sign-off
+     - 5ad094c
+     - top
+     - sign-off
+     - +11.1 (-20.0 routed before the change stage, -5.9 on the global routes)
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 21,325 logic cells, 2,271 hold buffers, 5.0% SLVT; IR 1.58% VDD, 1.20% VSS; 89.1 mW; sign-off's port-register skew 41.6 ps at SS (bar 46.4); 29 checks passed, only ``record`` failed (run without ``--record``); the specification's clock targets missed at SS: port registers 41.6 ps from the mean against 36.4, widest group 67.2 ps against 50 (run record Tile area recovery, release 1.1, Clock spread)
+   * - Top clock, second padding pass after the tree's hold repair, scratch
+     - da326da
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - the pass padded for a spine detour of about 70 ps that the stage's own fresh routes did not take: clock spread on the global routes 35.7, 68.9 and 72.6 ps (port registers, widest group, all)
+   * - Top clock, padding on the global-route stage's first routes, reloaded, scratch
+     - 49a01ed
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - padded routes 11.6, 21.5 and 25.6 ps; the next session's incremental route on the routes read back from the database stopped with GRT-0183 (heap underflow)
+   * - Top clock, padding in the global-route stage's own session, scratch
+     - 6764b48 with the pass (working tree)
+     - top
+     - global route
+     - -6.1
+     - -7.8
+     - +7.0
+     - 0
+     - \-
+     - clock spread on the global routes 14.1, 22.4 and 26.8 ps; 21,040 logic cells, 5.6% SLVT; the resizer stopped on the estimator's state (EST-0104) until the estimate was started again from the placement
+   * - Release run of 1.1, tile
+     - 6764b48
+     - tile
+     - sign-off
+     - +16.2 (+16.1 in the flow's final report)
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     - 25,467 cells at synthesis, 27,253 logic cells routed, 3.26% SLVT, die 76.410 x 83.970 um; IR 0.21%; 4.42 mW; port-register skew 16.4 ps; SIGNOFF PASS sdm_tile (27 checks; 28 with ``--release``); release 1.1
+   * - Release run of 1.1, top
+     - 6764b48
+     - top
+     - sign-off
+     - +11.1 (-20.0 routed before the change stage, -5.9 on the global routes)
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 21,325 logic cells, 2,271 hold buffers, 5.05% SLVT, die 159.820 x 768.960 um; 239,349 placed logic cells in all; IR 1.58% VDD, 1.20% VSS; 89.1 mW; port-register skew 41.6 ps at SS, 28.2 ps at FF; SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); ``make checks`` failed on the clock spread alone (SS 41.6 and 67.2 ps against 36.4 and 50, FF 56.6 ps against 50); ``make handoff`` 56 passed; release 1.1

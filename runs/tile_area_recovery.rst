@@ -187,7 +187,9 @@ as the top does; the trial's global routes then left no pin over the
 limit, at -0.7 ps of setup.
 
 Over the min-reduction network (378 registers, box 47.4 to 70.0 by 44.4
-to 73.8 um) the global routes use these shares of the tracks:
+to 73.8 um) the global routes of the release run use these shares of
+the tracks (``make checks``, ``track_usage_tile.rpt``; the trial
+read 4.8% on M4 and 4.0% on M5):
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +205,10 @@ to 73.8 um) the global routes use these shares of the tracks:
      - 35.7%
    * - M4
      - horizontal
-     - 4.8%
+     - 4.9%
    * - M5
      - vertical
-     - 4.0%
+     - 3.8%
    * - M6
      - horizontal
      - 0.0%
@@ -237,6 +239,116 @@ is 273 um. The hops between clock branches are 104 of 4,295, against
 103 with the single pass. The hclk chain's first and last hops, from
 and to its ports on the south edge, are 422 um, as in 1.0.1, and are
 buffered on the global routes.
+
+Clock spread
+------------
+
+The trial's routed top at 5ad094c passed sign-off, whose port-register
+skew check read 41.6 ps at SS against its bar of 46.4 ps, but it missed
+two of the specification's own targets (Clock distribution), measured
+by ``checks/clock_spread.tcl`` on its final database and parasitics at
+SS::
+
+    port registers: 41.6 ps from the mean (east_valid earliest, 412.7 ps against a mean of 454.3 ps); target 36.4
+    widest group:   67.2 ps (the lanes' free registers, 405.7 to 472.9 ps); target 50
+    all registers:  75.9 ps; target 80
+
+The same top was rebuilt from 5992a10 in a scratch folder, on the
+release tile's views, and read at each stage with the same check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, parasitics
+     - Port registers
+     - Widest group
+     - All registers
+   * - Tree stage, placement estimate
+     - 14.0 ps
+     - 28.2 ps
+     - 32.4 ps
+   * - Global routes
+     - 42.3 ps
+     - 74.3 ps
+     - 85.9 ps
+   * - Routed (the trial)
+     - 41.6 ps
+     - 67.2 ps
+     - 75.9 ps
+
+So the global routes show the routed spread and the placement estimate
+does not. Arrivals at SS at the spine's nodes, estimate against global
+routes::
+
+    node                          estimate   routes
+    clock_spine_west                 105.1    108.0
+    clock_spine_east                 105.6    108.7
+    clock_spine_west_0_1_2_3         203.2    264.3   (+61.1)
+    clock_spine_west_4_5_6_7         202.2    220.8   (+18.6)
+    clock_spine_east_0_1_2_3         201.2    207.0
+    clock_spine_east_4_5_6_7         200.4    206.4
+    lane nodes, west 0 to 3     292.4-292.5  359.4-363.4
+    lane nodes, west 4 to 7     291.3-291.4  317.4-320.1
+    lane nodes, east 0 to 7     289.3-290.5  298.1-298.7
+
+The guides of the west root's net (``clock_spine_west_net``) show why.
+Legalisation had put the root at x = 45.7 um, against the tile's edge
+beside the noise table (37.3 to 43.4 by 376.8 to 393.6 um). From there
+the route to the repeater of lanes 0 to 3 at y = 481.8 um runs west on
+M4 through the gap between tables 3 and 4 to the die's west edge, north
+on M5 for 100 um outside the tables, and back east on M4 at y = 482 um:
+the router found no room on M5 or M7 in the feeder channel beside lane
+3, where the table port, the noise feed and lane 3's table inputs with
+their hold buffers stand. The east root's net runs straight.
+
+Whether the spine detours changes with the cells around it:
+
+- Routes made in the tree stage before the tree's hold repair (1,280
+  hold buffers) took no detour: the west lane taps' latest leaves were
+  517 to 526 ps, lanes 0 to 3 no later than 4 to 7.
+- A second pass of the padding after the hold repair, on fresh global
+  routes (da326da), saw the detour (west lanes 0 to 3 at 587 to 595 ps,
+  4 to 7 at 545 to 553 ps, east 524 to 541 ps) and padded the east taps
+  with four SLVT buffers and west taps 4 to 7 with three. The
+  global-route stage's own routes then took no detour, and left the
+  padded branches about 50 ps late: 35.7, 68.9 and 72.6 ps.
+- The pass was moved into the global-route stage, on its first routes,
+  which it was to keep (d93ba71): the stage saved its routes, a session
+  padded on them (east taps four SLVT pads, west 4 to 7 three, the
+  middle taps three) and routed the pads' nets incrementally, with the
+  other cells held in place (49a01ed), and the padded routes read 11.6,
+  21.5 and 25.6 ps. The stage's next session, which took the routes up
+  from the database to repair on them, stopped in its first
+  incremental route with ``GRT-0183`` (heap underflow in 3D maze
+  routing) on ``clknet_1_1__leaf_u_lane_3.table_clk``; the padding
+  session had stopped the same way on a hold buffer's net until the
+  legaliser was kept to the pads.
+
+Release 1.1 keeps the single padding pass on the placement estimate
+(6764b48, whose flow is 5992a10's), and so misses the two targets.
+
+After the release the pass runs in the global-route stage's own
+session, on its first routes: it pads, moves only the pads in
+legalisation, routes their nets incrementally, and reads the
+constraints again so that OpenSTA takes the pads into its clock
+network. The resizer's next repair then stopped on the estimator's
+state (``EST-0104``, inconsistent parasitics state) until the estimate
+was started again from the placement; with that, on the release's
+placement and tree, the stage ended with::
+
+    core_clk at 3693 registers, corner slow: mean 555.1 ps
+    all registers: 544.5 to 571.3 ps, spread 26.8 ps
+    port registers: 610, -7.4 to +14.1 ps from the mean, worst 14.1 ps
+    (widest group: the lanes' table gates, 22.4 ps)
+    instances 34051, logic cells 21040
+    slvt cells 1173, 5.6%
+    slow     setup wns -6.1 ps, tns -7.8 ps, hold wns 17.6 ps, tns 0.0 ps
+    fast     setup wns 219.3 ps, tns 0.0 ps, hold wns 7.0 ps, tns 0.0 ps
+
+The pads move the core clock's mean arrival at SS on the global routes from 517.2 ps to 555.1 ps. Its detailed route was
+started twice and stopped both times in the router's first pass, to
+keep memory for the release run (each router took about 20 GB), so this
+flow has been judged on its global routes only.
 
 Items of release 1.0.1 taken up
 -------------------------------
@@ -286,3 +398,138 @@ of 1.0.1 had stopped in its second pass. It was stopped in its third
 pass after 70 minutes, since the top's detailed route of the release
 run needed the memory. The retry was therefore never exercised, it is
 not in the flow, and the top's settings still leave the buffers out.
+
+Release run
+-----------
+
+Release 1.1 is commit 6764b48, whose flow is that of 5992a10. In a clean
+clone with ``build`` linked to an empty folder under ``/var/cache``,
+``HOME=/nonexistent make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record``
+ran once from start to end, from 02:51 to 06:19 on 2026-12-24, and
+ended with exit status 2 (``make checks`` failed on the clock spread alone; both sign-offs passed). The sign-off output is in
+``runs/sdm_tile_signoff_release_1_1.txt`` and
+``runs/gondola_sdm_signoff_release_1_1.txt``, and the release bars' in
+the two files ending in ``_bars.txt``. The tile's stages gave the
+trial's figures to the last digit, and the top's placement, tree and
+global-route reports equalled the trial's.
+
+Tile, in the tool's own lines::
+
+    stage final
+    die 76.410 x 83.970 um, core 74.250 x 81.810 um
+    instances 59015, logic cells 27253
+    slvt cells 888, 3.3%
+    slow     setup wns 16.1 ps, tns 0.0 ps, hold wns 27.6 ps, tns 0.0 ps
+    fast     setup wns 187.5 ps, tns 0.0 ps, hold wns 8.3 ps, tns 0.0 ps
+    clock slew at the registers, typical corner: 16.9 ps at most
+    SIGNOFF PASS sdm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+
+Sign-off read setup +16.2 ps at SS, hold +8.3 ps at FF, IR drop 0.21%
+on each rail, 4.42 mW at TT, the port registers within 16.4 ps of their
+mean, and mutants 29 of 30 caught (4 more proved equivalent) and 3 of 3
+in control logic. The survivor, 12, holds pin A of an ``a & c`` gate of
+the fourth carry-save level at 1; the exhaustive test of the terms
+kills it (``tests/test_distance.py``).
+
+Top, in the tool's own lines::
+
+    stage global_route
+    instances 34336, logic cells 21325
+    slvt cells 1017, 4.8%
+    slow     setup wns -5.9 ps, tns -9.1 ps, hold wns 22.3 ps, tns 0.0 ps
+    fast     setup wns 219.5 ps, tns 0.0 ps, hold wns 3.4 ps, tns 0.0 ps
+    routed, before the change
+      slow     setup wns -20.0 ps, tns -79.9 ps, hold wns 9.1 ps, tns 0.0 ps
+      fast     setup wns 204.7 ps, tns 0.0 ps, hold wns -0.9 ps, tns -0.9 ps
+    round 1: 0 clock drivers, 59 cells for setup, 2 cells for hold swapped
+    round 2: 0 clock drivers, 0 cells for setup, 2 cells for hold swapped
+    stage final
+    instances 175227, logic cells 21325
+    slvt cells 1076, 5.0%
+    slow     setup wns -20.0 ps, tns -37.4 ps, hold wns 25.6 ps, tns 0.0 ps
+    fast     setup wns 204.7 ps, tns 0.0 ps, hold wns 8.7 ps, tns 0.0 ps
+    SIGNOFF PASS gondola_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS gondola_sdm: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+The routed setup before the change stage, -20.0 ps against -5.9 ps on
+the global routes (1.0.1: -10.2 ps against -8.0 ps), lies on the flow's
+own 536 ps bound on ``core_reset_n`` into ``u_tile_7``, as in the trial;
+sign-off holds that path to its own maximum delay. Sign-off read setup +11.1 ps at SS (``u_lane_7.slice[0]``
+to ``capture_word[248]``), hold +8.7 ps at FF (``east_llr[0]`` to the
+scan input of ``u_lane_0.sample[27]``), IR drop 1.58% on ``VDD`` at the
+noise table and 1.20% on ``VSS``, 89.1 mW at TT, the ``core_clk`` port
+registers 41.6 ps from their mean at SS (bar 46.4 ps), 29.8 ps at TT and
+28.2 ps at FF, clock slew 34.9 ps, coverage 99.3% of lines and of
+branches, mutants 29 of 30 and 19 of 20 in control logic (survivors 3
+and 95, as in 1.0.1), and DRC on 247 of 1,232 windows. The top holds
+2,271 hold buffers and 500 clock pads.
+
+``make checks``: the scan shift through both chains of the tile and all 20 of the top
+(2 and 20 passed), the four-state reset simulation (6 passed), the
+layout checks of both levels (all passed: SLVT 3.26% and 5.05%, the
+outlines, 26 channels up to 11.990 um, the lane offset 0.015 um, the pin
+sides), flat timing in every mode and corner (6 passed: func setup
++11.1 ps at SS and hold +8.3 ps at FF, shift hold +9.7 ps at FF) and the
+tile's track usage passed. The clock spread failed::
+
+    SS: port register offset 41.6 ps against the target of 36.4 ps: over
+        widest group spread 67.2 ps against the target of 50.0 ps: over   (free u_lane_*, 405.7 to 472.9 ps)
+        spread of all registers 75.9 ps against the target of 80.0 ps: ok
+    FF: port register offset 28.2 ps against the target of 36.4 ps: ok
+        widest group spread 56.6 ps against the target of 50.0 ps: over   (free u_lane_*, 287.1 to 343.8 ps)
+        spread of all registers 58.7 ps against the target of 80.0 ps: ok
+
+So ``make signoff`` ended with exit status 2, on ``make checks`` alone.
+
+``make handoff``: wrote the GDS, LEF, SS and FF Liberty, netlist, SPEF and each mode's
+SDC of both levels from the release run's databases and read them back:
+``handoff readback: 56 passed, 0 failed``. The manifest names commit
+6764b48 with ``runs/signoff.csv`` changed, the record that the run had
+just written.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (edda667)
+     - Release 1.1 (6764b48)
+   * - Tile cells at synthesis
+     - 34,710
+     - 25,467
+   * - Tile logic cells routed
+     - 39,932
+     - 27,253
+   * - Top's own logic cells routed
+     - 20,717
+     - 21,325
+   * - Placed logic cells in all
+     - 340,173
+     - 239,349 (4.1% over the planned 230,000)
+   * - Tile outline
+     - 88.776 x 88.776 um, 7,881 um2
+     - 76.410 x 83.970 um, 6,416 um2
+   * - Top outline
+     - 172.186 x 807.300 um, 139,006 um2, 4.69:1
+     - 159.820 x 768.960 um, 122,895 um2, 4.81:1
+   * - Setup at SS, tile and top (sign-off)
+     - +26.3 ps, +10.3 ps
+     - +16.2 ps, +11.1 ps
+   * - Hold at FF, tile and top (sign-off)
+     - +7.4 ps, +8.6 ps
+     - +8.3 ps, +8.7 ps
+   * - Power at TT, tile and top
+     - 4.73 mW, 91.9 mW
+     - 4.42 mW, 89.1 mW
+   * - IR drop, tile and top
+     - 0.20%, 1.73%
+     - 0.21%, 1.58% (``VDD``) and 1.20% (``VSS``)
+   * - SLVT share, tile and top
+     - 10.30%, 5.53%
+     - 3.26%, 5.05%
+   * - Port-register skew at SS (sign-off, bar 46.4 ps)
+     - 34.4 ps
+     - 41.6 ps
