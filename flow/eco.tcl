@@ -394,6 +394,155 @@ proc route_hold_buffers {} {
   }
 }
 
+# the core clock at the registers, as make clock_spread groups it: largest arrival (the slow
+# corner) at each register's clock pin, and from it the port registers' largest offset from the
+# mean, the widest group's spread and the spread of all registers, each over its target in
+# ECO_CLOCK_SPREAD less ECO_CLOCK_SPREAD_MARGIN; the worst of the three names the earliest and the
+# latest register that set it
+proc clock_spread_cost {} {
+  lassign $::env(ECO_CLOCK_SPREAD) clock port_target group_target all_target
+  set margin $::env(ECO_CLOCK_SPREAD_MARGIN)
+  set times {}
+  foreach pin $::trim_pins {
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst [list -1e30 "" "" ""]
+  set all_first 0
+  set all_last 0
+  set port_first -1
+  set port_last -1
+  set group_ends {}
+  for {set i 0} {$i < [llength $times]} {incr i} {
+    set time [lindex $times $i]
+    if {$time < [lindex $times $all_first]} { set all_first $i }
+    if {$time > [lindex $times $all_last]} { set all_last $i }
+    if {[lindex $::trim_ports $i]} {
+      if {$port_first < 0 || $time < [lindex $times $port_first]} { set port_first $i }
+      if {$port_last < 0 || $time > [lindex $times $port_last]} { set port_last $i }
+    }
+    set group [lindex $::trim_groups $i]
+    if {![dict exists $group_ends $group]} {
+      dict set group_ends $group [list $i $i]
+    } else {
+      lassign [dict get $group_ends $group] first last
+      if {$time < [lindex $times $first]} { set first $i }
+      if {$time > [lindex $times $last]} { set last $i }
+      dict set group_ends $group [list $first $last]
+    }
+  }
+  set items [list [list all $all_first $all_last $all_target]]
+  dict for {group ends} $group_ends {
+    lappend items [list "group $group" {*}$ends $group_target]
+  }
+  set early [expr {$mean - [lindex $times $port_first]}]
+  set late [expr {[lindex $times $port_last] - $mean}]
+  foreach item $items {
+    lassign $item name first last target
+    set over [expr {[lindex $times $last] - [lindex $times $first] - ($target - $margin)}]
+    if {$over > [lindex $worst 0]} {
+      set worst [list $over $name $first $last]
+    }
+  }
+  # a port register's offset is mended by moving that register towards the mean
+  set over [expr {max($early, $late) - ($port_target - $margin)}]
+  if {$over > [lindex $worst 0]} {
+    if {$early > $late} {
+      set worst [list $over port $port_first ""]
+    } else {
+      set worst [list $over port "" $port_last]
+    }
+  }
+  return $worst
+}
+
+# the cells of a register's clock path up to the clock's port, leaf first
+proc clock_root_path {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend cells $driver
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+# the routes part from the estimates that the tree's padding read, by branch: on the routed top of
+# one trial the address registers' group spread over 50.0 ps where the global routes had 22.4 ps.
+# So the routed clock is trimmed by flavour: each round takes the worst of the targets, tries the
+# cells of its early register's clock path one flavour slower and those of its late register's one
+# flavour faster, leaving out the cells that the two paths share, and keeps the one swap that
+# lowers that worst figure most, where setup at the slow corner falls short by no more than before
+proc trim_clock_spread {} {
+  lassign $::env(ECO_CLOCK_SPREAD) clock
+  set ::trim_pins {}
+  set ::trim_groups {}
+  set ::trim_ports {}
+  set port_registers {}
+  foreach register [concat [get_fanout -from [get_ports -quiet {west_*}] -endpoints_only -only_cells] \
+      [get_fanin -to [get_ports -quiet {east_*}] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $register] 1
+  }
+  # registers only: the memories' and the tiles' clock pins are no members of the targets
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend ::trim_pins $pin
+    lappend ::trim_groups [clock_group $pin]
+    lappend ::trim_ports [dict exists $port_registers [get_full_name [$pin instance]]]
+  }
+  set file [open $::env(OUT)/reports/eco_change.rpt a]
+  puts $file "clock trim of $clock at [llength $::trim_pins] registers, [llength [dict keys $port_registers]] of them port registers"
+  set count 0
+  for {set round 1} {$round <= $::env(ECO_CLOCK_TRIM_ROUNDS)} {incr round} {
+    lassign [clock_spread_cost] over name first last
+    puts $file [format "  clock trim round %d: %s %.1f ps over its target less the margin" $round $name $over]
+    flush $file
+    if {$over <= 0} break
+    set early_cells [expr {$first eq "" ? {} : [clock_root_path [lindex $::trim_pins $first]]}]
+    set late_cells [expr {$last eq "" ? {} : [clock_root_path [lindex $::trim_pins $last]]}]
+    set candidates {}
+    foreach {cells steps} [list $early_cells {SL L L R} $late_cells {R L L SL}] {
+      foreach cell $cells {
+        if {$cell in $early_cells && $cell in $late_cells} continue
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$cell getMaster] getName] -> flavour]} continue
+        if {![dict exists $steps $flavour]} continue
+        lappend candidates $cell [dict get $steps $flavour]
+      }
+    }
+    set setup_before [setup_shortfall]
+    set best ""
+    set best_over $over
+    foreach {cell flavour} $candidates {
+      set from [regsub {.*_ASAP7_75t_} [[$cell getMaster] getName] ""]
+      if {![swap_flavour $cell $flavour "clock trim, tried"]} continue
+      set trial [lindex [clock_spread_cost] 0]
+      if {$trial < $best_over - 0.1 && [setup_shortfall] <= $setup_before} {
+        set best [list $cell $flavour]
+        set best_over $trial
+      }
+      swap_flavour $cell $from "clock trim, undone"
+    }
+    if {$best eq ""} {
+      puts $file "  clock trim: no swap lowers it"
+      break
+    }
+    lassign $best cell flavour
+    swap_flavour $cell $flavour [format "clock trim, %s to %.1f ps over" $name $best_over]
+    incr count
+  }
+  close $file
+  return $count
+}
+
 # read once, since a flavour swap keeps its nets' parasitics, and each new read of the top holds
 # about 280 MB more
 foreach corner {slow fast typical} {
@@ -407,6 +556,13 @@ global_route -start_incremental
 if {$::env(REPAIR_CELLS) ne ""} {
   unset_dont_use $::env(REPAIR_CELLS)
   set_dont_use $::env(DONT_USE)
+}
+if {$::env(ECO_CLOCK_SPREAD) ne ""} {
+  source flow/clock_spread.tcl
+  set trimmed [trim_clock_spread]
+  set file [open $out/reports/eco_change.rpt a]
+  puts $file "clock trim: $trimmed clock cells swapped"
+  close $file
 }
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set clock [repair_clock_slew]

@@ -21,6 +21,13 @@ ECO_HOLD_MARGIN = 8
 ECO_SETUP_RESERVE = 20
 ECO_SLVT_SHARE = 25
 ECO_CLOCK_DEPTH = 6
+# the clock trim of the change stage, where a level sets ECO_CLOCK_SPREAD to a clock and its
+# targets in ps for the port registers' offset from the mean, the widest group's spread and the
+# spread of all registers, aimed at ECO_CLOCK_SPREAD_MARGIN ps under each, in at most
+# ECO_CLOCK_TRIM_ROUNDS swaps; none where it is empty
+ECO_CLOCK_SPREAD =
+ECO_CLOCK_SPREAD_MARGIN = 5
+ECO_CLOCK_TRIM_ROUNDS = 30
 # hold misses left under ECO_HOLD_TARGET ps after the swaps get a buffer of this master beside the
 # capture pin, and its nets are routed again; none where it is empty
 ECO_HOLD_BUFFER =

@@ -150,6 +150,9 @@ GRT_DESIGN_LAST = 1
 # buffers that the stage can add are left out: on the top, their detailed route stopped in its
 # second pass on a pin without an access point (DRT-1231) on a net that the change had not touched.
 ECO_ROUNDS = 4
+# the routed clock is trimmed to the specification's targets (Clock distribution), since the routes
+# part from the estimates that the padding read
+ECO_CLOCK_SPREAD = core_clk 36.4 50 80
 
 # GDS: the tiles from the tile's own GDS; the memories are abstracts of the platform with no layout
 GDS_MACRO_FILES = build/sdm_tile/final.gds
