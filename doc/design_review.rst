@@ -559,17 +559,14 @@ specification.
        estimated; a fresh global route made after padding for the
        detour took none, and left the padded branches 50 ps late.
      - Moderate
-     - None in release 1.1: a second pass of the padding on the
-       global-route stage's first routes met the targets on those
-       routes, but the router's incremental runs on routes read back
-       from the database stopped (GRT-0183). The miss is listed as
-       open. After the release the pass runs in the global-route
-       stage's own session, and met the targets on its final global
-       routes; it has not been routed or signed off (specification,
-       Clock distribution).
-     - The clock spread at SS and FF in ``make checks`` of the release
-       run of 1.1, which fails on it (run record Tile area recovery,
-       release 1.1, Clock spread)
+     - None in release 1.1, where the miss was listed as open. Since
+       then the padding runs a second time in the global-route stage's
+       own session, on its first routes, and the change stage trims
+       the routed clock by threshold flavour to the targets less 5 ps
+       (specification, Clock distribution).
+     - The clock spread at SS and FF in ``make checks``: failed in the
+       release run of 1.1; passed in the release run of 1.1.1 at 1a8d371: SS 27.7, 43.5 and 61.9 ps, FF 21.8, 23.8 and 38.1 ps (run record Tile area
+       recovery, release 1.1, Clock spread and Release 1.1.1)
 
 Review of the clock spine
 -------------------------

@@ -8,15 +8,21 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-These notes describe release 1.1, commit 6764b48. Its release run,
+These notes describe release 1.1.1, commit 1a8d371. Its release run,
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` from a clean
 clone with an empty build folder, run once from start to end at that
 commit, gave ``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``,
-with and without sign-off's release bars (run record Tile area
-recovery, release 1.1, Release run). The project's own checks passed but for the clock-spread targets of the specification, which the routed top misses (What the release leaves open). The views were
-written and read back by ``make handoff`` on that run's final databases
-(56 passed, 0 failed). The clone's ``runs/signoff.csv`` held the record that the
-run had just written, so the manifest marks its tree as changed.
+with and without sign-off's release bars, and every part of the
+project's own checks passed (run record Tile area recovery, release
+1.1, Release 1.1.1). The views were written and read back by
+``make handoff`` on that run's final databases (56 passed, 0 failed).
+Release 1.1.1 differs from release 1.1 in the top's clock alone; its
+top signed off with setup +8.7 ps at SS, hold +7.9 ps at FF, 90.0 mW,
+IR drop 1.59% on VDD and 1.30% on VSS, and the core clock's port
+registers at a mean of 491.4 ps at SS and 340.9 ps at FF (hclk 294.1
+and 200.1 ps), within 27.7 ps of it at SS. Figures below that are not
+repeated here are those of release 1.1, whose tile and outline are the
+same.
 Figures below come from the release run of 1.1 unless they are marked
 as another release's. Figures that rest on the memories' typical-only
 views are estimates and are marked so. Release 1.0.1 (commit edda667)

@@ -687,7 +687,29 @@ incrementally, and reads the constraints again so that OpenSTA takes
 the pads into its clock network; the stage then repairs on those
 routes. On a build of the release's top the stage's final routes read
 14.1, 22.4 and 26.8 ps, with setup -6.1 ps at SS and hold +7.0 ps at
-FF. That flow has not been routed or signed off.
+FF.
+
+The detailed routes part from the global ones once more: on that
+build's routed and extracted top the port registers stood 28.5 ps from
+the mean and all registers spread over 61.9 ps, within their targets,
+but the lanes' address registers spread over 50.0 ps, on the target,
+since the west half of the spine's detour came out about 20 ps shorter
+than on the global routes and the lanes padded to meet it arrived
+late. So the change stage on the routed database trims the clock last,
+by threshold flavour alone, so that no wire moves: each round it reads
+the three figures at the slow corner on the routed parasitics, takes
+the one furthest over its target less 5 ps, tries each cell on the
+clock path of the register that sets it at the early end one flavour
+slower and at the late end one flavour faster, leaving out the cells
+that the two paths share, and keeps the single swap that lowers that
+figure most, where setup at SS falls short by no more than before. The
+stage's own hold and setup repair follow it. On the same routed build
+three buffers went from SLVT to LVT (the spine's west node of lane 1
+and the first tree buffers below lane 1's west tap and below lane 0's
+sample gate), and
+``make clock_spread`` read 27.7, 43.5 and 61.9 ps at SS and 21.8, 23.8
+and 38.1 ps at FF, with the flow's setup and hold as before the trim
+(run record Tile area recovery, release 1.1, Clock spread).
 
 A hop between two registers shares the spine down to the node where
 their paths part. The nodes and their arrivals on the tree stage's

@@ -500,3 +500,43 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - 21,325 logic cells, 2,271 hold buffers, 5.05% SLVT, die 159.820 x 768.960 um; 239,349 placed logic cells in all; IR 1.58% VDD, 1.20% VSS; 89.1 mW; port-register skew 41.6 ps at SS, 28.2 ps at FF; SIGNOFF PASS gondola_sdm (29 checks; 30 with ``--release``); ``make checks`` failed on the clock spread alone (SS 41.6 and 67.2 ps against 36.4 and 50, FF 56.6 ps against 50); ``make handoff`` 56 passed; release 1.1
+   * - Top clock, the global-route stage's padding routed, scratch
+     - c2ce2d8
+     - top
+     - final
+     - -26.8 (flow, on its own ``core_reset_n`` bound)
+     - -50.8
+     - +7.9
+     - 0
+     - 0
+     - the global routes of the release run's top repeated to the last digit; detailed route 0 violations in 4,358 s; ``make clock_spread`` at SS 28.5, 50.0 (the lanes' address registers, over the target) and 61.9 ps, at FF 22.0, 23.7 and 38.9 ps
+   * - Top clock, trim by flavour in the change stage, scratch
+     - 1a8d371
+     - top
+     - sign-off
+     - +8.7 (-26.8 in the flow, on its own ``core_reset_n`` bound)
+     - 0.0
+     - +7.9
+     - 0
+     - 0
+     - on the routed database of the row above; three clock buffers from SLVT to LVT; ``make clock_spread`` at SS 27.7, 43.5 and 61.9 ps, at FF 21.8, 23.8 and 38.1 ps; ``signoff run --release`` without a record: SIGNOFF PASS gondola_sdm (30 checks), port-register skew 27.7 ps at SS, IR 1.59%, 90.0 mW, clock slew 30.9 ps, 5.8% SLVT
+   * - Release run at 877897f, stopped
+     - 877897f
+     - both
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - the tile passed sign-off (SIGNOFF PASS sdm_tile, 27 checks); the top's global routes equalled the scratch build's above, whose routed top missed the address registers' target, so the run was stopped in the top's detailed route for the trim and started again at 1a8d371
+   * - Release run of 1.1.1, both levels
+     - 1a8d371
+     - both
+     - sign-off
+     - tile +16.2, top +8.7 (-26.8 in the flow, on its own ``core_reset_n`` bound; -6.1 on the global routes)
+     - 0.0
+     - tile +8.3, top +7.9
+     - 0
+     - 0
+     - SIGNOFF PASS sdm_tile (27; 28 with ``--release``) and SIGNOFF PASS gondola_sdm (29; 30 with ``--release``); ``make checks`` passed in full, clock spread at SS 27.7, 43.5 and 61.9 ps, at FF 21.8, 23.8 and 38.1 ps; flat hold +4.9 ps at FF; top 21,040 logic cells, 1,805 hold buffers, 5.86% SLVT, IR 1.59% VDD, 1.30% VSS, 90.0 mW; 239,064 placed logic cells in all; ``make handoff`` 56 passed; release 1.1.1

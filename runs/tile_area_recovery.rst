@@ -345,10 +345,68 @@ placement and tree, the stage ended with::
     slow     setup wns -6.1 ps, tns -7.8 ps, hold wns 17.6 ps, tns 0.0 ps
     fast     setup wns 219.3 ps, tns 0.0 ps, hold wns 7.0 ps, tns 0.0 ps
 
-The pads move the core clock's mean arrival at SS on the global routes from 517.2 ps to 555.1 ps. Its detailed route was
-started twice and stopped both times in the router's first pass, to
-keep memory for the release run (each router took about 20 GB), so this
-flow has been judged on its global routes only.
+The pads move the core clock's mean arrival at SS on the global routes
+from 517.2 ps to 555.1 ps. Its detailed route was started twice in the
+session of release 1.1 and stopped both times in the router's first
+pass, to keep memory for the release run (each router took about
+20 GB).
+
+In the next session the same build (c2ce2d8's flow) was routed in
+detail: 0 violations, in 4,358 s on 8 threads, beside the first passes
+of another run. The release run started at 877897f repeated its global
+routes to the last digit. On the routed and extracted top,
+``make clock_spread`` read::
+
+    SS  gated u_lane_*.u_address_gate     64    468.2    489.4    518.2     50.0
+        port register offset 28.5 ps against the target of 36.4 ps: ok
+        widest group spread 50.0 ps against the target of 50.0 ps: over
+        spread of all registers 61.9 ps against the target of 80.0 ps: ok
+    FF  port 22.0 ps, widest group 23.7 ps, all registers 38.9 ps: ok
+
+The address registers of lanes 0 to 3 came in about 35 ps ahead of
+those of lanes 4 to 7: at SS the spine's west node of lanes 0 to 3
+arrived at 231.6 ps and that of lanes 4 to 7 at 216.6 ps, where the
+east ones arrived at 193.0 and 192.9 ps, so the west nodes stand 39 and
+24 ps behind the east ones, where on the global routes of release 1.1
+(table above) they stood 57 and 14 ps behind. So the west detour is
+still taken, at another cost once routed and extracted, and the
+branches that the padding had matched to the global routes' arrivals
+now part by up to 35 ps.
+
+The change stage therefore trims the routed clock (1a8d371,
+``ECO_CLOCK_SPREAD``): each round reads the three figures at SS on the
+routed parasitics, takes the one furthest over its target less 5 ps,
+tries each cell of the early register's clock path one flavour slower
+and each of the late register's one flavour faster, leaving out the
+cells that the two share, and keeps the one swap that lowers that
+figure most where setup at SS falls short by no more than before; the
+stage's setup and hold rounds follow. On the routed scratch build it
+tried 43 swaps and kept three, in the stage's own report::
+
+    clock trim of core_clk at 3693 registers, 611 of them port registers
+      clock trim round 1: group gated u_lane_*.u_address_gate 6.5 ps over its target less the margin
+      clock trim round 2: group gated u_lane_*.u_address_gate 1.9 ps over its target less the margin
+      clock trim round 3: group gated u_lane_*.u_sample_gate 0.2 ps over its target less the margin
+      clock trim round 4: group gated u_lane_*.u_address_gate -0.4 ps over its target less the margin
+    clock trim: 3 clock cells swapped
+
+    clock_spine_west_1                  BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L
+    clkbuf_0_clock_lane_west_1_net      BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L
+    clkbuf_0_u_lane_0.sample_clk        BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L
+
+The trim reads the largest arrival at each clock pin in the stage's
+session of three corners, which is the slow corner's with its late
+derate; it read the address registers' spread as 51.5 ps where
+``make clock_spread`` read 50.0 ps, so its margin of 5 ps holds. The
+stage counts 611 port registers where ``make clock_spread`` counts 610,
+since it reads the flow's constraints. ``make clock_spread`` on the
+trimmed top then read 27.7, 43.5 and 61.9 ps at SS and 21.8, 23.8 and
+38.1 ps at FF, all within target, and the flow's final report was that
+of the untrimmed top (setup -26.8 ps at SS on the flow's own 536 ps
+bound on ``core_reset_n``, hold +7.9 ps at FF). ``signoff run`` on the
+trimmed top, without a record, gave ``SIGNOFF PASS gondola_sdm: 30
+passed``: setup +8.7 ps at SS, hold +7.9 ps at FF, port-register skew
+27.7 ps at SS, IR drop 1.59%, 90.0 mW, clock slew 30.9 ps.
 
 Items of release 1.0.1 taken up
 -------------------------------
@@ -487,6 +545,47 @@ SDC of both levels from the release run's databases and read them back:
 ``handoff readback: 56 passed, 0 failed``. The manifest names commit
 6764b48 with ``runs/signoff.csv`` changed, the record that the run had
 just written.
+
+Release 1.1.1
+~~~~~~~~~~~~~
+
+Release 1.1.1 is commit 1a8d371: the flow of release 1.1 with the
+padding's second pass in the global-route stage (c2ce2d8) and the
+change stage's clock trim (1a8d371). In a clean clone with ``build``
+linked to an empty folder under ``/var/cache``,
+``HOME=/nonexistent make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record``
+ran once from start to end, from 09:07 to about 12:10 on 2026-12-24,
+and make reported no error (its exit status was read from its log, not
+captured). The sign-off output is in
+``runs/sdm_tile_signoff_release_1_1_1.txt`` and
+``runs/gondola_sdm_signoff_release_1_1_1.txt``, and the release bars'
+in the two files ending in ``_bars.txt``. The tile's final report
+equalled release 1.1's, the top's global routes equalled the scratch
+build's, and the top's final report equalled that of the trimmed
+scratch build, with the same three trim swaps.
+
+- Tile: SIGNOFF PASS sdm_tile, 27 passed (28 with ``--release``), with
+  release 1.1's figures.
+- Top: 21,040 logic cells, 1,805 hold buffers (counted by name in the
+  final database), global routes -6.1 ps at SS and +7.0 ps hold at FF,
+  routed -26.8 ps before the change stage on the flow's own
+  ``core_reset_n`` bound. SIGNOFF PASS gondola_sdm, 29 passed (30 with
+  ``--release``): setup +8.7 ps at SS (``u_lane_7.slice[0]`` to
+  ``capture_word[236]``), hold +7.9 ps at FF, IR drop 1.59% on ``VDD``
+  and 1.30% on ``VSS``, 90.0 mW, port-register skew 27.7 ps at SS,
+  21.4 ps at TT and 21.8 ps at FF, clock slew 30.9 ps, coverage 99.3%
+  of lines and branches, mutants 29 of 30 and 19 of 20 (survivors 3 and
+  95), DRC on 247 of 1,232 windows.
+- ``make checks``: scan shift 2 and 20 passed, reset 6 passed, layout
+  checks passed (SLVT 3.26% and 5.86%, 26 channels up to 11.990 um),
+  flat timing 6 passed (func setup +8.7 ps at SS, hold +4.9 ps at FF;
+  shift hold +9.6 ps at FF), and the clock spread at SS 27.7, 43.5 and
+  61.9 ps and at FF 21.8, 23.8 and 38.1 ps, all within target.
+- ``make handoff``: 56 passed, 0 failed, exit status 0.
+
+Flat hold at FF, +4.9 ps, is 3 ps under the top's own sign-off figure,
+as the closing notes of the sign-off command lead one to expect inside
+a block.
 
 Before and after
 ~~~~~~~~~~~~~~~~
