@@ -491,6 +491,10 @@ signal shows it stable.
      - Port, asynchronous
      - ``core_clk`` and ``hclk``
      - ``sdm_reset_sync``, then ``sdm_sync``
+   * - Core out of reset (``core_ready``)
+     - Core reset (``core_clk``)
+     - Slave (CORE_RESET)
+     - ``sdm_sync``
    * - Noise words
      - Slave, write port
      - Noise register, read port
@@ -516,9 +520,24 @@ could then end with no state active and hold the bus for good. The
 ``sdm_sync`` output changes only on a clock edge and is the reset that
 the other registers use. On ``core_clk`` it resets the valid pipelines
 of the lanes and tiles, the RUN and request synchronizers, the table
-port and ``east_valid``. On ``hclk`` it is CORE_RESET. Every other
-register has a synchronous reset or none, because no ASAP7 scan flop has
-an asynchronous reset. The datapath registers have none.
+port and ``east_valid``. On ``hclk`` it sets CORE_RESET.
+
+The ``hclk`` side alone cannot tell when the core has left reset,
+because the core is released only by edges of ``core_clk``, which may
+be stopped. The register ``core_ready`` on ``core_clk`` is cleared
+asynchronously by the reset synchronizer's output and takes the
+``sdm_sync`` output at each edge, so it is 0 from the assertion of
+``core_rst_n``, before ``core_clk`` has first run too, and is set one
+edge after the core's reset is released. An ``sdm_sync`` brings it to
+``hclk``, and CORE_RESET is 1 while either side shows the core in
+reset. A table command sent earlier would raise its request while the
+table port is in reset, and the port, which waits to see the request low
+after its reset, would take it for one left from before the reset and
+never answer it.
+
+Apart from the reset synchronizers and ``core_ready``, every register
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. The datapath registers have none.
 
 ``hresetn`` resets the slave synchronously and directly. AHB releases it
 on an ``hclk`` edge, so it needs no synchronizer, and the slave takes a
@@ -533,7 +552,10 @@ are cleared at the third. After ``core_rst_n`` rises the reset
 synchronizer releases at the second edge and the ``sdm_sync`` at the
 fourth. The RUN synchronizer, held clear until then, shows RUN after the
 sixth edge and the lanes' own copies of it after the seventh, so the
-first group accepted is the one sampled at the eighth. With
+first group accepted is the one sampled at the eighth. ``core_ready``
+is set at the fifth edge, and CORE_RESET clears at the second ``hclk``
+edge after it, but never before the ``hclk`` side's own ``sdm_sync``
+releases at the fourth ``hclk`` edge after ``core_rst_n`` rises. With
 ``test_mode`` at 1 the reset synchronizer is bypassed, so the
 ``sdm_sync`` releases at the second edge and the first group accepted
 is the one sampled at the sixth. The core then sees only the
@@ -1549,7 +1571,7 @@ Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
 Each change below leaves the latency and every LLR as they were. All
-but the last change only the top.
+but the one of release 1.1 change only the top.
 
 .. list-table::
    :header-rows: 1
@@ -1607,3 +1629,11 @@ but the last change only the top.
      - Section Sizes: the 16 multipliers took about 23,000 of the tile's
        34,710 cells, and the eight tiles with the top placed 340,173
        logic cells against the planned 230,000.
+   * - Release 1.2: CORE_RESET stays 1 until ``core_ready``, the core's
+       own release brought to ``hclk``, is 1 (section Resets).
+     - CORE_RESET followed ``core_rst_n`` alone and cleared while a
+       stopped ``core_clk`` still held the core in reset. A table
+       command then passed the slave's check, its request was taken by
+       the table port for one left from before the reset, and the
+       command held the AHB bus until the next reset. The testbench's
+       ``core_reset`` run stops ``core_clk`` in reset to show it.

@@ -30,6 +30,7 @@ module gondola_sdm (
 
   wire           core_release_n;
   wire           core_reset_n;
+  reg            core_ready;
   wire           run;
   wire           run_sync;
   wire           request;
@@ -153,11 +154,21 @@ module gondola_sdm (
     .q     (core_reset_n)
   );
 
+  // the core out of reset, for the bus slave; cleared with the reset's assertion so that it is 0
+  // before core_clk has first run, and set one edge after the core's reset is released
+  always @(posedge core_clk or negedge core_release_n) begin
+    if (!core_release_n)
+      core_ready <= 1'b0;
+    else
+      core_ready <= core_reset_n;
+  end
+
   // bus slave
   sdm_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
     .core_rst_n    (core_rst_n),
+    .core_ready    (core_ready),
     .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -2,6 +2,7 @@ module sdm_ahb_slave (
   input  wire         hclk,
   input  wire         hresetn,
   input  wire         core_rst_n,
+  input  wire         core_ready,
   input  wire         test_mode,
   input  wire         ahb_hsel,
   input  wire [11:0]  ahb_haddr,
@@ -38,6 +39,7 @@ module sdm_ahb_slave (
   wire         idle;
   wire         core_release_n;
   wire         core_running;
+  wire         core_ready_sync;
   wire         core_reset;
   wire         sample;
   wire [5:0]   target;
@@ -109,7 +111,16 @@ module sdm_ahb_slave (
     .q     (core_running)
   );
 
-  assign core_reset = ~core_running;
+  // the core's own release, since core_rst_n alone rises before a stopped core_clk has let the
+  // core out of reset, and a request raised then would be taken for one left from before it
+  sdm_sync u_core_ready_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_ready),
+    .q     (core_ready_sync)
+  );
+
+  assign core_reset = ~core_running | ~core_ready_sync;
 
   // address phase decode
   assign sample = ahb_hsel & ahb_htrans[1] & ahb_hready;

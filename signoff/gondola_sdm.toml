@@ -42,8 +42,8 @@ reason = "a transfer is sampled when htrans[1] is 1 (interface, AHB-Lite slave p
 # clock crossings, as the specification lists them (Clocks, crossings and resets; Crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge", "core_idle", "request", "run"]
-reason = "RUN, IDLE, the request and the acknowledge each pass through an sdm_sync (specification, Crossings)"
+from = ["acknowledge", "core_idle", "core_ready", "request", "run"]
+reason = "RUN, IDLE, the core's release, the request and the acknowledge each pass through an sdm_sync (specification, Crossings)"
 
 [[crossing]]
 scheme = "reset"

@@ -114,6 +114,7 @@ module gondola_sdm_tb;
   logic [63:0] core_edges_at_hclk_rise;
   event core_pre;
   event hclk_pre;
+  bit core_clock_stopped;
 
   initial begin : core_clock
     real next;
@@ -131,6 +132,13 @@ module gondola_sdm_tb;
       #(next + core_period / 2.0 - $realtime);
       core_clk = 0;
       next = next + core_period;
+
+      // a stopped clock starts again on its own grid, so its edges stay off the hclk edges
+      if (core_clock_stopped) begin
+        wait (!core_clock_stopped);
+        while (next - 0.05 < $realtime)
+          next = next + core_period;
+      end
     end
   end
 

@@ -965,6 +965,42 @@ task automatic command_into_core_reset(input real fall_after, input int cycles, 
   check_outcome(cell_index, mask, word, bus_resp[id], 8'h00, what, held_over);
 endtask
 
+// a table write sent while a stopped core_clk holds the core in reset after core_rst_n has risen: the
+// core leaves reset only once its clock runs, so STATUS must still show CORE_RESET, and the command must
+// end, never hold the bus, once the clock runs again
+task automatic command_with_core_clock_stopped(input int stopped_cycles, input bit [7:0] cell_index);
+  bit [7:0] mask;
+  bit [255:0] word;
+  bit [11:0] id;
+  bit [31:0] status;
+  string what;
+  mask = rand32();
+  if (mask == 0)
+    mask = 8'h18;
+  word = rand256();
+  core_reset_fall();
+  wait_core(8);
+  core_clock_stopped = 1;
+  wait_hclk(4);
+  core_reset_rise();
+  wait_hclk(10);
+  read_status(status);
+  if (!status[1])
+    fail($sformatf("STATUS 0x%08h with core_rst_n high and core_clk stopped since the core entered reset: CORE_RESET clear",
+                   status));
+  stage_word(word);
+  bus_push(1, CMD, command_word(2'd0, cell_index, mask, 3'd0), EITHER, id);
+  while (!(data_busy && data_request.id == id))
+    @(bus_sampled);
+  wait_hclk(stopped_cycles);
+  core_clock_stopped = 0;
+  bus_wait(id);
+  what = $sformatf("table write sent with core_clk stopped in core reset, clock started %0d cycles into its data phase",
+                   stopped_cycles);
+  wait_ready();
+  check_outcome(cell_index, mask, word, bus_resp[id], 8'h00, what);
+endtask
+
 task automatic test_core_reset();
   bit [7:0] cells [$];
   bit [11:0] id;
@@ -1057,6 +1093,10 @@ task automatic test_core_reset();
   // table writes sent as a core reset begins, at every phase of the two clocks
   for (int i = 0; i < 14; i++)
     command_into_core_reset(0.1 + 0.35 * (i % 7), 1 + i / 7, 8'(8'h41 + i));
+
+  // core_clk stopped in core reset and started again after the release
+  command_with_core_clock_stopped(0, 8'h50);
+  command_with_core_clock_stopped(12, 8'h51);
 
   // the tables as left by the resets, through the datapath
   set_run(1);

@@ -80,11 +80,14 @@ set_false_path -hold -from [get_cells {command[*]$*}] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 927.5 -from [get_cells {stage_word[*]$*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {stage_word[*]$*}] -to [get_clocks core_clk]
 
-# the acknowledge and IDLE reach hclk through two-flop synchronizers, bounded to one fabric period
+# the acknowledge, IDLE and the core's release reach hclk through two-flop synchronizers, bounded
+# to one fabric period
 set_max_delay -ignore_clock_latency 2500 -from [get_cells {acknowledge$*}] -to [get_cells {u_ahb_slave.u_acknowledge_sync.stage1$*}]
 set_false_path -hold -from [get_cells {acknowledge$*}] -to [get_cells {u_ahb_slave.u_acknowledge_sync.stage1$*}]
 set_max_delay -ignore_clock_latency 2500 -from [get_cells {core_idle$*}] -to [get_cells {u_ahb_slave.u_idle_sync.stage1$*}]
 set_false_path -hold -from [get_cells {core_idle$*}] -to [get_cells {u_ahb_slave.u_idle_sync.stage1$*}]
+set_max_delay -ignore_clock_latency 2500 -from [get_cells {core_ready$*}] -to [get_cells {u_ahb_slave.u_core_ready_sync.stage1$*}]
+set_false_path -hold -from [get_cells {core_ready$*}] -to [get_cells {u_ahb_slave.u_core_ready_sync.stage1$*}]
 
 # the refusal flag and the capture register settle with the acknowledge and are taken on hclk only
 # once the synchronized acknowledge is seen, one fabric period later at the soonest

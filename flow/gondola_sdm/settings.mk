@@ -38,7 +38,7 @@ SCAN_ENABLE = scan_en
 SCAN_IN = scan_in
 SCAN_OUT = scan_out
 SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:hclk
-SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2*
+SCAN_ASYNC_FLOPS = u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2* core_ready$$*
 # a synchronizer's first stage may go metastable, so it never drives a scan output
 SCAN_NOT_LAST = *_sync.stage1$$*
 # each chain begins and ends at the flops nearest its ports, which lie on the south edge

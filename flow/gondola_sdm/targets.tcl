@@ -27,7 +27,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
     dict set passed_chains [expr {2 * $tile + $chain}] [list u_tile_$tile $chain]
   }
 }
-set async_flops {u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2*}
+set async_flops {u_core_reset_sync.stage1* u_core_reset_sync.stage2* u_ahb_slave.u_core_reset_sync.stage1* u_ahb_slave.u_core_reset_sync.stage2* core_ready$*}
 
 # macros: tables and the noise table mirrored with their pins east, tiles upright; rows stop at
 # the halo around each, and soft keep-outs cover the seven tile channels and the east channel
