@@ -30,7 +30,11 @@ Clocks and resets
    * - ``hclk``
      - in
      - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``. The
-       AHB-Lite slave and the noise table's write port run on it.
+       AHB-Lite slave and the noise table's write port run on it. The
+       waits after ``hresetn`` and after a CTRL write are counted in
+       ``hclk`` cycles. They hold while 19 ``core_clk`` periods and 3
+       ``hclk`` periods fit in 16 ``hclk`` periods, that is for a
+       ``core_clk`` period of at most 1.71 ns with ``hclk`` at 2.5 ns.
    * - ``hresetn``
      - in
      - Fabric reset, asserted low. It is released on a rising edge of
@@ -238,21 +242,31 @@ are ignored on writes.
 
 Every other address, a write to STATUS or CAPTURE, a read of CMD or
 NOISE, an ``ahb_hsize`` other than 2 and an address with bits [1:0] not
-0 end with ERROR and change nothing. Registers without a reset value
+0 end with the two-cycle ERROR, with no wait state, and change nothing.
+A CMD write of another size starts no command. Registers without a reset value
 read as undefined until written.
 
 STATUS
 ~~~~~~
 
-IDLE is 1 when the core's synchronized RUN has been 0 and no symbol has
-been accepted for at least 10 core cycles, so that every accepted symbol
-has left ``east_llr``. It reaches STATUS through a two-flop synchronizer
-on ``hclk``. It is 1 while the core is in reset.
+IDLE is 1 when the core's synchronized RUN is 0 and no symbol has been
+accepted for at least 10 core cycles, so that every accepted symbol has
+left ``east_llr``. It reaches STATUS through a two-flop synchronizer on
+``hclk``. IDLE is 1 while the core is in reset, from the third rising
+edge of ``core_clk`` after ``core_rst_n`` falls. Before that edge, and
+while ``core_clk`` is stopped, it shows the core's state as before. At
+power-up, before ``core_clk`` has run, it can read 0 or 1.
 
 CORE_RESET is 1 while the core is in reset. It is set within four
 ``hclk`` cycles after ``core_rst_n`` falls, even for a single-cycle
-pulse, and cleared within six ``hclk`` cycles after ``core_rst_n``
-rises.
+pulse. It is cleared only after the core has left reset, which it does
+at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (the
+sixth in silicon, because ``core_rst_n`` is asynchronous), and then at
+the second rising edge of ``hclk`` after that edge (the third in
+silicon). It is never cleared before the fourth rising edge of ``hclk``
+after ``core_rst_n`` rises, and stays 1 while ``core_clk`` is stopped.
+With both clocks at their rated frequencies it is cleared within six
+``hclk`` cycles after ``core_rst_n`` rises.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -343,7 +357,8 @@ Where requests meet
    * - The slave and the core reset
      - An AHB access while the core is in reset
      - Register accesses complete as usual. CMD is refused with ERROR.
-       NOISE writes follow IDLE, which is 1 in core reset.
+       NOISE writes follow IDLE, which is 1 in core reset from the third
+       rising edge of ``core_clk`` after ``core_rst_n`` falls.
    * - The core and the fabric reset
      - Symbols while ``hresetn`` is low
      - RUN is cleared, so the core stops accepting symbols 3 to 4 core
@@ -363,7 +378,8 @@ What each reset does
      - ``hresetn`` alone
    * - ``west_*``
      - Ignored from the third rising edge of ``core_clk`` after
-       ``core_rst_n`` falls until the seventh edge after it rises.
+       ``core_rst_n`` falls up to and including the seventh edge after it
+       rises.
      - Ignored from 3 to 4 core cycles after the first ``hclk`` edge of
        the reset, because RUN is cleared.
    * - ``east_valid``, ``east_llr``
@@ -375,12 +391,18 @@ What each reset does
      - Unaffected. A command waiting for the table port ends with ERROR.
      - From the first rising edge of ``hclk`` at which ``hresetn`` is 0,
        ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0,
-       and no transfer is sampled. A waiting command is dropped.
+       and no transfer is sampled. A waiting command is dropped. Whether
+       a transfer whose data phase ends at that edge takes effect is
+       free. A register, table or CAPTURE then holds its old or its new
+       value, never a mix.
    * - CTRL
      - Unaffected.
      - RUN cleared.
    * - STATUS
-     - CORE_RESET is 1, IDLE is 1.
+     - CORE_RESET is 1 until the core has left reset (section STATUS).
+       IDLE is 1 from the third rising edge of ``core_clk`` after
+       ``core_rst_n`` falls, and shows the core's state as before until
+       then and while ``core_clk`` is stopped.
      - Follows the core.
    * - STAGE, CMD, CAPTURE
      - Unaffected.
@@ -398,7 +420,7 @@ The first cycle after each reset
 two-flop synchronizer, and RUN through its own two-flop synchronizer. In
 simulation, with ``core_rst_n`` rising between two edges of
 ``core_clk`` and RUN already 1, the first group accepted is the one
-sampled at the seventh rising edge after the release. In silicon the
+sampled at the eighth rising edge after the release. In silicon the
 release can take one edge longer, because ``core_rst_n`` is
 asynchronous. After its own reset the table port waits until it sees
 the slave's request low before it takes a command, so a request left
@@ -411,7 +433,8 @@ states, apart from writes to CTRL and NOISE. A table command, a CTRL
 write or a NOISE write there, or in the next 15 cycles, is held with
 ``ahb_hreadyout`` at 0 until 16 cycles have passed since the release,
 and a table command also until the table port's acknowledge is seen
-low. That is longer than the table port's longest time from a request
+low. A command that the slave refuses is refused at once there too, and
+a held command as soon as a reason to refuse it arises. That is longer than the table port's longest time from a request
 to its acknowledge falling again, so an acknowledge left from a command
 that the reset cut short can never end the new one, and RUN cannot
 reach the core while that command still drives the tables.
