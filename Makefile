@@ -236,7 +236,7 @@ checks:
 # session of its own corner, and each mode's constraints in a session of every corner. The views
 # are then read back as the chip's integration reads them.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 1.1.1
+HANDOFF_RELEASE = 1.2
 HANDOFF_THREADS = 4
 HANDOFF_LEVEL = $(HANDOFF)/$(LEVEL)
 HANDOFF_OPENROAD = HANDOFF_DIR=$(HANDOFF_LEVEL) THREADS=$(HANDOFF_THREADS) openroad -exit -no_init -threads $(HANDOFF_THREADS)
