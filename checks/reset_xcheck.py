@@ -23,6 +23,14 @@ RESET_CORE_EDGES = 30
 RESET_HCLK_EDGES = 12
 RUN_AFTER = 120000.0
 
+# power-up with core_clk stopped: core_rst_n rises at this hclk edge count, STATUS is read twice,
+# and core_clk starts between the reads
+STOPPED_RELEASE_EDGE = 20
+STOPPED_FIRST_READ = 34
+STOPPED_CLOCK_START = 40
+STOPPED_SECOND_READ = 70
+STATUS_ADDRESS = 0x004
+
 # ports and idle values
 TOP_PORTS = [
     ("core_clk", "input", 1, "clock"), ("core_rst_n", "input", 1, "reset"),
@@ -179,6 +187,113 @@ def judge(report, label, lines, checks, releases):
                       f"({len(after)} samples after the release), known from edge {known_from}")
 
 
+# STATUS read on the AHB bus at the given hclk edges, with core_clk held low until its start edge
+def stopped_bench(path, ports):
+    lines = ["`timescale 1ps/1fs", "", "module reset_bench;", ""]
+    for name, direction, width, idle in ports:
+        size = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"  {'reg' if direction == 'input' else 'wire'} {size}{name};")
+    lines += ["  integer hclk_edges;", "  reg core_running;", "", "  gondola_sdm dut ("]
+    lines.append(",\n".join(f"    .{name}({name})" for name, direction, width, idle in ports))
+    lines += ["  );", "", "  // idle inputs", "  initial begin"]
+    for name, direction, width, idle in ports:
+        if direction == "input" and idle not in ("clock", "reset"):
+            lines.append(f"    {name} = {width}'d{idle};")
+    half = HCLK_PERIOD / 2
+    lines += ["  end", "",
+              "  // hclk from the start, core_clk only once core_running is set",
+              "  initial hclk = 1'b0;",
+              "  initial core_clk = 1'b0;",
+              "  initial core_running = 1'b0;",
+              "  initial hclk_edges = 0;",
+              f"  always #{half} hclk = ~hclk;",
+              f"  always #{CORE_PERIOD / 2} if (core_running) core_clk = ~core_clk;",
+              "  always @(posedge hclk) hclk_edges = hclk_edges + 1;",
+              "",
+              "  // one read of STATUS, its address phase sampled at the given edge",
+              "  task read_status(input integer sample_edge);",
+              "    begin",
+              "      wait (hclk_edges == sample_edge - 1);",
+              "      #100;",
+              "      ahb_hsel = 1'b1;",
+              f"      ahb_haddr = 12'h{STATUS_ADDRESS:03x};",
+              "      ahb_htrans = 2'd2;",
+              "      ahb_hwrite = 1'b0;",
+              "      wait (hclk_edges == sample_edge);",
+              "      #100;",
+              "      ahb_hsel = 1'b0;",
+              "      ahb_htrans = 2'd0;",
+              f"      #{half - 100};",
+              "      $display(\"status %0d %b %b\", sample_edge, ahb_hreadyout, ahb_hrdata);",
+              "    end",
+              "  endtask",
+              "",
+              "  // both resets from 100 ps, hresetn released as in the other cases",
+              "  initial begin",
+              "    core_rst_n = 1'b1;",
+              "    hresetn = 1'b1;",
+              f"    #{RESET_FALL};",
+              "    core_rst_n = 1'b0;",
+              "    hresetn = 1'b0;",
+              f"    wait (hclk_edges == {RESET_HCLK_EDGES});",
+              "    #100 hresetn = 1'b1;",
+              f"    wait (hclk_edges == {STOPPED_RELEASE_EDGE});",
+              "    #300 core_rst_n = 1'b1;",
+              f"    read_status({STOPPED_FIRST_READ});",
+              f"    wait (hclk_edges == {STOPPED_CLOCK_START});",
+              "    #700 core_running = 1'b1;",
+              f"    read_status({STOPPED_SECOND_READ});",
+              "    $display(\"done\");",
+              "    $finish;",
+              "  end", "", "endmodule"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# CORE_RESET must read 1 until core_clk has let the core out of reset, and 0 once it has
+def judge_stopped(report, label, lines):
+    reads = {}
+    done = False
+    for line in lines:
+        match = re.match(r"^status (\d+) ([01xzXZ]) ([01xzXZ]{32})$", line)
+        if match:
+            reads[int(match.group(1))] = (match.group(2).lower(), match.group(3).lower())
+        elif line == "done":
+            done = True
+        elif not icarus.FINISH.match(line):
+            raise CheckError(f"{label}: unparsed simulator line: {line}")
+    if not done:
+        raise CheckError(f"{label}: simulation did not reach its end")
+    report.say(f"{label}: core_rst_n low from {RESET_FALL:.0f} ps, released after hclk edge "
+               f"{STOPPED_RELEASE_EDGE} with core_clk stopped, core_clk started after hclk edge {STOPPED_CLOCK_START}")
+    expected = {STOPPED_FIRST_READ: ("1", "before core_clk has run"), STOPPED_SECOND_READ: ("0", "after core_clk has run")}
+    for edge, (value, when) in expected.items():
+        if edge not in reads:
+            report.fail(f"{label}: no STATUS read at hclk edge {edge}")
+            continue
+        ready, data = reads[edge]
+        core_reset = data[-2]
+        if ready != "1":
+            report.fail(f"{label}: STATUS read at hclk edge {edge} {when}: ahb_hreadyout {ready} in its data phase")
+        elif core_reset != value:
+            report.fail(f"{label}: STATUS read at hclk edge {edge} {when}: CORE_RESET {core_reset}, expected {value}")
+        else:
+            report.ok(f"{label}: STATUS read at hclk edge {edge} {when}: CORE_RESET {value}, read data {data}")
+
+
+def run_stopped(report, work, label, ports, sources, includes, timeout):
+    folder = os.path.join(work, label)
+    os.makedirs(folder, exist_ok=True)
+    bench_file = os.path.join(folder, "bench.v")
+    stopped_bench(bench_file, ports)
+    image = os.path.join(folder, "bench.vvp")
+    seconds = icarus.compile_bench([bench_file] + sources, image, "reset_bench", timeout,
+                                   os.path.join(folder, "compile.log"), includes=includes)
+    lines, run_seconds = icarus.simulate(os.path.abspath(image), timeout, os.path.join(folder, "simulate.log"))
+    report.say(f"{label}: compiled in {seconds:.0f} s, simulated in {run_seconds:.0f} s")
+    judge_stopped(report, label, lines)
+
+
 def run_case(report, work, label, top, ports, checks, sources, includes, timeout):
     folder = os.path.join(work, label)
     os.makedirs(folder, exist_ok=True)
@@ -225,6 +340,8 @@ def check(args, report):
 
     run_case(report, args.work, "rtl_top", "gondola_sdm", TOP_PORTS, TOP_CHECKS,
              rtl + [ram, args.regfile] + seq, [args.rtl], args.timeout)
+    run_stopped(report, args.work, "rtl_top_stopped_clock", TOP_PORTS,
+                rtl + [ram, args.regfile] + seq, [args.rtl], args.timeout)
     tile_rtl = [path for path in rtl if os.path.basename(path) != "gondola_sdm.v"]
     run_case(report, args.work, "rtl_tile", "sdm_tile", tile_ports(candidates), TILE_CHECKS,
              tile_rtl + seq, [args.rtl], args.timeout)

@@ -1054,6 +1054,18 @@ by reasoning it clears the count in the other states instead and the
 count is 0 whenever a fetch starts; the mutant run has not been
 repeated with the new check, so this is not shown.
 
+Survivor 103 of release 1.2 removes the reset of ``core_ready``. The
+sign-off bench runs ``core_clk`` through every core reset, and its
+``core_reset`` run lets eight edges pass before it stops the clock, so
+``core_ready`` takes the synchronized reset from ``core_clk`` either way.
+The mutant differs only while ``core_clk`` has not run since
+``core_rst_n`` fell, as at power-up. The project's four-state reset
+simulation (``checks/reset_xcheck.py``, case ``rtl_top_stopped_clock``)
+releases ``core_rst_n`` from power-up with ``core_clk`` stopped and reads
+STATUS on the bus. CORE_RESET must read 1 before ``core_clk`` has run and
+0 once it has run for 30 ``hclk`` cycles. It reads X on the mutant and 0 on the RTL
+before release 1.2, and the case fails on both.
+
 Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
 run catches both. A stage clock gate whose test pin is inverted is
 always open in the functional mode, where its stage reloads the values

@@ -596,39 +596,52 @@ Before and after
    * - Figure
      - Release 1.0.1 (edda667)
      - Release 1.1 (6764b48)
+     - Release 1.1.1 (1a8d371)
    * - Tile cells at synthesis
      - 34,710
+     - 25,467
      - 25,467
    * - Tile logic cells routed
      - 39,932
      - 27,253
+     - 27,253
    * - Top's own logic cells routed
      - 20,717
      - 21,325
+     - 21,040
    * - Placed logic cells in all
      - 340,173
      - 239,349 (4.1% over the planned 230,000)
+     - 239,064 (3.9% over)
    * - Tile outline
      - 88.776 x 88.776 um, 7,881 um2
      - 76.410 x 83.970 um, 6,416 um2
+     - the same
    * - Top outline
      - 172.186 x 807.300 um, 139,006 um2, 4.69:1
      - 159.820 x 768.960 um, 122,895 um2, 4.81:1
+     - the same
    * - Setup at SS, tile and top (sign-off)
      - +26.3 ps, +10.3 ps
      - +16.2 ps, +11.1 ps
+     - +16.2 ps, +8.7 ps
    * - Hold at FF, tile and top (sign-off)
      - +7.4 ps, +8.6 ps
      - +8.3 ps, +8.7 ps
+     - +8.3 ps, +7.9 ps
    * - Power at TT, tile and top
      - 4.73 mW, 91.9 mW
      - 4.42 mW, 89.1 mW
+     - 4.42 mW, 90.0 mW
    * - IR drop, tile and top
      - 0.20%, 1.73%
      - 0.21%, 1.58% (``VDD``) and 1.20% (``VSS``)
+     - 0.21%, 1.59% (``VDD``) and 1.30% (``VSS``)
    * - SLVT share, tile and top
      - 10.30%, 5.53%
      - 3.26%, 5.05%
+     - 3.26%, 5.86%
    * - Port-register skew at SS (sign-off, bar 46.4 ps)
      - 34.4 ps
      - 41.6 ps
+     - 27.7 ps

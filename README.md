@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 make ci
 ```
 
-It runs the reference model's tests and the exhaustive test of the tile's weighted terms, the four-state reset simulation on the RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with its constraint, supply, macro and floorplan checks, and `signoff run --early` on the tile's placed database and the top's synthesized netlist. `.ci/run` installs pytest and calls it.
+It runs the reference model's tests and the exhaustive test of the tile's weighted terms, the four-state reset simulation on the RTL, with a power-up in which `core_clk` has not yet run, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with its constraint, supply, macro and floorplan checks, and `signoff run --early` on the tile's placed database and the top's synthesized netlist. `.ci/run` installs pytest and calls it.
 
 ## Building and sign-off
 
