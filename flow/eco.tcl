@@ -346,9 +346,40 @@ proc insert_hold_buffers {} {
     # the buffer and its net take the names given with a number appended
     set buffer_net [$iterm getNet]
     set buffer [[$buffer_net getFirstOutput] getInst]
-    lappend ::hold_buffers [$buffer getName]
+    lappend ::new_buffers [$buffer getName]
     lappend ::touched_nets [$net getName] [$buffer_net getName]
     log_hold_buffer $name $hold $setup "buffered by [$buffer getName]"
+    incr count
+  }
+  return $count
+}
+
+# a register clock pin that the swaps left over ECO_CLOCK_SLEW ps gets a clock buffer beside it:
+# its driver is then already SLVT, and the wire to the pin sets the slew
+proc insert_clock_buffers {} {
+  set count 0
+  foreach entry [clock_pin_slews] {
+    lassign $entry pin slew
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_clock_$count
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    $net setDoNotTouch $held
+
+    set buffer_net [$iterm getNet]
+    $buffer_net setSigType CLOCK
+    set buffer [[$buffer_net getFirstOutput] getInst]
+    lappend ::new_buffers [$buffer getName]
+    lappend ::touched_nets [$net getName] [$buffer_net getName]
+    set file [open $::env(OUT)/reports/eco_swaps.rpt a]
+    puts $file [format "%-60s clock pin slew %.1f ps: buffered by %s on %s" $name $slew [$buffer getName] [$net getName]]
+    close $file
     incr count
   }
   return $count
@@ -362,12 +393,12 @@ proc log_hold_buffer {pin hold setup action} {
 
 # the new buffers are legalized with every other cell held, their nets' wires destroyed, and
 # those nets routed again, globally and then in detail
-proc route_hold_buffers {} {
+proc route_new_buffers {} {
   set block [ord::get_db_block]
   remove_fillers
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::hold_buffers [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_buffers [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -390,7 +421,7 @@ proc route_hold_buffers {} {
   filler_placement $::env(FILL_CELLS)
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
-    error "the hold buffers' routing left $violations violations, see $::env(OUT)/reports/eco_route_drc.rpt"
+    error "the new buffers' routing left $violations violations, see $::env(OUT)/reports/eco_route_drc.rpt"
   }
 }
 
@@ -587,16 +618,22 @@ foreach side {launch capture} {
 # timer's worst slack and total negative slack by corner read -2,076.7 ps on a trial of the top,
 # where report_checks in the same session and the final stage read -20.0 ps
 
-set ::hold_buffers {}
+set ::new_buffers {}
 set ::touched_nets {}
+if {$::env(ECO_CLOCK_BUFFER) ne ""} {
+  set buffered [insert_clock_buffers]
+  set file [open $out/reports/eco_change.rpt a]
+  puts $file "clock buffers beside register clock pins: $buffered"
+  close $file
+}
 if {$::env(ECO_HOLD_BUFFER) ne ""} {
   set buffered [insert_hold_buffers]
   set file [open $out/reports/eco_change.rpt a]
   puts $file "hold buffers beside capture pins: $buffered"
   close $file
-  if {$buffered} {
-    route_hold_buffers
-  }
+}
+if {[llength $::new_buffers]} {
+  route_new_buffers
 }
 
 # every net that had a wire has one again

@@ -32,6 +32,9 @@ ECO_CLOCK_TRIM_ROUNDS = 30
 # capture pin, and its nets are routed again; none where it is empty
 ECO_HOLD_BUFFER =
 ECO_HOLD_TARGET = 5
+# a register clock pin still over ECO_CLOCK_SLEW ps after the swaps gets a clock buffer of this
+# master beside it, and its nets are routed again; none where it is empty
+ECO_CLOCK_BUFFER =
 FINAL_FROM = $(if $(filter 0,$(ECO_ROUNDS)),detail_route,eco)
 
 # libraries, VT_LIST for synthesis and PLACE_REPAIR_VT added in the layout stages

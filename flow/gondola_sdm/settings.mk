@@ -153,6 +153,9 @@ ECO_ROUNDS = 4
 # the routed clock is trimmed to the specification's targets (Clock distribution), since the routes
 # part from the estimates that the padding read
 ECO_CLOCK_SPREAD = core_clk 36.4 50 80
+# a clock pin whose slew the wire from an SLVT driver sets is buffered: release 1.2's routed
+# east_valid hung 64 um from its leaf driver and read 61.4 ps at TT against the limit of 60
+ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 
 # GDS: the tiles from the tile's own GDS; the memories are abstracts of the platform with no layout
 GDS_MACRO_FILES = build/sdm_tile/final.gds
