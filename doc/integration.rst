@@ -8,25 +8,24 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-These notes describe release 1.1.1, commit 1a8d371. Its release run,
-``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` from a clean
-clone with an empty build folder, run once from start to end at that
-commit, gave ``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm``,
-with and without sign-off's release bars, and every part of the
-project's own checks passed (run record Tile area recovery, release
-1.1, Release 1.1.1). The views were written and read back by
-``make handoff`` on that run's final databases (56 passed, 0 failed).
-Release 1.1.1 differs from release 1.1 in the top's clock alone; its
-top signed off with setup +8.7 ps at SS, hold +7.9 ps at FF, 90.0 mW,
-IR drop 1.59% on VDD and 1.30% on VSS, and the core clock's port
-registers at a mean of 491.4 ps at SS and 340.9 ps at FF (hclk 294.1
-and 200.1 ps), within 27.7 ps of it at SS. Figures below that are not
-repeated here are those of release 1.1, whose tile and outline are the
-same.
-Figures below come from the release run of 1.1 unless they are marked
-as another release's. Figures that rest on the memories' typical-only
-views are estimates and are marked so. Release 1.0.1 (commit edda667)
-stays buildable from its commit; its notes are those of that commit.
+These notes describe release 1.2, commit 47c9083. Its build started in
+an empty build folder, which ``make signoff SIGNOFF_CORES=8
+SIGNOFF_ARGS=--record`` at 293fb0d took up to the top's detailed routing;
+the top's change stage and the stages after it ran again at 47c9083,
+whose inputs to every earlier stage are the same, and both levels were
+signed off there (run record Release 1.2). Every part of the project's own
+checks passed, and ``make handoff`` wrote the views from that build's
+final databases and read them back (56 passed, 0 failed). Sign-off
+gave ``SIGNOFF OPEN sdm_tile`` and ``SIGNOFF OPEN gondola_sdm``, not
+``SIGNOFF PASS``: every check passed but the gate-level run of the
+testbench's ``core_reset`` case, whose check of a table cell that the
+run never writes fails on every netlist (What the release leaves open).
+Release 1.2 differs from release 1.1.1 in CORE_RESET and in the top's
+layout, which was built again; the tile is the same (Changes since
+release 1.1.1). Figures below are those of this build. Figures that
+rest on the memories' typical-only views are estimates and are marked
+so. Releases 1.1.1 (commit 1a8d371) and 1.0.1 (commit edda667) stay
+buildable from their commits; their notes are those of their commits.
 
 Hand-off views
 --------------
@@ -72,8 +71,8 @@ The constraints of each mode are the committed SDC as sign-off reads
 it, written out by OpenSTA on the final netlist so that they need
 nothing else. The port budgets refer to one register clock pin whose
 arrival lies nearest the mean clock arrival at every corner
-(``ram_wdata_4[10]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_ahb_slave.capture_buffer[128]$_DFF_P_/CLK`` for ``hclk`` in the
+(``tile_sym_0[0]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ahb_slave.capture_buffer[245]$_DFF_P_/CLK`` for ``hclk`` in the
 ``func`` mode of the top). A timing view has no registers to refer to,
 so its constraints move each budget by the mean arrival of that corner
 and leave out the exceptions on inner cells.
@@ -155,8 +154,12 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``hclk`` are asynchronous to each other and need no
-phase relation. Every input, the clocks among them, was signed off
-driven by ``BUFx4_ASAP7_75t_R``.
+phase relation. The waits after ``hresetn`` and after a CTRL write are
+counted in ``hclk`` cycles. They hold while 19 ``core_clk`` periods and
+3 ``hclk`` periods fit in 16 ``hclk`` periods, that is for a
+``core_clk`` period of at most 1.71 ns with ``hclk`` at 2.5 ns. Every
+input, the clocks among them, was signed off driven by
+``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
@@ -171,32 +174,32 @@ driven by ``BUFx4_ASAP7_75t_R``.
      - 927.5 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 454.3 ps, 316.5 ps
-     - 3.12 fF, 3.62 fF
+     - 472.2 ps, 328.0 ps
+     - 3.10 fF, 3.59 fF
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 285.8 ps, 194.5 ps
-     - 11.45 fF, 11.94 fF
+     - 307.4 ps, 210.3 ps
+     - 12.02 fF, 12.51 fF
 
 The mean arrivals are those of the port registers, from the clock pin
 in the ``func`` mode, as sign-off measures them, and the pin
 capacitances those of the hand-off Liberty. The top's registers are
-clocked within 75.9 ps of each other at SS and 58.7 ps at FF (``make checks``), and
-the port registers stand up to 41.6 ps from the mean at SS, over the
-specification's 36.4 ps target though inside sign-off's 46.4 ps
-(specification, Clock distribution). The
-port budgets count from the mean arrival, so the chip's
-registers that launch and capture at the block's ports must be clocked
-at that mean.
+clocked within 44.8 ps of each other at SS and 42.2 ps at FF, and the
+port registers stand up to 20.5 ps from the mean at SS and 21.7 ps at
+FF (``make checks``), within the specification's targets of 80 ps and
+36.4 ps (specification, Clock distribution). The port budgets count from
+the mean arrival, so the chip's registers that launch and capture at
+the block's ports must be clocked at that mean.
 
 ``core_rst_n`` is asynchronous to both clocks and may be of any length.
 Even a single-cycle pulse resets the core and is seen in STATUS. Its
 paths are bounded to one core period with no hold check. The core needs
-``core_clk`` running to leave reset, and accepts symbols from the cycle
-given in the interface document, section The first cycle after each
-reset. ``hresetn`` must be released on a rising edge of ``hclk``, as
+``core_clk`` running to leave reset, and CORE_RESET in STATUS stays 1
+until it has, so a table command sent while ``core_clk`` is stopped in
+reset is refused. The core accepts symbols from the cycle given in the
+interface document, section The first cycle after each reset. ``hresetn`` must be released on a rising edge of ``hclk``, as
 AHB requires. Either reset may be applied alone, with the outcome given
 in the interface document, section Resets. ``scan_en`` and
 ``test_mode`` must be 0 in operation.
@@ -208,12 +211,10 @@ The chip's side of each path must fit in the budget below, counted from
 the mean clock arrival at the block's registers, with every input
 driven by ``BUFx4_ASAP7_75t_R`` or stronger and every output loaded with
 at most 10 fF. The budgets are those of the specification, section Top
-ports. The slack is the block's own part, read back on the hand-off
-netlist with its SPEF and ``func`` constraints (``make handoff``). The
-slacks in the table are release 1.0's and were not transcribed again
-for 1.0.1 or 1.1; release 1.1's top sign-off gave setup +11.1 ps at SS
-and hold +8.7 ps at FF, and its read-back report is
-``build/handoff_readback/readback.rpt``.
+ports. The slack is the block's own part, the worst of the ports in
+each row, read back on the hand-off netlist with its SPEF and ``func``
+constraints (``make handoff``, report
+``build/handoff_readback/readback.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -226,38 +227,38 @@ and hold +8.7 ps at FF, and its read-back report is
    * - ``west_sym``
      - ``core_clk``
      - 370 ps
-     - 86.8 ps
-     - 8.8 ps
+     - 164.5 ps
+     - 17.6 ps
    * - ``west_valid``
      - ``core_clk``
      - 370 ps
-     - 30.5 ps
-     - 11.5 ps
+     - 32.5 ps
+     - 30.9 ps
    * - ``west_slot``
      - ``core_clk``
      - 370 ps
-     - 168.7 ps
-     - 21.2 ps
+     - 250.7 ps
+     - 28.1 ps
    * - ``east_llr``, ``east_valid``
      - ``core_clk``
      - 465 ps
-     - 150.6 ps
-     - 57.9 ps
+     - 156.4 ps
+     - 45.5 ps
    * - AHB inputs, ``hresetn``
      - ``hclk``
      - 1.25 ns
-     - 499.3 ps
-     - 74.5 ps
+     - 351.2 ps
+     - 58.8 ps
    * - AHB outputs
      - ``hclk``
      - 1.25 ns
-     - 109.6 ps
-     - 213.6 ps
+     - 96.4 ps
+     - 197.0 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``, bit 19 ``hclk``
      - 100 ps in ``func``, 2 ns in ``shift``
-     - 243.9 ps
-     - 2.0 ps
+     - 281.0 ps
+     - 7.7 ps
 
 The timing views carry no on-chip variation inside their arcs. Against
 their own constraints in a one-instance wrapper, the top's inputs read
@@ -310,7 +311,7 @@ at 0.
 Power and IR drop
 -----------------
 
-The block draws 89.1 mW at TT under the workload (sign-off).
+The block draws 89.5 mW at TT under the workload (sign-off).
 The workload is the bench's sustained traffic over the standard tables:
 ``west_valid`` is 1 in every core cycle for 4,000 cycles, from 11,820.5
 to 15,530.5 ns, with random
@@ -335,15 +336,16 @@ without cell delays, so glitch power is left out.
      - Its typical-only Liberty (specification, section Power grid and
        IR drop)
    * - Top's own cells and wires
-     - 9.7 mW
-     - The rest of the 89.1 mW (release 1.0.1: 9.3 mW of 91.9 mW)
+     - 10.1 mW
+     - The rest of the 89.5 mW (release 1.1: 9.7 mW of 89.1 mW)
 
 The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% for the tile from its own pins and 2.0% for the top from its feed
 points to the tile and memory pins. The tile drops 0.21% with ideal
-supplies on its M6 pins. The top drops 1.58% on ``VDD`` and 1.20% on
-``VSS`` in sign-off, at the noise table and at tile 4's clock buffer
-(release 1.0.1: 1.73%), within its 2.0% share, with each tile at its
+supplies on its M6 pins. The top drops 1.64% on ``VDD`` and 1.43% on
+``VSS`` in sign-off, at a clock buffer of the spine and at the clock
+buffer of table 4, both at mid-height in the west column, within its
+2.0% share, with each tile at its
 own 4.42 mW and the memories at the estimates above. The top was fed on
 its M9 straps in fifteen rows 50 um apart from y = 26.08 um to 726.08
 um, ``VDD`` at 45 points (x = 14.28, 62.28 and 110.28 um) and ``VSS``
@@ -358,10 +360,10 @@ so a chain of n flops delivers ``scan_in`` inverted n times. In
 ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode``
 are 1. ``test_mode`` holds every clock gate open and bypasses the
 reset synchronizers, so that the synchronized core resets follow
-``core_rst_n``. The four flops of the reset synchronizers are not
+``core_rst_n``. The four flops of the reset synchronizers and ``core_ready`` are not
 scanned. The lengths are those of the project's scan shift check on
-the final netlists, which passes through all 20 chains. The netlists hold 1,645 scan flops in
-the tile and 4,299 in the top.
+the final netlists, which passes through all 20 chains. The netlists
+hold 1,645 scan flops in the tile and 4,301 in the top.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +396,7 @@ the tile and 4,299 in the top.
    * - 19
      - ``hclk``
      - Top
-     - 608
+     - 610
      - ``scan_in``
 
 Memories
@@ -406,8 +408,34 @@ and a behavioural model, and no layout, so their cells in the GDS are
 empty. A real memory must match their footprint, pin edge and timing,
 and its layout must be merged into the GDS.
 
-Changes since release 1.0.1
+Changes since release 1.1.1
 ---------------------------
+
+The function at the ports, the latency, the ports and their edges, the
+outlines, the clocks, the timing budgets and the tile are those of
+release 1.1.1. The top was laid out again from synthesis.
+
+- CORE_RESET in STATUS stays 1 until the core has left reset, which
+  needs ``core_clk`` to run (interface, STATUS). A table command sent
+  while ``core_clk`` is stopped in reset, or at power-up before it has
+  run, is refused with ERROR, where it held the AHB bus until the next
+  reset before. The top gains the register ``core_ready``, which is not
+  scanned, and a two-flop synchronizer on ``hclk``, whose flops lengthen
+  chain 19 from 608 to 610 flops.
+- The interface now states IDLE in a core reset before the third edge
+  of ``core_clk``, the first group after a core reset (the eighth edge),
+  the slave's refusals in the 16 cycles after ``hresetn``, the answer to
+  a CMD write of another size, a transfer whose data phase ends at the
+  first edge of ``hresetn`` low, and the slowest ``core_clk`` for the
+  fixed waits (Clocks and resets). The design's behaviour in these
+  cases is that of release 1.1.1.
+- The change stage buffers a register clock pin whose slew its wire
+  sets, as it did for ``east_valid``. The mean clock arrival at the port
+  registers moved with the new layout (Clocks and resets), and so did
+  the port slacks (Port budgets).
+
+Changes from release 1.0.1 to 1.1
+---------------------------------
 
 The function, the latency, the ports and their edges, the clocks and
 the timing budgets are those of release 1.0.1. The tile is smaller and
@@ -434,9 +462,10 @@ the top's floorplan follows it:
   unchanged; each tile's two chains hold 822 and 823 flops, against 766
   and 767.
 - The clock is built as in 1.0.1, but on the new floorplan the west half
-  of the spine detours on its routes, so the mean arrival at the port
-  registers is 454.3 ps at SS against 490.6 ps, and the port registers
-  stand up to 41.6 ps from it (Clocks and resets).
+  of the spine detours on its routes, so in release 1.1 the mean
+  arrival at the port registers was 454.3 ps at SS against 490.6 ps,
+  and the port registers stood up to 41.6 ps from it. Release 1.1.1
+  padded and trimmed the clock to the specification's targets.
 
 Changes from release 1.0 to 1.0.1
 ---------------------------------
@@ -467,29 +496,24 @@ the block's registers and in the port slacks below, which move with it.
 What the release leaves open
 ----------------------------
 
-- The top's hold slack at FF is 8.7 ps and its setup slack at SS
-  11.1 ps, on the read-back chain into the table port. Release 1.1 has
-  been built once, in its release run; its tile repeated a trial build
-  of the same tile stage for stage, and its top's stages up to the
-  global routes repeated those of a trial of the same flow.
-- The clock-spread targets of the specification are missed at SS: the
-  port registers stand 41.6 ps from the mean against 36.4 ps, and
-  the lanes' free registers spread over 67.2 ps against 50 ps
-  (specification, Clock distribution). Sign-off's port-register skew,
-  41.6 ps against 46.4 ps, passes, so the port budgets hold with
-  5.2 ps less margin than the specification plans.
-- Release 1.0's verdict on the top does not repeat. A later
-  ``make signoff`` of the same flow from a clean clone of 796d54e, with
-  an empty build folder and the same thread counts, signed off the tile
-  with every figure of release 1.0, but failed the top on hold at FF:
-  -5.2 ps from ``capture_word[234]`` to the scan input of
-  ``u_lane_3.slice[1]``, 2 of 12,051 endpoints missing, in both the
-  ``func`` and ``shift`` modes, and -5.2 ps in the flat check. Its
-  global route gave 23,319 logic cells and -9.3 ps of setup, against
-  23,344 and -11.8 ps in the release run. Release 1.0's figures are
-  therefore one sample of its flow, not a result that a rebuild gives
-  again (run record Top rebuild after freeze, Clean rebuild of release
-  1.0).
+- Sign-off is open at both levels on one item. The gate-level runs of
+  the testbench's ``core_reset`` case fail on every netlist, at every
+  seed and with all-ones initial values: after the last command sent
+  with ``core_clk`` stopped (cell 0x51) the case checks cell 0x52 of a
+  table against 0, and no part of that run writes cell 0x52. The tables
+  have no reset, so the check reads back the gate-level runs' random or
+  all-ones start. Both stopped-clock commands ended with ERROR and wrote
+  nothing, and a copy of the testbench that also loads cell 0x52 passed
+  every gate-level item on the tile's netlists. The testbench is used as
+  given, and the item stands in the pending list.
+- The top's hold slack at FF is 6.5 ps, from ``tile_sym_7[30]`` to the
+  scan input of ``tile_valid_7``, and its setup slack at SS 5.9 ps, on
+  the read-back chain into the table port. Release 1.2 has been built
+  once.
+- The change stage's routing of its clock buffer routed every net of
+  the top again, after its flavour swaps and clock trim had been judged
+  on the earlier routes; the final figures above are those judged by
+  sign-off and by the project's checks.
 - The memories' timing, power and IR-drop share are estimates, and their
   layout is missing.
 - The timing views carry no on-chip variation inside their arcs (Port
@@ -498,6 +522,10 @@ What the release leaves open
   its timing netlist. The top's view leaves ``ahb_htrans[0]`` without an
   arc, because the slave does not read it (interface, section AHB-Lite
   slave ports).
+- A release's figures are one sample of its flow: a clean rebuild of
+  release 1.0 failed hold at FF by 5.2 ps where its release run had
+  passed (run record Top rebuild after freeze, Clean rebuild of release
+  1.0).
 - There is one extraction corner.
 - DRC ran on 247 of the top's 1,232 windows, and the kit has no LVS deck,
   so the layout's metal and vias were traced to the cells' pins only.

@@ -733,6 +733,15 @@ sample gate), and
 and 38.1 ps at FF, with the flow's setup and hold as before the trim
 (run record Tile area recovery, release 1.1, Clock spread).
 
+A register clock pin that the stage's swaps leave over 50 ps at TT
+gets a ``BUFx4_ASAP7_75t_SL`` beside it, and the buffer's two nets are
+routed again. Its driver is then SLVT already, and the wire to the pin
+sets the slew. The detailed router reads the guides of every net in
+that step and routes the whole top again. In release 1.2 the tree builder had hung ``east_valid``
+64 um from its leaf driver, at 61.4 ps against sign-off's limit of
+60 ps. With the buffer the top's highest clock-pin slew at TT was
+31.5 ps (run record Release 1.2, Clock slew at ``east_valid``).
+
 A hop between two registers shares the spine down to the node where
 their paths part. The nodes and their arrivals on the tree stage's
 estimates are:
@@ -1013,6 +1022,12 @@ survivor, 12, holds pin A of the ``a & c`` gate of bit 20 of the fourth
 carry-save level's majority at 1 in weighted term 7. The sign-off bench
 does not catch it, and the exhaustive test of the terms
 (``tests/test_distance.py``) does: it fails at level +72.
+
+In the release build of 1.2, at commit 47c9083, the top caught 29 of
+30 and 18 of 20 in control logic, with one more set aside by the same
+rule, and its survivors were 3, 95 and 103. The tile caught 29 of 30,
+with 4 more proved equivalent, and 3 of 3 in control logic, with
+survivor 12 again.
 
 Survivor 3 cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The

@@ -540,3 +540,23 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - SIGNOFF PASS sdm_tile (27; 28 with ``--release``) and SIGNOFF PASS gondola_sdm (29; 30 with ``--release``); ``make checks`` passed in full, clock spread at SS 27.7, 43.5 and 61.9 ps, at FF 21.8, 23.8 and 38.1 ps; flat hold +4.9 ps at FF; top 21,040 logic cells, 1,805 hold buffers, 5.86% SLVT, IR 1.59% VDD, 1.30% VSS, 90.0 mW; 239,064 placed logic cells in all; ``make handoff`` 56 passed; release 1.1.1
+   * - Release 1.2 build, up to the first sign-off
+     - 293fb0d
+     - both
+     - sign-off
+     - tile +16.2, top +8.2 (-1.5 in the flow, on its own ``core_reset_n`` bound; +9.2 on the global routes)
+     - 0.0
+     - tile +8.3, top +3.9
+     - 0
+     - 0
+     - tile from ec5f98a and top synthesis from ba7ea2a, same inputs; SIGNOFF FAIL sdm_tile on the gate-level ``core_reset`` run alone, before the pending row; SIGNOFF FAIL gondola_sdm on that run, on the clock slew at ``east_valid`` (61.4 ps at TT against 60) and on ``levels``; ``make checks`` passed in full, clock spread at SS 19.7, 39.2 and 44.7 ps
+   * - Release 1.2, change stage with the clock buffer, on a copy of the build above
+     - 47c9083
+     - top
+     - sign-off
+     - tile +16.2, top +5.9 (-1.0 in the flow)
+     - 0.0
+     - tile +8.3, top +6.5
+     - 0
+     - 0
+     - the change stage's route of the buffer's nets routed every net again (3,129 s, 0 violations); SIGNOFF OPEN sdm_tile (26 with the record) and SIGNOFF OPEN gondola_sdm, open on the gate-level ``core_reset`` run alone; ``make checks`` passed in full, clock spread at SS 20.5, 41.2 and 44.8 ps, at FF 21.7, 32.6 and 42.2 ps; flat hold +6.5 ps at FF; top 20,746 logic cells, 1,535 hold buffers, 5.46% SLVT; 238,770 placed logic cells in all; ``make handoff`` 56 passed; release 1.2
