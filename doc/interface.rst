@@ -259,11 +259,11 @@ power-up, before ``core_clk`` has run, it can read 0 or 1.
 
 CORE_RESET is 1 while the core is in reset. It is set within four
 ``hclk`` cycles after ``core_rst_n`` falls, even for a single-cycle
-pulse. It is cleared only after the core has left reset, which it does
-at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (the
-sixth in silicon, because ``core_rst_n`` is asynchronous), and then at
-the second rising edge of ``hclk`` after that edge (the third in
-silicon). It is never cleared before the fourth rising edge of ``hclk``
+pulse. It is cleared only after the core has left reset. The core
+reports its release at the fifth rising edge of ``core_clk`` after
+``core_rst_n`` rises (the sixth in silicon, because ``core_rst_n`` is
+asynchronous), and CORE_RESET clears at the second rising edge of
+``hclk`` after that edge (the third in silicon). It is never cleared before the fourth rising edge of ``hclk``
 after ``core_rst_n`` rises, and stays 1 while ``core_clk`` is stopped.
 With both clocks at their rated frequencies it is cleared within six
 ``hclk`` cycles after ``core_rst_n`` rises.
