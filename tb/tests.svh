@@ -967,8 +967,10 @@ endtask
 
 // a table write sent while a stopped core_clk holds the core in reset after core_rst_n has risen: the
 // core leaves reset only once its clock runs, so STATUS must still show CORE_RESET, and the command must
-// end, never hold the bus, once the clock runs again
-task automatic command_with_core_clock_stopped(input int stopped_cycles, input bit [7:0] cell_index);
+// end, never hold the bus, once the clock runs again. The clock stops after the given number of falling
+// edges since core_rst_n fell: one leaves it stopped before the core's synchronized reset has acted.
+task automatic command_with_core_clock_stopped(input int edges_before_stop, input int stopped_cycles,
+                                               input bit [7:0] cell_index);
   bit [7:0] mask;
   bit [255:0] word;
   bit [11:0] id;
@@ -979,7 +981,7 @@ task automatic command_with_core_clock_stopped(input int stopped_cycles, input b
     mask = 8'h18;
   word = rand256();
   core_reset_fall();
-  wait_core(8);
+  wait_core(edges_before_stop);
   core_clock_stopped = 1;
   wait_hclk(4);
   core_reset_rise();
@@ -995,8 +997,8 @@ task automatic command_with_core_clock_stopped(input int stopped_cycles, input b
   wait_hclk(stopped_cycles);
   core_clock_stopped = 0;
   bus_wait(id);
-  what = $sformatf("table write sent with core_clk stopped in core reset, clock started %0d cycles into its data phase",
-                   stopped_cycles);
+  what = $sformatf("table write sent with core_clk stopped %0d edges into a core reset, clock started %0d cycles into its data phase",
+                   edges_before_stop, stopped_cycles);
   wait_ready();
   check_outcome(cell_index, mask, word, bus_resp[id], 8'h00, what);
 endtask
@@ -1012,7 +1014,8 @@ task automatic test_core_reset();
   int read_cycles;
   bit [45:0] noise;
   start_run();
-  for (int cell_index = 8'h3f; cell_index <= 8'h51; cell_index++)
+  // the cells of the table commands below (0x41 to 0x51) and those beside them, which check_outcome reads back
+  for (int cell_index = 8'h3f; cell_index <= 8'h52; cell_index++)
     cells.push_back(cell_index[7:0]);
   cells.push_back(8'h00);
   pick_cells(30, cells);
@@ -1095,8 +1098,8 @@ task automatic test_core_reset();
     command_into_core_reset(0.1 + 0.35 * (i % 7), 1 + i / 7, 8'(8'h41 + i));
 
   // core_clk stopped in core reset and started again after the release
-  command_with_core_clock_stopped(0, 8'h50);
-  command_with_core_clock_stopped(12, 8'h51);
+  command_with_core_clock_stopped(1, 0, 8'h50);
+  command_with_core_clock_stopped(8, 12, 8'h51);
 
   // the tables as left by the resets, through the datapath
   set_run(1);
