@@ -8,24 +8,24 @@ top. The tile's views come with it, so that flat timing and
 verification can descend into the tiles. Ports and registers are given
 in the interface document, and the design in the specification.
 
-These notes describe release 1.2, commit 47c9083. Its build started in
-an empty build folder, which ``make signoff SIGNOFF_CORES=8
-SIGNOFF_ARGS=--record`` at 293fb0d took up to the top's detailed routing;
-the top's change stage and the stages after it ran again at 47c9083,
-whose inputs to every earlier stage are the same, and both levels were
-signed off there (run record Release 1.2). Every part of the project's own
-checks passed, and ``make handoff`` wrote the views from that build's
-final databases and read them back (56 passed, 0 failed). Sign-off
-gave ``SIGNOFF OPEN sdm_tile`` and ``SIGNOFF OPEN gondola_sdm``, not
-``SIGNOFF PASS``: every check passed but the gate-level run of the
-testbench's ``core_reset`` case, whose check of a table cell that the
-run never writes fails on every netlist (What the release leaves open).
-Release 1.2 differs from release 1.1.1 in CORE_RESET and in the top's
-layout, which was built again; the tile is the same (Changes since
-release 1.1.1). Figures below are those of this build. Figures that
-rest on the memories' typical-only views are estimates and are marked
-so. Releases 1.1.1 (commit 1a8d371) and 1.0.1 (commit edda667) stay
-buildable from their commits; their notes are those of their commits.
+These notes describe release 1.2: the layout of commit 47c9083, signed
+off at commit 711d6a2, which adds only the testbench as now given. Its
+build started in an empty build folder, which ``make signoff
+SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` at 293fb0d took up to the top's
+detailed routing; the top's change stage and the stages after it ran
+again at 47c9083, whose inputs to every earlier stage are the same
+(run record Release 1.2). Every part of the project's own checks
+passed, and ``make handoff`` wrote the views from that build's final
+databases and read them back (56 passed, 0 failed). At 711d6a2, whose
+inputs to every stage are those of 47c9083, sign-off gave
+``SIGNOFF PASS sdm_tile`` and ``SIGNOFF PASS gondola_sdm`` on that build,
+with the record written and with the release bars. Release 1.2 differs
+from release 1.1.1 in CORE_RESET and in the top's layout, which was
+built again; the tile is the same (Changes since release 1.1.1).
+Figures below are those of this build. Figures that rest on the
+memories' typical-only views are estimates and are marked so. Releases
+1.1.1 (commit 1a8d371) and 1.0.1 (commit edda667) stay buildable from
+their commits; their notes are those of their commits.
 
 Hand-off views
 --------------
@@ -496,20 +496,11 @@ the block's registers and in the port slacks below, which move with it.
 What the release leaves open
 ----------------------------
 
-- Sign-off is open at both levels on one item. The gate-level runs of
-  the testbench's ``core_reset`` case fail on every netlist, at every
-  seed and with all-ones initial values: after the last command sent
-  with ``core_clk`` stopped (cell 0x51) the case checks cell 0x52 of a
-  table against 0, and no part of that run writes cell 0x52. The tables
-  have no reset, so the check reads back the gate-level runs' random or
-  all-ones start. Both stopped-clock commands ended with ERROR and wrote
-  nothing, and a copy of the testbench that also loads cell 0x52 passed
-  every gate-level item on the tile's netlists. The testbench is used as
-  given, and the item stands in the pending list.
 - The top's hold slack at FF is 6.5 ps, from ``tile_sym_7[30]`` to the
   scan input of ``tile_valid_7``, and its setup slack at SS 5.9 ps, on
   the read-back chain into the table port. Release 1.2 has been built
-  once.
+  once, and not by one ``make signoff`` from an empty folder at one
+  commit (opening paragraph).
 - The change stage's routing of its clock buffer routed every net of
   the top again, after its flavour swaps and clock trim had been judged
   on the earlier routes; the final figures above are those judged by

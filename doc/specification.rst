@@ -946,6 +946,11 @@ within the 40 s allowed.
        untouched. Table writes sent as a core reset begins, at 14 phases
        of the two clocks: a write whose request is still high when the
        table port leaves reset must end with ERROR and write nothing.
+       Two table writes sent while ``core_clk``, stopped one and eight
+       falling edges after ``core_rst_n`` fell, holds the core in reset
+       after ``core_rst_n`` has risen: STATUS shows CORE_RESET, and each
+       must end, not hold the bus, once the clock runs again, with its
+       cells completely written or untouched.
        Then traffic over the cells written
      - PASS
    * - ``fabric_reset``
@@ -995,8 +1000,8 @@ Mutants
 Sign-off draws one-bit mutants of the RTL and requires the runs to
 catch 26 of 30 over all modules and 14 of 20 in control logic, at each
 level. A mutant that survives is answered by a test at the ports, never
-by a change of the design. The results are those of the release run at
-commit 29eb4e6, on the frozen RTL with the changes after freeze.
+by a change of the design. The results are those of the sign-off of
+release 1.2 at commit 711d6a2.
 
 .. list-table::
    :header-rows: 1
@@ -1011,23 +1016,15 @@ commit 29eb4e6, on the frozen RTL with the changes after freeze.
        inverted at the first adder (3); the case match for ``ACCESS``
        inverted in the logic of the table port's slice count (95)
    * - tile
-     - 30 of 30, and 3 of 3 in control logic
-     - None
+     - 29 of 30, with 4 more proved equivalent, and 3 of 3 in control
+       logic
+     - Pin A of the ``a & c`` gate of bit 20 of the fourth carry-save
+       level's majority held at 1 in weighted term 7 (12)
 
-In the release run of 1.1, at commit 6764b48, the top caught 29 of 30
-and 19 of 20 in control logic, with one more set aside by the same
-rule, and the survivors were again 3 and 95. The tile caught 29 of 30,
-with 4 more proved equivalent, and 3 of 3 in control logic. Its
-survivor, 12, holds pin A of the ``a & c`` gate of bit 20 of the fourth
-carry-save level's majority at 1 in weighted term 7. The sign-off bench
-does not catch it, and the exhaustive test of the terms
-(``tests/test_distance.py``) does: it fails at level +72.
-
-In the release build of 1.2, at commit 47c9083, the top caught 29 of
-30 and 18 of 20 in control logic, with one more set aside by the same
-rule, and its survivors were 3, 95 and 103. The tile caught 29 of 30,
-with 4 more proved equivalent, and 3 of 3 in control logic, with
-survivor 12 again.
+Survivor 12 is equivalent in the logic of the later carry-save level
+that it feeds, and the sign-off bench does not catch it. The exhaustive
+test of the weighted terms (``tests/test_distance.py``) does: it fails
+at level +72.
 
 Survivor 3 cannot be caught by any test. That bit is always 0, and a
 square is 0 or 1 modulo 4, so bit 1 of the sum is 0 as well. The
@@ -1063,23 +1060,25 @@ table read takes eight and brings the count back to 0: the next table
 read would end early with its word shifted. ``registers`` reads a table
 word whose eight slices all differ right after a noise read, and a copy
 of the RTL without that clear fails it (bench of eebbb2e). The mutant
-itself survived the bench before that check was added, and the bench
-already held a noise read followed at once by a checked table read, so
-by reasoning it clears the count in the other states instead and the
-count is 0 whenever a fetch starts; the mutant run has not been
-repeated with the new check, so this is not shown.
+itself still survives the bench with that check (sign-off of release
+1.2). By reasoning it clears the count in the other states instead, so
+that the count is 0 whenever a fetch starts; this is not shown by a
+proof.
 
-Survivor 103 of release 1.2 removes the reset of ``core_ready``. The
-sign-off bench runs ``core_clk`` through every core reset, and its
-``core_reset`` run lets eight edges pass before it stops the clock, so
-``core_ready`` takes the synchronized reset from ``core_clk`` either way.
-The mutant differs only while ``core_clk`` has not run since
-``core_rst_n`` fell, as at power-up. The project's four-state reset
-simulation (``checks/reset_xcheck.py``, case ``rtl_top_stopped_clock``)
-releases ``core_rst_n`` from power-up with ``core_clk`` stopped and reads
-STATUS on the bus. CORE_RESET must read 1 before ``core_clk`` has run and
-0 once it has run for 30 ``hclk`` cycles. It reads X on the mutant and 0 on the RTL
-before release 1.2, and the case fails on both.
+Mutant 103 removes the reset of ``core_ready``. The core's reset
+reaches ``core_reset_n`` through the two stages of an ``sdm_sync``, so
+without its reset ``core_ready`` takes 0 only at the third rising edge
+of ``core_clk`` after ``core_rst_n`` falls. It keeps its old value when
+the clock stops sooner after a core reset begins, and is unknown at
+power-up until the clock has run. The ``core_reset`` run stops
+``core_clk`` one falling edge after ``core_rst_n`` falls and expects
+CORE_RESET at 1 once ``core_rst_n`` has risen, and catches the mutant.
+The project's four-state reset simulation (``checks/reset_xcheck.py``,
+case ``rtl_top_stopped_clock``) releases ``core_rst_n`` from power-up
+with ``core_clk`` stopped and reads STATUS on the bus. CORE_RESET must
+read 1 before ``core_clk`` has run and 0 once it has run for 30 ``hclk``
+cycles. It reads X on the mutant and 0 on the RTL before release 1.2,
+and the case fails on both.
 
 Two faults are seen only with ``test_mode`` at 1, and the ``test_mode``
 run catches both. A stage clock gate whose test pin is inverted is

@@ -63,6 +63,10 @@ still running and found no tile report (``levels``: no run of its own
 has judged this GDS), so it was run again once the tile's report was
 written; its figures are the ones below.
 
+The first sign-off, at 47c9083 with the testbench as then given, gave
+these results; the sign-off of the release with the testbench as now
+given is in its own section below.
+
 - Tile: SIGNOFF OPEN sdm_tile, 26 passed with the record written, open:
   gatesim. The tile's figures are release 1.1.1's: setup +16.2 ps at
   SS, hold +8.3 ps at FF, 4.42 mW, 25,467 cells at synthesis and 27,253
@@ -146,9 +150,58 @@ reads that content back: a different word at each seed, and all ones
 with ones. Both commands with ``core_clk`` stopped ended with ERROR and
 wrote nothing, as the interface asks. A scratch copy of the bench that
 loads 0x52 as well passed all 22 gatesim items on the tile's two
-netlists of this release. The testbench is kept as it is given, and
-the item stands open at both levels in the pending list. With the tile
-open, sign-off's ``levels`` check leaves the top open too.
+netlists of this release. The testbench was kept as it was given, and
+the item stood open at both levels in the pending list, until the
+testbench was given again with the cell loaded (next section). With
+the tile open, sign-off's ``levels`` check left the top open too.
+
+Sign-off with the testbench as now given
+----------------------------------------
+
+The testbench as now given (commit 711d6a2) changes the ``core_reset``
+run in two ways. It loads cells 0x3f to 0x52, so the cell that its
+last check reads back is written first. Its two commands sent with
+``core_clk`` stopped now stop the clock one and eight falling edges
+after ``core_rst_n`` falls, where both stopped it after eight before.
+With one edge the clock stops before the core's synchronized reset has
+reached ``core_ready`` through the two stages of its ``sdm_sync``, so
+the run depends on the asynchronous clear of ``core_ready``.
+
+The two gatesim rows were taken out of ``signoff/pending`` and, in the
+folder of the build above, with ``build`` linked to it from a clean
+checkout of d442738 whose only changes were the new ``tb/tests.svh``
+and the empty pending list (committed as 711d6a2), both levels were
+signed off again on 2026-12-25. No stage was built again.
+
+- Tile, ``--record``, 14 cores, 04:54 to 05:01: SIGNOFF
+  PASS sdm_tile, 27 passed. ``gatesim`` 22 of 22.
+- Top, ``--record``, 10 cores, 05:02 to 05:26: SIGNOFF PASS
+  gondola_sdm, 29 passed. ``gatesim`` 22 of 22, ``levels`` 1 of 1.
+- Tile, ``--release``, 5 cores, 05:02 to 05:21, with its own output
+  folder: SIGNOFF PASS sdm_tile, 28 passed, ``record`` 18 of 18.
+- Top, ``--release``, 14 cores, 05:26 to 05:46, with its own output
+  folder: SIGNOFF PASS gondola_sdm, 30 passed, ``record`` 20 of 20 and
+  ``levels`` 1 of 1.
+
+Every figure of the record equals that of the first sign-off at
+47c9083, and ``runs/signoff.csv`` came out unchanged. The top's mutant
+draw now catches mutant 103 (``core_ready`` without its reset), by the
+``core_reset`` run: 29 of 30 over all modules and 19 of 20 in control
+logic, with one more set aside by sign-off's rule for a table's idle
+pins, and survivors 3 and 95. The tile's draw gave 29 of 30, with 4
+more proved equivalent, and 3 of 3 in control logic, with survivor 12,
+as before. The sign-off output is in
+``runs/sdm_tile_signoff_release_1_2.txt`` and
+``runs/gondola_sdm_signoff_release_1_2.txt``, and that of the release
+bars in the two files ending in ``_bars.txt``; the output of the first
+sign-off at 47c9083 is in those files at commit 66ada5a.
+
+The new bench was also run on the RTL before the change (the parent
+of 866a9e9, with the new ``tb/`` files copied in), by ``signoff run
+--only bench``: 14 of 15 runs passed, and ``core_reset`` failed at its
+first stopped-clock command with "STATUS 0x00000001 with core_rst_n
+high and core_clk stopped since the core entered reset: CORE_RESET
+clear", as it should.
 
 Before and after
 ----------------
@@ -163,7 +216,10 @@ The top's figures; the tile's are unchanged.
      - Release 1.2 (47c9083)
    * - Sign-off, tile and top
      - SIGNOFF PASS, SIGNOFF PASS
-     - SIGNOFF OPEN, SIGNOFF OPEN
+     - SIGNOFF PASS, SIGNOFF PASS (at 711d6a2)
+   * - Survivors of the top's mutant draw
+     - 3, 95
+     - 3, 95 (at 711d6a2; 3, 95 and 103 at 47c9083)
    * - Top's cells at synthesis
      - 14,931
      - 15,052
@@ -204,8 +260,6 @@ The top's figures; the tile's are unchanged.
 Not checked
 -----------
 
-- The release bars (``signoff run --release``) were not run, since
-  nothing may be open under them.
 - The build is not one ``make signoff`` from an empty folder at one
   commit: the tile came from ec5f98a, the top's synthesis from ba7ea2a,
   its stages up to detailed routing from 293fb0d, and its change stage

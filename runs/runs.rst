@@ -560,3 +560,13 @@ estimates. A dash means the stage was not reached.
      - 0
      - 0
      - the change stage's route of the buffer's nets routed every net again (3,129 s, 0 violations); SIGNOFF OPEN sdm_tile (26 with the record) and SIGNOFF OPEN gondola_sdm, open on the gate-level ``core_reset`` run alone; ``make checks`` passed in full, clock spread at SS 20.5, 41.2 and 44.8 ps, at FF 21.7, 32.6 and 42.2 ps; flat hold +6.5 ps at FF; top 20,746 logic cells, 1,535 hold buffers, 5.46% SLVT; 238,770 placed logic cells in all; ``make handoff`` 56 passed; release 1.2
+   * - Release 1.2, signed off again with the testbench as now given, on the build above
+     - 711d6a2
+     - both
+     - sign-off
+     - tile +16.2, top +5.9
+     - 0.0
+     - tile +8.3, top +6.5
+     - 0
+     - 0
+     - no stage built again; SIGNOFF PASS sdm_tile (27; 28 with ``--release``) and SIGNOFF PASS gondola_sdm (29; 30 with ``--release``); gatesim 22 of 22 at both levels; the top's mutants 29 of 30 and 19 of 20, survivors 3 and 95 (103 caught by ``core_reset``); every recorded figure as at 47c9083; release 1.2

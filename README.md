@@ -8,12 +8,12 @@ The routed top of release 1.2 (`flow/picture.py`, run record Release 1.2): the e
 
 ## Targets and results
 
-Release 1.2 is commit 47c9083. It differs from release 1.1.1 (commit 1a8d371) in one RTL change at the top, CORE_RESET following the core's own reset (specification, Changes after freeze), and in the change stage, which now buffers a register clock pin whose slew its wire sets; the tile's RTL and flow are unchanged. Its build ran in one build folder that started empty. The tile and the top's synthesis were built as the change's commits landed (ec5f98a and ba7ea2a), and `HOME=/nonexistent make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record` at 293fb0d found them current and built the top through detailed routing. On a copy of that folder the stages whose inputs differ at 47c9083, the top's change stage and those after it, ran again at 47c9083, both levels were signed off there, `make checks` passed in every part, and `make handoff` wrote and read back the views of both levels (run record Release 1.2). Every other stage has the same inputs, by content, at 47c9083. Release 1.2 is **not signed off**: both verdicts are `SIGNOFF OPEN`, on one item, the gate-level `core_reset` run, whose given check compares a table cell that the run never writes with 0 (Status, Open). Release 1.1.1 passed both sign-offs; it and release 1.1 (commit 6764b48) stay buildable from their commits, and their columns below are their release runs'. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated.
+Release 1.2's layout is that of commit 47c9083, and it is signed off at commit 711d6a2, which adds only the testbench as now given: its `core_reset` run loads every table cell that it reads back, and stops `core_clk` one and eight edges into a core reset. Release 1.2 differs from release 1.1.1 (commit 1a8d371) in one RTL change at the top, CORE_RESET following the core's own reset (specification, Changes after freeze), and in the change stage, which now buffers a register clock pin whose slew its wire sets; the tile's RTL and flow are unchanged. Its build ran in one build folder that started empty. The tile and the top's synthesis were built as the change's commits landed (ec5f98a and ba7ea2a), and `HOME=/nonexistent make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record` at 293fb0d found them current and built the top through detailed routing. On a copy of that folder the stages whose inputs differ at 47c9083, the top's change stage and those after it, ran again at 47c9083, `make checks` passed in every part, and `make handoff` wrote and read back the views of both levels. At 711d6a2 both levels were signed off on that build, once with the record written and once with the release bars: **SIGNOFF PASS sdm_tile** and **SIGNOFF PASS gondola_sdm** (run record Release 1.2). Every stage has the same inputs, by content, at 47c9083 and at 711d6a2, and every stage before the top's change stage the same as at 293fb0d. Releases 1.1.1 and 1.1 (commit 6764b48) stay buildable from their commits, and their columns below are their release runs'. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified uncertainty unless stated.
 
-| Target | Specified | Release 1.2 (47c9083) | Release 1.1.1 (1a8d371, release run) | Release 1.1 (6764b48, release run) |
+| Target | Specified | Release 1.2 (layout 47c9083, signed off at 711d6a2) | Release 1.1.1 (1a8d371, release run) | Release 1.1 (6764b48, release run) |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF OPEN sdm_tile**: 26 passed with the record written, open: gatesim, `core_reset` on both netlists (pending list) | SIGNOFF PASS sdm_tile (27; 28 with `--release`) | SIGNOFF PASS sdm_tile (27; 28 with `--release`) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN gondola_sdm**: 27 passed with the record written, open: gatesim, `core_reset` on both netlists (pending list), and levels, which follows the tile | SIGNOFF PASS gondola_sdm (29; 30 with `--release`) | SIGNOFF PASS gondola_sdm (29; 30 with `--release`) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS sdm_tile (27; 28 with `--release`) | SIGNOFF PASS sdm_tile (27; 28 with `--release`) | SIGNOFF PASS sdm_tile (27; 28 with `--release`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS gondola_sdm (29; 30 with `--release`) | SIGNOFF PASS gondola_sdm (29; 30 with `--release`) | SIGNOFF PASS gondola_sdm (29; 30 with `--release`) |
 | The project's own checks (`make checks`) | all pass | **all passed** | all passed | all but the clock spread |
 | Setup, tile | 927.5 ps at SS | +16.2 ps, every mode and corner (sign-off) | +16.2 ps | +16.2 ps |
 | Setup, top | 927.5 ps and 2.5 ns at SS | +5.9 ps at SS, on the read-back chain into the table port (sign-off); -1.0 ps on the flow's own 536 ps bound on `core_reset_n` (final stage), +9.2 ps on the global routes (flow) | +8.7 ps; -26.8 ps routed, -6.1 ps on the global routes | +11.1 ps; -20.0 ps routed, -5.9 ps on the global routes |
@@ -41,28 +41,28 @@ Closed:
 - The specification, the interface, the plan review (R1 to R15), three reviews of the changes after freeze (R16 to R37), the findings from the routed top and its rebuilds (L1 to L7), the review of the clock spine (R38 to R43) and the review of release 1.1 (R44 to R52), and the integration notes, in `doc/`.
 - The reference model, the standard tables and the committed test inputs with their generator.
 - The RTL of both levels at full size, frozen, with the changes after freeze listed with their causes. Release 1.1 changed the tile's weighted terms alone, and release 1.2 the top's CORE_RESET alone (specification, Changes after freeze). An exhaustive test of the tile's 1,048,576 weighted terms runs in CI (`tests/test_distance.py`) and fails on a wrong constant.
-- CORE_RESET follows the core's own reset: a register on `core_clk` that the core's reset synchronizer clears at once, brought to `hclk` through an `sdm_sync`, keeps it at 1 until the core has left reset, so a table command sent while `core_clk` is stopped in reset is refused and no longer holds the AHB bus (specification, Resets). The testbench's `core_reset` run, which stops `core_clk` in reset, fails on the RTL before the change and passes with it, and the four-state reset simulation has a power-up case with `core_clk` stopped that fails on the RTL before the change and on mutant 103.
+- CORE_RESET follows the core's own reset: a register on `core_clk` that the core's reset synchronizer clears at once, brought to `hclk` through an `sdm_sync`, keeps it at 1 until the core has left reset, so a table command sent while `core_clk` is stopped in reset is refused and no longer holds the AHB bus (specification, Resets). The testbench's `core_reset` run, which stops `core_clk` one and eight edges into a core reset, fails on the RTL before the change and passes with it, and catches mutant 103, `core_ready` without its reset; the four-state reset simulation has a power-up case with `core_clk` stopped that fails on the RTL before the change and on that mutant.
 - The interface's statements on IDLE in a core reset, the first group after a core reset (the eighth edge), the slave's refusals after `hresetn`, a CMD write of another size, a transfer that ends at the first edge of `hresetn`, and the slowest `core_clk` for the fixed waits (1.71 ns with `hclk` at 2.5 ns).
 - The tile at 25,467 cells at synthesis, under the 26,000 aimed at, and at 12 and 16 candidates 30,484 and 35,086 (specification, Sizes; synthesis only, CANDIDATES stays 8).
-- The testbench, 11 runs at the top, including a run in `test_mode`, one of the NOISE guard, and a `core_reset` run that stops `core_clk` in reset, passing on the RTL; at gate level on the final netlists of release 1.2 every run passes but `core_reset` (Open); the mutant bars of both levels, with the survivors listed below.
-- Release 1.2's layout: both levels routed with no violation, GDS, LEF and Liberty, every sign-off check but the gate-level `core_reset` run passing at each level, every part of `make checks` (scan shift through all 20 chains of the top and both of the tile, the four-state reset simulation, the layout checks including the lane offset, flat timing in every mode and corner, and the clock spread at SS and FF), and the hand-off views written and read back (56 passed).
+- The testbench, 11 runs at the top, including a run in `test_mode`, one of the NOISE guard, and a `core_reset` run that stops `core_clk` in reset, passing on the RTL and at gate level on the synthesized and final netlists of both levels; the mutant bars of both levels, with the survivors listed below.
+- Release 1.2's layout: both levels routed with no violation, GDS, LEF and Liberty, SIGNOFF PASS at both levels with the record and with the release bars, every part of `make checks` (scan shift through all 20 chains of the top and both of the tile, the four-state reset simulation, the layout checks including the lane offset, flat timing in every mode and corner, and the clock spread at SS and FF), and the hand-off views written and read back (56 passed).
 - The clock slew at `east_valid`, which the tree builder had hung 64 um from its leaf driver (61.4 ps at TT against 60 in the first sign-off of release 1.2): the change stage buffers such a pin, and the top's highest clock-pin slew is 31.5 ps (run record Release 1.2).
 - The clock-spread targets of the specification, met since release 1.1.1 by a second padding pass on the global routes and a trim of the routed clock by threshold flavour (specification, Clock distribution; design review L7).
 - A clean rebuild of release 1.0.1 from c6f3efe (flow of edda667) repeated every figure of its release run (run table).
 
 Open:
-- Sign-off at both levels: the gate-level `core_reset` run fails on every netlist, at every seed and with all-ones initial values, on one check of the given testbench. After the last stopped-clock command (cell 0x51) the run checks cell 0x52 of a table, which it never loads (it loads 0x3f to 0x51 and 30 drawn cells), against 0. The tables have no reset, so the gate-level runs read back their random or all-ones start (table 2 cell 0x52 read back 0xff..ff with ones). The design wrote nothing there: both stopped-clock commands ended with ERROR, and a scratch copy of the testbench that also loads 0x52 passed all 22 gate-level items on the tile's netlists. The testbench is used as given, the item is in `signoff/pending` at both levels, and sign-off's `levels` check leaves the top open with the tile. The release bars (`signoff run --release`), under which nothing may be open, were therefore not run.
+- Release 1.2 was not built by one `make signoff` from an empty folder at one commit: its stages ran at ec5f98a, ba7ea2a, 293fb0d and 47c9083, each with the same inputs by content as at 711d6a2 (above).
 - The change stage's routing of its new buffers routed every net of the top again in detail (52 minutes), not only the buffer's two nets, after its swaps and clock trim had been judged on the earlier routes; the final figures are the ones judged, and they moved by under a picosecond in setup and hold (run record Release 1.2).
 - Placed cells in all are 238,770 against the plan's 230,000, 3.8% over.
 - The top is 4.81 times as tall as wide, against about four, since its height follows the eight tables and the outline is not padded (design review R51).
 - CANDIDATES stays frozen at 8, where the rule of the specification (Choice of CANDIDATES) would now pick 9 or 10 (design review R52).
 - The change stage's hold buffers stay off at the top, where their detailed route stopped on `DRT-1231` in release 1.0.1; the retry that destroys the named net's wires and routes again is not in the flow.
 - The clock trim reads the slow corner's late arrivals in the change stage's session of three corners, not the single-corner session of `make clock_spread`, and counts one port register more, since it reads the flow's constraints (run record Tile area recovery, release 1.1, Clock spread).
-- Mutant survivors: in the tile, survivor 12 of sign-off's draw, an and-term of a carry-save level stuck at 1 that is equivalent in the logic of a later level (specification, Mutants), with its own test in `tests/test_distance.py`; at the top, survivor 103, `core_ready` without its reset, with its own test in the four-state reset simulation; survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports; and survivor 3, an inverted bit of a squarer's partial rows that is always 0, which no test can catch (specification, Mutants).
+- Mutant survivors: in the tile, survivor 12 of sign-off's draw, an and-term of a carry-save level stuck at 1 that is equivalent in the logic of a later level (specification, Mutants), with its own test in `tests/test_distance.py`; at the top, survivor 95, the table port's fetch count with its match of the table-access state inverted, which by reasoning clears the count in states that never read it and cannot be seen at the ports; and survivor 3, an inverted bit of a squarer's partial rows that is always 0, which no test can catch (specification, Mutants).
 - The memories' timing, power and IR-drop share are estimates from typical-only views, and their layout is missing (integration notes, What the release leaves open).
 - Longer comments in the flow scripts that give the reasons for timing exceptions and settings remain.
 
-Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The README's figures come from the build of release 1.2 at commit 47c9083 (with the stages before the change stage from 293fb0d, whose inputs are the same), except the 1.1.1 and 1.1 columns, which come from the release runs at 1a8d371 and 6764b48.
+Weaknesses seen and not yet mended are listed in each run record. The run records are in `runs/`, with the table of runs. The README's figures come from the build of release 1.2 at commit 47c9083 (with the stages before the change stage from 293fb0d, whose inputs are the same) and its sign-off at 711d6a2, except the 1.1.1 and 1.1 columns, which come from the release runs at 1a8d371 and 6764b48.
 
 ## RTL freeze
 
